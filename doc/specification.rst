@@ -1,0 +1,418 @@
+.. ===========================================================================
+.. specification.rst  Gangtok-LKC block specification
+.. ===========================================================================
+
+==================================
+Gangtok-LKC Block Specification
+==================================
+
+1. Design
+=========
+
+Gangtok-LKC is the transmit-leakage canceller of one receive channel of a
+PMCW radar SoC. Each 256-chip code period it transforms the received I/Q
+samples with a 256-point FFT, estimates the leakage response of every bin,
+and subtracts the estimated leakage from every bin before the range
+correlator. The SoC places four copies of one hardened block, one per
+receive channel. The block is one flat level named ``lkc`` with the top
+module ``lkc``, implemented on IHP SG13G2 with the kit's standard cells and
+six SRAM macros.
+
+The data path runs in the core domain at 137 MHz and accepts one bin per
+core cycle. A period of 256 samples takes 2.048 us at 125 Msps and 256
+core cycles (1.869 us) in the core, so the core keeps up with a continuous
+sample stream with about 9% to spare.
+
+The main parameter is ``DATA_WIDTH`` (W), the FFT and multiplier word
+width. It is 14 in this design and may be set from 12 to 16. Every format
+below is given for any W in that range.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. The uncertainty figures
+are 3% of each period for setup and 50 ps for hold.
+
+.. table:: Clocks
+
+   ========== ======== ========= ========= ============ ==============================================
+   Clock      Edge     Frequency Period    Setup unc.   Domain contents
+   ========== ======== ========= ========= ============ ==============================================
+   clk_core   north    137 MHz   7.299 ns  0.219 ns     FIFO read side, FFT, canceller, table access
+   clk_smp    west     125 MHz   8.000 ns  0.240 ns     FIFO write side
+   clk_ring   south    25 MHz    40.000 ns 1.200 ns     ring node and its registers
+   ========== ======== ========= ========= ============ ==============================================
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset port beside its clock (``rst_core_n``,
+``rst_smp_n``, ``rst_ring_n``). Every reset is asserted asynchronously and
+released through a two-stage reset synchroniser (``lkc_reset_sync``) in the
+domain that uses it. When ``test_mode`` is high the synchroniser is
+bypassed, so that the reset is controlled from its pin in test.
+
+The following synchronised resets are made in the top level.
+
+.. table:: Synchronised resets
+
+   ==================== ========= ===================================== ===========================================
+   Signal               Domain    Asserted while                        Used by
+   ==================== ========= ===================================== ===========================================
+   core_rst_n           core      ``rst_core_n`` low                    FFT, canceller, table access
+   ring_rst_n           ring      ``rst_ring_n`` low                    ring node
+   fifo_wr_rst_n        sample    ``rst_smp_n`` or ``rst_core_n`` low   FIFO write side
+   fifo_rd_rst_n        core      ``rst_smp_n`` or ``rst_core_n`` low   FIFO read side
+   core_rst_in_ring_n   ring      ``rst_core_n`` low                    ring node (refuses table accesses)
+   ring_rst_in_core_n   core      ``rst_ring_n`` low                    canceller (control bits take reset values)
+   ==================== ========= ===================================== ===========================================
+
+Registers that drive SRAM address, data and enable pins have no
+asynchronous reset. They are cleared synchronously to ``clk_core``, so an
+asynchronous reset assertion never changes an SRAM input inside its hold
+window. The stored tables survive a core reset.
+
+2.3 Modes
+---------
+
+``func`` is the functional mode, with ``scan_en`` and ``test_mode`` held
+low. In ``shift`` all three clocks run at 20 MHz (50 ns), ``scan_en`` and
+``test_mode`` are high, and eight chains shift. No chain crosses a clock
+domain. Six chains hold the core domain with lengths balanced within one
+flop, one holds the sample domain and one the ring domain. Every flop is a
+scan flop. Every clock gate is an ``sg13g2_slgcp_1`` (``lkc_clock_gate``)
+whose test enable ``SCE`` is ``scan_en``.
+
+3. Arithmetic
+=============
+
+3.1 Conventions
+---------------
+
+All values are two's-complement integers. ``>>`` is an arithmetic shift
+right (floor division by a power of two). The helpers below are used
+throughout.
+
+.. table:: Helper functions
+
+   ============== =========================================================================
+   Function       Definition
+   ============== =========================================================================
+   sat_n(v)       v clamped to the range -2^(n-1) .. 2^(n-1)-1
+   rnd(v, s)      v when s = 0, otherwise (v + 2^(s-1)) >> s (round half up)
+   bitrev(p)      the 8-bit index p with its bit order reversed
+   ============== =========================================================================
+
+A complex value is a pair (re, im). Complex products are formed exactly,
+as re = a.re*b.re - a.im*b.im and im = a.re*b.im + a.im*b.re, before any
+rounding.
+
+3.2 FFT
+-------
+
+The FFT is a radix-2^2 decimation-in-frequency transform of N = 256 points,
+built as a single-path delay-feedback pipeline of four stages. Its result
+is defined by the frame algorithm below, which the pipeline reproduces
+bit for bit.
+
+The input of a frame is x[n] for n = 0..255 in arrival order, where
+x[n].re is ``smp_i`` and x[n].im is ``smp_q`` of sample n, sign-extended
+from 12 to W bits. The array v starts as x. Stage s = 1..4 works on
+blocks of M = 256 / 4^(s-1) consecutive elements (M = 256, 64, 16, 4),
+with Q = M/4. Within every block, with local index i:
+
+1. BF2I: for i in 0..M/2-1, with a = v[i] and b = v[i+M/2], set
+   v[i] = sat_W(a + b) and v[i+M/2] = sat_W(a - b), for re and im apart.
+2. Rotation: for i in 3Q..M-1, set v[i] = (v[i].im, sat_W(-v[i].re)),
+   which is a multiplication by -j.
+3. BF2II: for each half h in {0, 1} and i in 0..Q-1, with
+   a = v[hM/2 + i] and b = v[hM/2 + Q + i], set v[hM/2 + i] = (a + b + 1) >> 1
+   and v[hM/2 + Q + i] = (a - b + 1) >> 1, for re and im apart. The
+   results always fit W bits.
+4. Twiddle (stages 1 to 3 only): for quarter q = 0..3 and i in 0..Q-1,
+   the element v[qQ + i] is multiplied by the twiddle T(m) with
+   m = i * e(q) * (256/M), where e(0) = 0, e(1) = 2, e(2) = 1, e(3) = 3.
+
+The twiddle table holds, for m = 0..255,
+
+* T(m).re = floor(cos(2*pi*m/256) * 2^(W-2) + 0.5)
+* T(m).im = floor(-sin(2*pi*m/256) * 2^(W-2) + 0.5)
+
+evaluated in IEEE double precision. The product of an element a and T(m)
+is sat_W(rnd(a*T(m), W-2)) for re and im apart, with a*T(m) formed
+exactly. Where m = 0 the element is left unchanged.
+
+After stage 4, element p (p = 0..255, the order in which the FFT emits
+them) holds bin k = bitrev(p). Y(k) is that element, W bits per part.
+Its scale is the DFT of the input divided by 16, because each BF2II
+halves its result and each BF2I doubles the range without scaling.
+
+3.3 Canceller
+-------------
+
+The canceller holds three tables of 256 words, addressed by bin k.
+
+.. table:: Canceller tables
+
+   ========== ========================= ================================================
+   Table      Word                      Meaning
+   ========== ========================= ================================================
+   C          re [15:0], im [31:16]     the code spectrum C(k), 16-bit signed parts
+   Cinv       re [15:0], im [31:16]     the regularized inverse conj(C)/(abs(C)^2+eps)
+   E          24-bit signed per part    the leakage estimate E(k)
+   ========== ========================= ================================================
+
+The tables C and Cinv are loaded over the ring and are not checked by the
+block. Their scale is chosen by software. With Cinv = 2^Q / C the estimate
+Ehat equals the leakage response times 2^(Q-W-1), so Q near 27 suits
+W = 14.
+
+For every bin k of a period, with the control bits (enable, freeze, a) of
+that period and the previous estimate Ep (the stored E(k), or zero while
+the estimate-valid flag of that period is clear):
+
+.. table:: Canceller arithmetic
+
+   ====== ============================================================== ==========
+   Step   Definition                                                     Width
+   ====== ============================================================== ==========
+   H      sat_24(rnd(Y * Cinv, W-7)), re and im apart                    24 bits
+   D      H - Ep                                                         25 bits
+   Ds     rnd(D, a)                                                      25 bits
+   En     sat_24(Ep + Ds)                                                24 bits
+   Eu     En if the bin writes, otherwise Ep                             24 bits
+   Ehat   sat_16(rnd(Eu, 8))                                             16 bits
+   X      rnd(Ehat * C, 12)                                              21 bits
+   out    sat_16(Y - X) with enable set, otherwise Y sign-extended      16 bits
+   ====== ============================================================== ==========
+
+A bin writes En back as the new E(k) when enable is set and freeze is
+clear. With freeze set the subtraction uses Ep and nothing is written.
+With enable clear the bin leaves as Y(k) and nothing is written. The shift
+a runs from 0 to 8. Ds is rounded to nearest, so the estimate does not
+drift low.
+
+The estimate-valid flag guards E, whose SRAMs hold random words at power
+up. It is cleared by a core reset and at the first bin of a period whose
+enable is set while the previous period's was clear. It is set at the
+start of the period that follows a complete period (bins 0 to 255, all
+marked) in which every bin wrote. Every bin of a period uses the flag as it
+stands at the period's first bin.
+
+4. FFT pipeline
+===============
+
+The FFT (``lkc_fft``) is data driven. Every pipeline register advances in
+the cycle in which a sample enters from the FIFO (a step). A period's bins
+therefore leave while the next period's samples enter, and the block needs
+a continuous sample stream. Each stage (``lkc_fft_stage``) holds a BF2I and
+a BF2II with their feedback delays. Stage 1 keeps its delays of 128 and 64
+samples in two-port SRAMs (``lkc_sram_delay``). The delays of 32, 16, 8,
+4, 2 and 1 are flops. ``lkc_twiddle`` multiplies after stages 1 to 3.
+
+The FFT has a fixed pipeline depth of R steps from a sample's entry to
+the output register. It emits output position p of frame f in the step in
+which input sample 256(f+1) + p + R - 1 enters, counting from the frame's
+first sample. R is fixed by the RTL and stated in the unit's header table
+in section 9.
+
+A frame begins at a sample with ``smp_start``. After a core reset, and
+after a reset of the sample domain, the FIFO read side discards samples
+until one with ``smp_start``. The FFT marks its outputs as bins only for
+frames that begin at a sample with ``smp_start`` and whose 256 samples
+all entered. Until then the delay SRAMs hold words that were never
+written, and those outputs are emitted as unmarked steps.
+
+A ``smp_start`` that arrives when the FFT's sample counter is not at zero
+is misplaced. The FFT then restarts its counters at that sample, which
+begins a new frame, and stops marking at once. The frame being emitted at
+that moment is cut short and frames not yet emitted are lost. Marking
+resumes with the frame that begins at the misplaced start. A sample
+counter that reaches 255 wraps to zero by itself, so a period without
+``smp_start`` on its first sample continues in step.
+
+5. Canceller pipeline
+=====================
+
+The canceller (``lkc_canceller``) is a fixed pipeline with no stall. The
+words C(k), Cinv(k) and E(k) are read one bin ahead, since the FFT output
+order is known. In the step that emits position p, the read of position
+p+1 is issued for all three tables, so the words wait in registers at the
+SRAM pins when Y(k) arrives. The stages count from the FFT output register
+(cycle 0).
+
+.. table:: Canceller stages
+
+   ======= =====================================================================
+   Cycle   Work
+   ======= =====================================================================
+   0       FFT output register, ``bin_tick``
+   1       partial products of Y times Cinv, reduced to carry-save form
+   2       carry-propagate add to H(k)
+   3       D = H - Ep, then Ds = rnd(D, a)
+   4       En = Ep + Ds and Ehat, En written back on port B
+   5       partial products of Ehat times C, reduced to carry-save form
+   6       carry-propagate add to X(k), then Y(k) - X(k), saturated to 16 bits
+   7       output register, ``bin_valid``
+   ======= =====================================================================
+
+The latency L from ``bin_tick`` to ``bin_valid`` is exactly 7 cycles for
+every bin. The control bits are sampled at the first bin of each period
+and travel down the pipeline with each bin, so a bin of period p-1 still in
+the pipeline keeps its own period's bits.
+
+The estimate SRAMs are two-port, read on port A and written on port B.
+The 24-bit estimate occupies bits 31 to 8 of each macro, the lanes nearest
+the canceller, and bits 7 to 0 are written as zero. The write of bin k
+lands at least 250 cycles before the next read of word k.
+
+6. Ring node and table access
+=============================
+
+6.1 Ring node
+-------------
+
+The ring node (``lkc_ring_node``) joins the SoC's register ring at 25 MHz.
+Every byte is forwarded with a fixed delay of two ring cycles. Packets
+addressed to another node pass unchanged. For its own packets the node
+fills the data byte of a register read and the status byte of every
+packet in place. The packet format, the registers and the status codes are
+in the Interface Specification, section 4.
+
+6.2 Table access
+----------------
+
+Table loads and estimate reads pass through holding registers in the ring
+domain and a four-phase request and acknowledge handshake to the core
+(``lkc_table_access``), so no ring packet waits on the core. The holding
+registers have no reset. The core copies the operation, address and data
+into its own registers when it accepts a request, so a ring reset can never
+write a reset value into a table.
+
+``lkc_table_access`` serves the access to word k in the pipeline's own
+slot for bin k.
+
+* A table write of word k is made at the read-ahead of word k, as a
+  write-through. Bin k of that period and every later bin use the new word.
+* An estimate read of word k captures the estimate that bin k leaves in
+  the table as bin k passes cycle 4: En when the bin writes, otherwise Ep.
+  While the bin's estimate-valid flag is clear it returns zero.
+* The result carries the period count at which the access was served, so
+  that a test can align the reference model.
+
+When no output step has occurred for 256 core cycles the stream is taken
+as stopped, and the access is served in the next cycle. A stopped-stream
+estimate read uses port A but loads its own result register, so the words
+waiting at the SRAM pins for the next bin stay intact. A stopped-stream
+table write to the word waiting for the next bin also loads the waiting
+register. Ring accesses therefore need no free cycle, complete within one
+period even at one bin per core cycle, and never address a word that port
+B writes in the same cycle.
+
+The period count is an 8-bit counter in the core. It is 255 after a core
+reset and steps at every ``bin_first``, so the first period after a reset
+is period 0.
+
+6.3 Control bits
+----------------
+
+Enable, freeze and the shift a live in ring-domain registers. A register
+write that changes them toggles a qualifier, and the core copies the bits
+into a pending register once the synchronised qualifier changes. At the
+first bin of each period the pending bits become the period's bits. While
+the ring domain is in reset the core keeps its pending bits until the next
+period boundary and then takes the reset values.
+
+7. Floorplan
+============
+
+The outline is a rectangle 1.6 times as wide as it is tall. Utilization is
+the area of standard cells (without padding) and macros over the core
+area, taken at the floorplan after synthesis, and starts at 52%. The
+outline is fixed at RTL freeze from the measured area.
+
+.. table:: Macro placement
+
+   ====================== ==================== =========================== ============ ===========
+   Macro                  Instance pattern     Place                       Orientation  Pins face
+   ====================== ==================== =========================== ============ ===========
+   delay 128 (2P)         ``*u_delay_bf2i*``   north edge, west end        R0           south
+   delay 64 (2P)          ``*u_delay_bf2ii*``  south edge, west end        MX           north
+   estimate real (2P)     ``*u_estimate_re*``  north edge, east end        R0           south
+   estimate imag (2P)     ``*u_estimate_im*``  south edge, east end        MX           north
+   Cinv (1P)              ``*u_table_cinv*``   east edge, above the middle R0           south
+   C (1P)                 ``*u_table_c.*``     east edge, below the middle MX           north
+   ====================== ==================== =========================== ============ ===========
+
+The samples enter at the middle of the west edge beside the FIFO. The FFT
+runs from west to east through the middle band, and the canceller
+occupies the east third between its four macros. The bins leave through
+the channel between Cinv and C at the middle of the east edge. The core
+clock pin is at the middle of the north edge, between the two north
+macros. The ring, ring clock and scan pins are in the matching gap on the
+south edge. Macro halos are 40 um. The placement density is set from the
+area outside the halos.
+
+Every cell with six or more signal pins (every pin but supplies, the clock
+included) gets one placement site of padding on each side. The masters are
+found by a query of the library.
+
+8. Power grid and clock tree
+============================
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, horizontal
+Metal5 straps and vertical TopMetal1 straps, and the block's supply pins
+are its TopMetal1 straps. TopMetal2 is the SoC's. Metal5 straps cross the
+SRAMs' Metal4 supply pins in a macro grid. Between two Metal5 straps every
+fourth Metal5 track is reserved for the SoC and carries no shape of the
+block. The rail stacks step on Metal2 to the middle of the nearest window
+of three free tracks before they rise to Metal5. Static IR drop is at most
+3% of 1.2 V (36 mV) on each of VDD and VSS.
+
+Clock trunks, from the root to the last buffer stage, run on Metal4 and
+Metal5 only. Clusters hold at most 8 sinks. A clock gate drives its own
+buffered subtree and at most six flops directly. The SRAM clock pins lead
+the register mean by 0.4 to 0.5 ns, because the SRAM inputs need 0.8 to
+1.0 ns of hold at the slow corner. Every SRAM output goes straight into a
+register placed at the pin. Core clock insertion delay is at most 2.7 ns
+at the slow and fast corners.
+
+9. Units
+========
+
+One module per file. The instance names in the macro table of section 7
+are fixed, since the floorplan finds the macros by them.
+
+.. table:: Units
+
+   ========================= =========== =====================================================================
+   Module                    Domain      Function
+   ========================= =========== =====================================================================
+   lkc                       all         top level, reset synchronisers, scan and test ports
+   lkc_sample_fifo           smp, core   8-entry asynchronous FIFO of {start, I, Q}, Gray pointers
+   lkc_fft                   core        256-point radix-2^2 delay-feedback FFT, R = 12 steps
+   lkc_fft_stage             core        one BF2I and BF2II pair with its feedback delays
+   lkc_sram_delay            core        feedback delay of 128 or 64 samples in a two-port SRAM
+   lkc_twiddle               core        twiddle table and complex multiply after stages 1 to 3
+   lkc_twiddle_rom           core        twiddle constants, generated by scripts/gen_twiddle.py
+   lkc_complex_multiplier    core        complex product in two register stages
+   lkc_canceller             core        inverse multiply, smoother, leakage multiply and subtraction
+   lkc_table_access          core        ring accesses to the four canceller SRAMs, control bits
+   lkc_ring_node             ring        ring protocol, registers, holding registers
+   lkc_sram_2p, lkc_sram_1p  core        wrappers of the kit's two-port and single-port 256x32 SRAMs
+   lkc_clock_gate            any         wrapper of sg13g2_slgcp_1
+   lkc_sync, lkc_reset_sync  any         two-flop synchroniser and reset synchroniser
+   ========================= =========== =====================================================================
+
+10. Verification
+================
+
+The reference model (``model/``) implements sections 3 to 6 at the
+transaction level in integer arithmetic. The self-checking testbench
+(``tb/``) checks every bin bit-exact against the reference arithmetic,
+measures the latency L on every bin and the period length, and prints
+``FIGURE bin_latency_cycles N`` and ``FIGURE period_cycles N``. The test
+plan and the review cases are in the Design Review.

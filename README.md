@@ -1,0 +1,66 @@
+# Gangtok-LKC
+
+Gangtok-LKC (`lkc`) is the transmit-leakage canceller of one receive channel
+of a PMCW radar SoC, on IHP SG13G2 at 137 MHz. Each 256-chip code period it
+transforms the received 12-bit I/Q samples with a 256-point radix-2^2 FFT,
+estimates the leakage response of every bin with a regularized inverse of
+the code spectrum and a first-order smoother, and subtracts the estimated
+leakage before the range correlator. It is one flat level with six SRAM
+macros and about 33,000 planned instances, and the SoC places four copies.
+
+Layout picture: none yet. No synthesis, floorplan or placement has been run
+on this design, so there is no layout to show.
+
+## Targets and results
+
+The table gives every target of the specification against its measured
+result. No figure has been measured yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 137 MHz (7.299 ns), setup and hold at slow 1.08 V 125 C with 5% OCV, hold at fast | not measured | none |
+| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | not measured | none |
+| Period (bench_period_cycles) | at most 256 cycles | not measured | none |
+| Core clock insertion delay, slow and fast | at most 2.7 ns | not measured | none |
+| Starting utilization | 52% | not measured | none |
+| Outline | 1.6:1 rectangle | not fixed (fixed at RTL freeze) | none |
+| Static IR drop, VDD and VSS | at most 3% (36 mV) | not measured | none |
+| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | not measured | none |
+| Reserved Metal5 tracks | no shape | not measured | none |
+| Padding on cells with six or more signal pins | one site each side | not measured | none |
+
+## Status
+
+Closed: the specification (doc/specification.rst), the interface
+specification with the ring protocol, registers, collision outcomes and
+resets of one domain (doc/interface.rst), the review table
+(doc/design_review.rst), the locked limits and the sign-off configuration
+(signoff/lkc.toml).
+
+Open: everything that needs the design itself. The RTL, the testbench,
+the constraints and the flow are not complete, so the sign-off checks
+other than `lock` have not been run. Every open check is listed in
+signoff/pending with its reason. The design is not signed off.
+
+## Use
+
+The tools needed are the machine's `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts, Yosys with read_slang, Verilator,
+Icarus Verilog and Python 3.
+
+The test command is `make check`, which `.ci/run` calls. It validates the
+limits and the configuration, runs `signoff run signoff/lkc.toml --only
+lock`, and runs the reference model's unit tests.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface specification, design review |
+| model/ | bit-exact reference model in Python |
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | self-checking testbench |
+| constraints/ | timing constraints by mode (`func`, `shift`) |
+| scripts/ | generators of committed files |
+| signoff/ | sign-off configuration, locked limits, open items |
+| runs/ | table and records of implementation runs |
