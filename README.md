@@ -31,16 +31,36 @@ result. No figure has been measured yet.
 
 ## Status
 
+Figures and states below are from commit "Reference model and first RTL
+wrappers", the head of main at this writing.
+
 Closed: the specification (doc/specification.rst), the interface
 specification with the ring protocol, registers, collision outcomes and
 resets of one domain (doc/interface.rst), the review table
 (doc/design_review.rst), the locked limits and the sign-off configuration
-(signoff/lkc.toml).
+(signoff/lkc.toml), and the bit-exact reference model (model/), whose 34
+unit tests pass in `make check`.
 
-Open: everything that needs the design itself. The RTL, the testbench,
-the constraints and the flow are not complete, so the sign-off checks
-other than `lock` have not been run. Every open check is listed in
-signoff/pending with its reason. The design is not signed off.
+Open:
+
+- RTL. Only the wrappers are written (lkc_sync, lkc_reset_sync,
+  lkc_clock_gate, lkc_sram_2p, lkc_sram_1p). They pass Verilator's lint
+  with stub cell models. Yosys read_slang refuses the concurrent assertion
+  in lkc_sram_2p unless it is given --ignore-assertions. The FFT, the
+  canceller, the table access, the ring node, the sample FIFO and the top
+  are not written.
+- Testbench, constraints, synthesis, floorplan, power grid and placement
+  are not written, so no cell count, timing or layout figure exists, and
+  DATA_WIDTH stays at its planned 14 until a trial synthesis sets it.
+- Points that the specification still has to settle before the RTL:
+  the read-ahead must issue the SRAM read two positions ahead of the
+  emitted bin, since the SRAM output is registered at the pin; whether the
+  period count steps at cycle 0 or at bin_first; whether a core reset
+  alone keeps the control bits pending from the ring; the assignment of
+  scan chains to scan_in and scan_out bits; and port A and port B meeting
+  on one word when a misplaced smp_start moves the output index.
+- Every sign-off check other than `lock` is listed in signoff/pending.
+  The design is not signed off.
 
 ## Use
 
