@@ -31,8 +31,8 @@ result. No figure has been measured yet.
 
 ## Status
 
-Figures and states below are from commit "Reference model and first RTL
-wrappers", the head of main at this writing.
+Figures and states below are from commit "Testbench draft", the head of
+main at this writing.
 
 Closed: the specification (doc/specification.rst), the interface
 specification with the ring protocol, registers, collision outcomes and
@@ -49,7 +49,11 @@ Open:
   in lkc_sram_2p unless it is given --ignore-assertions. The FFT, the
   canceller, the table access, the ring node, the sample FIFO and the top
   are not written.
-- Testbench, constraints, synthesis, floorplan, power grid and placement
+- Testbench. A first draft of tb/lkc_tb.sv, with its own reference of the
+  FFT and canceller and eleven runs, is committed but does not build yet:
+  Verilator's generated C++ fails on a fork with disable fork, and about 40
+  width warnings remain. No run of it has been made.
+- Constraints, synthesis, floorplan, power grid and placement
   are not written, so no cell count, timing or layout figure exists, and
   DATA_WIDTH stays at its planned 14 until a trial synthesis sets it.
 - Points that the specification still has to settle before the RTL:
