@@ -182,3 +182,27 @@ proc pad_wide_cells {} {
     set_placement_padding -masters $padded -left 1 -right 1
     return $padded
 }
+
+# ---------------------------------------------------------------------------
+# Antenna diodes
+# ---------------------------------------------------------------------------
+
+# Antenna repair places each diode beside the gate that it protects
+# without regard to padding (one abutted a padded flop in run D2), so the
+# diodes are legalized again with every other instance locked.
+proc legalize_diodes {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

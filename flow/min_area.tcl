@@ -82,6 +82,50 @@ foreach net [$block getNets] {
     }
 }
 
+# Patches of an earlier round are rectangles of the wire, which the path
+# iterator above does not return, so they are decoded here.
+set decoder [odb::dbWireDecoder]
+foreach net $wired_nets {
+    set wire  [$net getWire]
+    set id    [$net getId]
+    set layer NULL
+    set point {}
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            if {$opcode == $odb::dbWireDecoder_VIA} {
+                set via [$decoder getVia]
+            } else {
+                set via [$decoder getTechVia]
+            }
+            if {$layer eq [$via getBottomLayer]} {
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$via getBottomLayer]
+            }
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set name [$layer getName]
+            if {$name ni $layer_names} continue
+            set offsets {}
+            set first [$decoder getJunctionId]
+            for {set position $first} {$position < $first + 4} {incr position} {
+                lappend offsets [$wire getData $position]
+            }
+            lassign $point x y
+            lassign $offsets dx0 dy0 dx1 dy1
+            set rect [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            lappend wires($id,$name) [concat patch $rect]
+            index_shape $name $id {*}$rect
+        }
+    }
+}
+
 # Supply wires and vias
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -295,6 +339,7 @@ foreach name $layer_names {
     set patched($name) 0
 }
 set unpatched {}
+set unpatched_nets {}
 
 foreach net $wired_nets {
     set id [$net getId]
@@ -353,6 +398,7 @@ foreach net $wired_nets {
                 }
             }
             if {!$placed} {
+                lappend unpatched_nets [$net getName]
                 lappend unpatched [format "%s %s at %.3f %.3f um" [$net getName] $name \
                     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
             }
@@ -390,7 +436,7 @@ dict for {net entries} $by_net {
 # Report
 # ---------------------------------------------------------------------------
 
-set report [open $report_dir/8_1_min_area.rpt w]
+set report [open $report_dir/[file rootname [file tail $::env(OUT_DB)]].rpt w]
 foreach name $layer_names {
     puts $report [format "%-32s %8d" "$name pieces under min area" $found($name)]
     puts $report [format "%-32s %8d" "$name pieces patched"        $patched($name)]
@@ -401,6 +447,11 @@ foreach line $unpatched {
 }
 puts $report [format "%-32s %8.1f s" "run time" [expr {([clock milliseconds] - $start) / 1000.0}]]
 close $report
-puts [exec cat $report_dir/8_1_min_area.rpt]
+puts [exec cat $report_dir/[file rootname [file tail $::env(OUT_DB)]].rpt]
+
+# Nets for the reroute stage
+set channel [open [file rootname $::env(OUT_DB)]_nets.txt w]
+puts -nonewline $channel [join [lsort -unique $unpatched_nets] \n]
+close $channel
 
 write_db $::env(OUT_DB)

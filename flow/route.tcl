@@ -63,26 +63,6 @@ global_route -end_incremental -congestion_report_file $report_dir/7_grt_incremen
 # Antennas
 # ---------------------------------------------------------------------------
 
-# Antenna repair places each diode beside the gate that it protects
-# without regard to padding (one abutted a padded flop in run D2), so the
-# diodes are legalized again with every other instance locked.
-proc legalize_diodes {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 legalize_diodes
 check_placement -verbose
@@ -116,37 +96,10 @@ set route_options [list -output_drc $report_dir/8_route_drc.rpt -droute_end_iter
 detailed_route {*}$route_options
 release_clock_trunks
 
-# Antennas left by the layer choice of the detailed router
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    legalize_diodes
-    detailed_route {*}$route_options
-    incr rounds
-}
-
-# A trunk that an antenna round routed again may have come back with a
-# jog below Metal4 (1 of 306 nets did in run S4). With the trunks held
-# fixed through the rounds, the second round ended in a segmentation fault
-# (run S5), so such nets are reported here and left to the clock tree
-# check.
-check_clock_trunks $report_dir/8_route_trunks.rpt
-
+# The antenna rounds of the next stage route again in sessions of their
+# own, so the trunks are checked here while they are as the trunk pass
+# left them.
+check_clock_trunks
 set_thread_count 4
-
-# ---------------------------------------------------------------------------
-# Checks and timing
-# ---------------------------------------------------------------------------
-
-check_antennas -report_file $report_dir/8_route_antenna.rpt
-
-set spef_file [file rootname $::env(OUT_DB)].spef
-extract_corner_parasitics $spef_file
-
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 > $report_dir/8_route_setup.rpt
-report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -sort_by_slack \
-    -digits 3 > $report_dir/8_route_hold.rpt
-write_summary 8_route
 
 write_db $::env(OUT_DB)

@@ -5,10 +5,11 @@
 # Detailed routing may take 8 threads when it runs alone
 ROUTE_THREADS ?= 4
 
-.PHONY: cts route min-area finish gds picture check-clock-tree
+.PHONY: cts droute route min-area finish gds picture check-clock-tree
 
 cts:    $(LKC_BUILD)/6_cts.odb
 route:  $(LKC_BUILD)/8_route.odb
+droute: $(LKC_BUILD)/8_0_droute.odb
 min-area: $(LKC_BUILD)/8_1_min_area.odb
 finish: $(LKC_BUILD)/final.odb
 gds:    $(LKC_BUILD)/final.gds
@@ -20,7 +21,8 @@ picture: $(LKC_BUILD)/final.png
 
 $(LKC_STAMPS)/cts.sha256:    $(LKC_BUILD)/5_stitch.odb flow/cts.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl
+$(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_0_droute.odb flow/antenna.tcl flow/clock_route.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/clock_route.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/finish.sha256: $(LKC_BUILD)/8_1_min_area.odb flow/finish.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/gds.sha256:    $(LKC_BUILD)/final.def flow/gds.py
 
@@ -33,16 +35,51 @@ $(LKC_BUILD)/6_cts.odb: $(LKC_STAMPS)/cts.sha256
 	IN_DB=$(LKC_BUILD)/5_stitch.odb OUT_DB=$@ $(OPENROAD) -log $(LKC_LOGS)/6_cts.log flow/cts.tcl
 
 # The global route database is written on the way to the detailed route
-$(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/route.sha256
+$(LKC_BUILD)/8_0_droute.odb: $(LKC_STAMPS)/route.sha256
 	@mkdir -p $(LKC_LOGS)
 	IN_DB=$(LKC_BUILD)/6_cts.odb OUT_DB=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
-	    $(OPENROAD) -log $(LKC_LOGS)/8_route.log flow/route.tcl
+	    $(OPENROAD) -log $(LKC_LOGS)/8_0_droute.log flow/route.tcl
 
-$(LKC_BUILD)/7_grt.odb: $(LKC_BUILD)/8_route.odb
+$(LKC_BUILD)/7_grt.odb: $(LKC_BUILD)/8_0_droute.odb
+
+# Antenna rounds, each in a session of its own, until none is left or for
+# three rounds
+ANTENNA_ROUNDS ?= 3
+
+$(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/antenna.sha256
+	@mkdir -p $(LKC_LOGS)
+	@set -e; input=$(LKC_BUILD)/8_0_droute.odb; round=1; \
+	while true; do \
+	    output=$(LKC_BUILD)/8_route_round_$$round.odb; \
+	    IN_DB=$$input OUT_DB=$$output ROUTE_THREADS=$(ROUTE_THREADS) \
+	        $(OPENROAD) -log $(LKC_LOGS)/8_route_round_$$round.log flow/antenna.tcl; \
+	    input=$$output; \
+	    if [ "$$(cat $(LKC_BUILD)/8_route_round_$${round}_antenna_nets.txt)" = 0 ] || [ $$round -ge $(ANTENNA_ROUNDS) ]; then break; fi; \
+	    round=$$((round + 1)); \
+	done; \
+	for suffix in .odb .spef _slow.spef _fast.spef; do \
+	    cp $(LKC_BUILD)/8_route_round_$${round}$$suffix $(LKC_BUILD)/8_route$$suffix; \
+	done
+
+# Patches, then a reroute of the nets whose pieces had no room for one,
+# for up to three rounds. The reroute starts from the unpatched database of
+# its round, and each round's reports are kept under its number.
+MIN_AREA_ROUNDS ?= 3
 
 $(LKC_BUILD)/8_1_min_area.odb: $(LKC_STAMPS)/min_area.sha256
 	@mkdir -p $(LKC_LOGS)
-	IN_DB=$(LKC_BUILD)/8_route.odb OUT_DB=$@ $(OPENROAD) -log $(LKC_LOGS)/8_1_min_area.log flow/min_area.tcl
+	@set -e; input=$(LKC_BUILD)/8_route.odb; round=1; \
+	while true; do \
+	    patched=$(LKC_BUILD)/8_1_patch_$$round.odb; \
+	    IN_DB=$$input OUT_DB=$$patched $(OPENROAD) -log $(LKC_LOGS)/8_1_patch_$$round.log flow/min_area.tcl; \
+	    if [ ! -s $(LKC_BUILD)/8_1_patch_$${round}_nets.txt ] || [ $$round -ge $(MIN_AREA_ROUNDS) ]; then break; fi; \
+	    rerouted=$(LKC_BUILD)/8_1_reroute_$$round.odb; \
+	    IN_DB=$$input OUT_DB=$$rerouted REROUTE_NETS=$(LKC_BUILD)/8_1_patch_$${round}_nets.txt \
+	        ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(LKC_LOGS)/8_1_reroute_$$round.log flow/min_area_reroute.tcl; \
+	    input=$$rerouted; \
+	    round=$$((round + 1)); \
+	done; \
+	cp $$patched $@
 
 $(LKC_BUILD)/final.odb: $(LKC_STAMPS)/finish.sha256
 	@mkdir -p $(LKC_LOGS)

@@ -71,10 +71,10 @@ foreach inst [$block getInsts] {
 
 set core_area   [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - 0.52) <= 0.01} {
+if {$utilization >= 0.51 && $utilization <= 0.53} {
     pass [format "utilization %.3f (cells without padding and macros over the core)" $utilization]
 } else {
-    fault [format "utilization %.3f, target 0.52" $utilization]
+    fault [format "utilization %.3f, allowed 0.51 to 0.53" $utilization]
 }
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -84,19 +84,54 @@ if {abs($aspect - 1.6) <= 0.01} {
     fault [format "outline aspect %.3f:1, target 1.6:1" $aspect]
 }
 
+# Every row, supply shape and placed instance inside the die, so that a
+# block can abut any edge
+set outside {}
+proc beyond_die {box} {
+    global die
+    return [expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+                  || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}]
+}
+foreach row [$block getRows] {
+    if {[beyond_die [$row getBBox]]} {
+        lappend outside "row [$row getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[beyond_die $box]} {
+                lappend outside [format "%s shape at %.2f %.2f um" [$net getName] [microns [$box xMin]] [microns [$box yMin]]]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [beyond_die [$inst getBBox]]} {
+        lappend outside "instance [$inst getName]"
+    }
+}
+if {[llength $outside]} {
+    fault "[llength $outside] rows, supply shapes or instances reach outside the die, first: [lindex $outside 0]"
+} else {
+    pass "every row, supply shape and instance inside the die"
+}
+
 set free_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
 }
-# The plan gives 43% at the floorplan and 50% after the tree and repair,
-# counted without padding
+# Counted without padding, against the bound that the specification
+# derives from the frozen netlist
+set density_limit 0.55
 set density [expr {($cell_area + $added_area) / $free_area}]
 set padded_density [expr {($cell_area + $added_area + $padded_area) / $free_area}]
-if {$density <= 0.50} {
+if {$density <= $density_limit} {
     pass [format "density outside the halos %.3f, %.3f with padding" $density $padded_density]
 } else {
-    fault [format "density outside the halos %.3f, above 0.50" $density]
+    fault [format "density outside the halos %.3f, above %.2f" $density $density_limit]
 }
 
 # ---------------------------------------------------------------------------

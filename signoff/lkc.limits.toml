@@ -66,3 +66,8 @@ max = 7
 [[goal]]
 figure = "bench_period_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 1,857.12 x 1,160.46 um, 1.6:1, at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2155114

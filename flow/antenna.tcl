@@ -1,0 +1,73 @@
+# ===========================================================================
+# antenna.tcl  one antenna round on the routed lkc
+# ===========================================================================
+
+source flow/common.tcl
+
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+prepare_timing constraints/func.sdc
+pad_wide_cells
+
+source flow/clock_route.tcl
+
+set stage [file rootname [file tail $::env(OUT_DB)]]
+
+# ---------------------------------------------------------------------------
+# Diodes and reroute
+# ---------------------------------------------------------------------------
+
+# Each round is a session of its own, whose detailed route is the first of
+# the session. Rounds run after the full route in its session brought one
+# trunk back with Metal3 jogs near two leaf buffers, far from any new
+# diode (run S6), and with the trunks fixed the second such round ended in
+# a segmentation fault (run S5). The trunks are fixed wires through the
+# route here, as in the full pass, and the check below stops the stage on
+# any trunk wire below Metal4.
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    legalize_diodes
+
+    set trunks [clock_trunk_nets]
+    foreach net $trunks {
+        set_wire_type $net FIXED
+    }
+    if {[info exists ::env(ROUTE_THREADS)]} {
+        set_thread_count $::env(ROUTE_THREADS)
+    }
+    detailed_route -output_drc $report_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+    set_thread_count 4
+    foreach net $trunks {
+        set_wire_type $net ROUTED
+    }
+}
+
+check_clock_trunks
+
+# ---------------------------------------------------------------------------
+# Checks and timing
+# ---------------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
+set channel [open [file rootname $::env(OUT_DB)]_antenna_nets.txt w]
+puts $channel $antenna_nets
+close $channel
+
+set spef_file [file rootname $::env(OUT_DB)].spef
+extract_corner_parasitics $spef_file
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_setup.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -sort_by_slack \
+    -digits 3 > $report_dir/${stage}_hold.rpt
+
+set summary [open $report_dir/$stage.rpt w]
+puts $summary [format "%-24s %10.3f ns" "setup WNS, slow" [sta::worst_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "hold WNS, slow"  [sta::worst_slack -min -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "hold WNS, fast"  [sta::worst_slack -min -corner fast]]
+puts $summary [format "%-24s %10d"      "antenna nets"    $antenna_nets]
+close $summary
+puts [exec cat $report_dir/$stage.rpt]
+
+write_db $::env(OUT_DB)
