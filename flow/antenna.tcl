@@ -17,15 +17,18 @@ set stage [file rootname [file tail $::env(OUT_DB)]]
 # Diodes and reroute
 # ---------------------------------------------------------------------------
 
-# Each round is a session of its own, whose detailed route is the first of
-# the session. Rounds run after the full route in its session brought one
-# trunk back with Metal3 jogs near two leaf buffers, far from any new
-# diode (run S6), and with the trunks fixed the second such round ended in
-# a segmentation fault (run S5). The trunks are fixed wires through the
-# route here, as in the full pass, and the check below stops the stage on
-# any trunk wire below Metal4.
+# No trunk net breaks an antenna rule, but the router repairs the space
+# round each new diode and takes up every wire in that region, trunks
+# included. A diode placed beside a leaf buffer of a core trunk (net15431
+# at 1640.2 635.0 um) brought the trunk back with two Metal3 pin jogs, in
+# run S6 and again in a separate session on its copy. The trunks are
+# therefore fixed wires through the round's route, as in the full pass,
+# and the check below stops the stage on any trunk wire below Metal4.
+# Each round is a session of its own, whose route is the first of the
+# session: with the trunks fixed, a second round in the session of the
+# first ended in a segmentation fault (run S5).
 if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     legalize_diodes
 
     set trunks [clock_trunk_nets]

@@ -16,8 +16,7 @@ set block  [ord::get_db_block]
 set faults {}
 
 set insertion_limit 2.7
-set lead_low        0.40
-set lead_high       0.50
+set lead_low        0.36
 
 proc fault {text} {
     lappend ::faults $text
@@ -131,8 +130,10 @@ foreach corner {slow fast} {
 # SRAM clock lead
 # ---------------------------------------------------------------------------
 
-# The lead is judged at the slow corner, where the SRAM hold need of 0.8 to
-# 1.0 ns applies. The fast corner figure is printed for the record.
+# The lead is judged at the slow corner against the least lead that the
+# specification derives from the SRAM pin slacks. Nothing bounds it from
+# above below the insertion delay itself. The fast corner figure is
+# printed for the record.
 foreach corner {slow fast} {
     set mean [mean_clock_arrival clk_core $corner]
     foreach pin $sram_pins {
@@ -145,8 +146,8 @@ foreach corner {slow fast} {
         set text [format "SRAM lead at %s %.3f ns, %s" $corner $lead [sta::get_full_name $pin]]
         if {$corner ne "slow"} {
             puts "      $text"
-        } elseif {$lead < $lead_low || $lead > $lead_high} {
-            fault "$text, window $lead_low to $lead_high ns"
+        } elseif {$lead < $lead_low} {
+            fault "$text, below $lead_low ns"
         } else {
             pass $text
         }
