@@ -6,6 +6,7 @@ PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
+.PHONY: exit-report exit-report-selftest instance-count
 
 include flow/flow.mk
 include flow/dft.mk
@@ -69,6 +70,36 @@ final-scan-sim: $(LKC_BUILD)/final.v
 
 four-state:
 	sh scripts/four_state_sim.sh
+
+# ---------------------------------------------------------------------------
+# Exit report and instance count
+# ---------------------------------------------------------------------------
+
+EXIT_DB   ?= $(LKC_BUILD)/final.odb
+EXIT_WORK  = $(LKC_BUILD)/exit_selftest
+COUNT_DB  ?= $(LKC_BUILD)/5_place.odb
+
+exit-report: $(EXIT_DB)
+	tclsh scripts/exit_report.tcl $< $(dir $<)reports/exit_report.rpt
+
+# Each bad copy must fail its own part and name the object that was changed
+exit-report-selftest: $(EXIT_DB)
+	@mkdir -p $(EXIT_WORK)
+	@for part in trunks tracks padding; do \
+	    IN_DB=$< OUT_DB=$(EXIT_WORK)/bad_$$part.odb $(OPENROAD) tests/cases/exit_bad_$$part.tcl \
+	        > $(EXIT_WORK)/bad_$$part.log 2>&1 || { echo "FAIL  bad $$part input not written"; exit 1; }; \
+	    changed=$$(sed -n 's/^changed //p' $(EXIT_WORK)/bad_$$part.log); \
+	    [ -n "$$changed" ] || { echo "FAIL  bad $$part input names no object"; exit 1; }; \
+	    if tclsh scripts/exit_report.tcl $(EXIT_WORK)/bad_$$part.odb $(EXIT_WORK)/bad_$$part.rpt > /dev/null; then \
+	        echo "FAIL  exit report passed the bad $$part input"; exit 1; \
+	    fi; \
+	    grep -E "^$$part +FAIL" $(EXIT_WORK)/bad_$$part.rpt && grep -qF "$$changed" $(EXIT_WORK)/bad_$$part.rpt \
+	        || { echo "FAIL  bad $$part input ($$changed) not reported"; exit 1; }; \
+	done
+	@echo "exit report fails on every bad input"
+
+instance-count: $(COUNT_DB)
+	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl
 
 # ---------------------------------------------------------------------------
 # Reference model

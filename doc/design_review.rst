@@ -11,7 +11,9 @@ Gangtok-LKC Design Review
 
 The plan was reviewed against the requirements by readers who had no part
 in it, each working concrete cases through it. A second review of the
-interface added the cases S1 to S6. The table keeps every case that held,
+interface added the cases S1 to S6. The cases M1 to M3 are mutants that
+the sign-off mutants check keeps as survivors, each with the reason why no
+port shows it. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -35,8 +37,9 @@ not been run on the design at the commit that the README names.
        port A never reads the word that port B writes. The E read-ahead is
        skipped where its address equals the word being written.
      - Runs workload and table_traffic read estimates back while the
-       smoother runs; the same-word assertion in lkc_sram_2p stops any run
-       in which the ports meet.
+       smoother runs, and run misplaced_start sends the index back so that
+       the read-ahead meets the write-back; the same-word assertion in
+       lkc_sram_2p stops any run in which the ports meet.
    * - R2
      - high
      - A table write in a free cycle lands after the read-ahead of word
@@ -144,7 +147,10 @@ not been run on the design at the commit that the README names.
        stopped-stream read loads its own result register, and a
        stopped-stream write to a waiting word reloads that register.
      - Run table_traffic, stopped phase (positions 245 to 249, and six
-       writes as the stream restarts).
+       writes as the stream restarts). A restart swept one sample period
+       at a time, with the core clock phase held, brings the first
+       bin_tick one or two cycles after the service of a write to
+       position 246, while the word is still at the SRAM pins.
    * - S3
      - medium
      - Back-to-back table loads overrun the holding registers.
@@ -174,3 +180,57 @@ not been run on the design at the commit that the README names.
        cycle.
      - Runs reset_ring (a packet in the first ring cycle after the reset
        is not forwarded) and ring_protocol (short and cut-short packets).
+   * - M1
+     - low
+     - Mutant: the term bin_3 && writes_3 of ahead_collides in
+       lkc_table_access inverted. After an index jump the E read-ahead
+       then reads the word that port B writes, and the reads for
+       unmarked steps that write nothing are skipped.
+     - None needed. Both changes reach only the waiting registers of
+       unmarked steps (positions 250 to 252 after a start seven samples
+       into a frame), which no output, write-back or estimate read uses.
+       The kit's model returns the old word for the same-word read, and
+       an undefined word there would change no port either. Only the
+       macro's rule is broken.
+     - Run misplaced_start, whose start seven samples into a frame brings
+       the ports onto words 95 and 223; with the mutant the same-word
+       assertion stops the run. The mutants check reads the RTL without
+       assertions, so it keeps the mutant as a survivor.
+   * - M2
+     - low
+     - Mutant: the FFT step flag out_step loses its reset and only
+       follows the step input at clock edges.
+     - None needed. In a core reset the FIFO read side is in reset too,
+       so the step input is low and the flag clears at the first edge
+       inside the reset. At that edge every register that reads the flag
+       is reset or cleared, except the Cinv word for the next step, which
+       every later step loads again. A reset held across an edge, which
+       the synchronisers ensure in the functional mode, therefore leaves
+       no difference at the ports.
+       Only a pulse shorter than a core cycle with test_mode high lets a
+       flag set before the pulse reach the first edge after it. That
+       edge then sees a step with no bin. The waiting words and the C
+       word that it loads are loaded again before the first marked bin,
+       and bin_tick, the period count and the flag follow out_bin, which
+       keeps its reset. The idle counter stays at zero one cycle longer,
+       so a stopped-stream access is served one core cycle later, and
+       that reaches the ring only through the asynchronous acknowledge,
+       whose delay the interface leaves open. No port therefore shows a
+       departure from the specification.
+     - None at the ports; the reasoning above. Runs reset_core and
+       ring_protocol hold every reset across several edges.
+   * - M3
+     - low
+     - Mutant: the test_mode select of the core reset synchroniser
+       (u_reset_core) inverted, so the functional mode takes the reset
+       pin directly and the test mode takes the synchronised reset.
+     - None needed in the testbench. The core domain then leaves reset
+       two core edges earlier in the functional mode and two edges later
+       in test mode. The FIFO keeps its own reset synchronisers, and a
+       sample needs several core edges after the reset to pass the FIFO,
+       so the first sample reaches the FFT at the same edge either way, and
+       a ring access held across the reset is only accepted earlier or
+       later, which reaches the ring through the asynchronous
+       acknowledge. A zero-delay simulation cannot show the metastable
+       release that the synchroniser prevents.
+     - None at the ports; the reasoning above.

@@ -46,25 +46,28 @@ checks. Scan shift is timed from ``lkc_shift.sdc`` on the netlist.
 ===================
 
 The outline is 1,857.12 by 1,160.46 um, and the die and core are the same
-rectangle. Pins on the west and east edges are on Metal3, pins on the
-north and south edges on Metal4, and the sample clock pin is on Metal5.
+rectangle. Pins on the west and east edges are on Metal3 at a pitch of
+2.1 um, pins on the north and south edges on Metal4 at a pitch of 2.4 um,
+and the sample clock pin is on Metal5.
 
-.. table:: Pin edges
+Along each edge the pins stand in the order below, from south to north on
+the west and east edges and from west to east on the north and south
+edges. Bus bits run from bit 0 upwards. The centre of every pin is listed
+in ``lkc_pins.txt`` (run S6).
 
-   ======== ================================================================= ==========
-   Edge     Pins                                                              Layer
-   ======== ================================================================= ==========
-   west     smp_i, smp_q, smp_valid, smp_start, rst_smp_n; clk_smp            Metal3; Metal5
-   east     bin_i, bin_q, bin_valid, bin_first, bin_tick                      Metal3
-   north    clk_core, rst_core_n                                              Metal4
-   south    clk_ring, rst_ring_n, ring_*, scan_en, test_mode, scan_in, scan_out Metal4
-   ======== ================================================================= ==========
+.. table:: Pin order
 
-The supply pins are the block's TopMetal1 straps, 5 um wide, VDD and VSS
-alternating at 49.2 um, running the full height of the block. TopMetal2
-is free for the SoC, which feeds the block by vias from its TopMetal2
-onto these straps. Every fourth Metal5 track between the block's Metal5
-straps carries no shape of the block, for the SoC's own routes across it.
+   ======== ===================================================== ====================== ================
+   Edge     Pins in order                                         Span (um)              Layer
+   ======== ===================================================== ====================== ================
+   west     smp_i, smp_q, smp_valid, clk_smp, smp_start,          y 528.78 to 583.38     Metal3, clk_smp
+            rst_smp_n                                                                    on Metal5
+   east     bin_i, bin_q, bin_valid, bin_first, bin_tick          y 564.48 to 635.88     Metal3
+   north    rst_core_n, clk_core                                  x 923.52 to 928.80     Metal4
+   south    clk_ring, rst_ring_n, ring_node_id, ring_in_data,     x 945.12 to 1,043.52   Metal4
+            ring_in_valid, ring_out_data, ring_out_valid,
+            scan_en, test_mode, scan_in, scan_out
+   ======== ===================================================== ====================== ================
 
 The Metal1 rails of the top and bottom rows are centred on the outline,
 so half a rail (0.22 um) lies outside the outline at the north and south
@@ -96,8 +99,148 @@ uses for balancing.
 4. Power
 ========
 
-The static IR drop figure of the sign-off run is computed with every
-TopMetal1 strap fed at its full length, which stands for a SoC TopMetal2
-grid that crosses the straps at a pitch well below the strap length. The
-SoC's real feed pitch is not known here, so the figure is an estimate of
-the block's own share, and the SoC's drop adds to it.
+The supply pins are the block's TopMetal1 straps, 5 um wide and running
+the full height of the block. Each net has 19 straps at a pitch of
+98.4 um, VDD from x = 15.86 um and VSS from x = 65.06 um (left edges), so
+the nets alternate every 49.2 um. TopMetal2 holds nothing of the block.
+The SoC feeds the block by vias from its own TopMetal2 straps onto these
+straps.
+
+The specification limits the block's own static IR drop to 3% of 1.2 V
+(36 mV) on each rail, counted from the feed points on the TopMetal1
+straps to the cell rails. The SoC's drop down to the feed points adds to
+it and belongs to the SoC's budget. The sign-off run computes the block's
+drop with every TopMetal1 strap fed along its full length, which stands
+for a SoC TopMetal2 grid that crosses the straps at a pitch well below the
+strap length. The figures of run S6 rest on that assumed feed, so they
+are estimates. They are given below.
+
+.. table:: Static IR drop of the block (run S6, assumed feed)
+
+   ====== ============ ============== ==============
+   Rail   Worst drop   Average drop   Worst, of 1.2 V
+   ====== ============ ============== ==============
+   VDD    9.17 mV      1.42 mV        0.76%
+   VSS    8.29 mV      1.44 mV        0.69%
+   ====== ============ ============== ==============
+
+The SoC's TopMetal2 feed pitch is not known yet. The drop with feed points
+at the real crossings of the SoC's TopMetal2 straps with the block's
+straps will come from the closing run, once the SoC gives that pitch.
+
+5. Reserved Metal5 tracks
+=========================
+
+Metal5 carries the block's horizontal supply straps, 1.64 um wide, VDD and
+VSS alternating every 16.8 um from y = 0.02 um, 69 in all. Between two
+straps every fourth Metal5 track is reserved for the SoC's own routes
+across the block. On the 0.42 um track grid the reserved tracks lie at
+y = 3.36 + 1.68 n um from the lower edge of the outline, leaving out the
+positions under a strap or within its spacing. There are eight in each
+gap between straps and nine above the top strap, 553 in all (run S6).
+
+The block has no wire, via, strap, pin or fill on a reserved track, and
+its router is blocked on every one across the full width. The exit report
+of run S6 (``make exit-report``) finds none of the block's 22,898 Metal5
+shapes on or beside a reserved track.
+
+The abstract of run S6 obstructs Metal5 over the whole outline, as it does
+every layer that the block uses, so it does not yet leave the reserved
+tracks open as the specification requires. An abstract with the tracks
+open will come from the closing run.
+
+6. Ring node number
+===================
+
+The four copies differ only in ``ring_node_id``, a 4-bit input on the south
+edge. The SoC ties it in each copy to the node number that its ring map
+gives that copy. The node takes a packet whose header bits 7 to 4 equal
+``ring_node_id`` and forwards every other packet unchanged, so the four
+values must differ from each other and from every other node on the ring.
+Every value from 0 to 15 can be used, since none is reserved or broadcast.
+
+The input is timed as a ring-domain input with the 20 ns budget of the
+ring pins, so a tie-off needs no timing of its own. It must not change
+while packets pass.
+
+7. Resets
+=========
+
+Each clock domain has its own active-low reset pin (``rst_smp_n``,
+``rst_core_n``, ``rst_ring_n``), which the SoC can assert at any time and
+without a running clock. Assertion clears the domain's registers at once,
+except the registers at the SRAM pins, which are cleared on the core clock
+edges while the core reset lasts. Release passes through a two-stage
+synchroniser in the domain, so the domain leaves reset on the second
+rising edge of its own clock after the pin rises. The reset pins have no
+timing budget in the functional mode. With ``test_mode`` high the
+synchronisers are bypassed and each pin acts on its registers directly.
+
+After power-up the SoC brings the block up as follows.
+
+1. Hold the three reset pins low until the three clocks run.
+2. Release them in any order. The FIFO takes samples only when both the
+   sample and the core domain are out of reset, and the core discards
+   samples up to the next ``smp_start``.
+3. Once the core and ring domains are out of reset, load C and Cinv
+   through the ring and write CONTROL and SHIFT. A table load while the
+   core is in reset is refused with CORE_RESET, and after a ring reset the
+   node answers BUSY until the core has confirmed that the link is idle.
+4. Start the sample stream. Bins leave from the first complete period
+   after an ``smp_start``, and the estimates start from zero, because the
+   core reset clears the estimate-valid flag.
+
+Each domain can also be reset alone. The outcome is specified in section 6
+of the Interface Specification, and what it means for the SoC is given
+below.
+
+.. table:: Reset of one domain, as seen by the SoC
+
+   ============ ========================================================================================
+   Reset        Seen at the ports, and what the SoC does
+   ============ ========================================================================================
+   rst_smp_n    The period cut short gives no bins, and the bins of the period before it, which leave only
+                while samples enter, can be cut short too. Bins resume from the first complete period
+                after the next ``smp_start``. Tables, estimates and control bits stay.
+   rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused with
+                CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is cleared, so
+                the estimate restarts from zero. Bins resume as after a sample reset.
+   rst_ring_n   ``ring_out_valid`` stays low, so the node forwards no packet while the reset lasts and the
+                ring is broken at this copy. At the next period boundary the core takes the reset
+                values (enable 0, freeze 0, a = 4), so the bins leave uncancelled until the SoC writes
+                CONTROL and SHIFT again. A table access that the core has not yet served is cancelled.
+   ============ ========================================================================================
+
+8. Scan
+=======
+
+Every flop is a scan flop on one of eight chains, which are stitched by
+location after placement. No chain crosses a clock domain, so none needs
+a lockup latch. The chains of run S6 are listed below.
+
+.. table:: Scan chains (run S6)
+
+   ====== ============ ============= ========== =======
+   Chain  Input        Output        Clock      Flops
+   ====== ============ ============= ========== =======
+   0      scan_in[0]   scan_out[0]   clk_core   664
+   1      scan_in[1]   scan_out[1]   clk_core   664
+   2      scan_in[2]   scan_out[2]   clk_core   663
+   3      scan_in[3]   scan_out[3]   clk_core   663
+   4      scan_in[4]   scan_out[4]   clk_core   663
+   5      scan_in[5]   scan_out[5]   clk_core   663
+   6      scan_in[6]   scan_out[6]   clk_smp    247
+   7      scan_in[7]   scan_out[7]   clk_ring   196
+   ====== ============ ============= ========== =======
+
+In shift mode ``scan_en`` and ``test_mode`` are high and all three clocks
+run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
+gate, so every gated clock runs while the chains shift, and the reset pins
+must be held high. Each chain end is timed with 2 ns outside the block
+against its own chain's clock, in both modes' constraints. The shift
+simulation of run S6 passes through every chain of the final netlist.
+
+The order of the flops in each chain is written by the stitch stage to
+``scan_chains.txt`` in the build folder and is not among the committed
+views. It follows the placement, so the order for the test patterns will
+come from the closing run.

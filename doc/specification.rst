@@ -29,6 +29,39 @@ whose instance count came nearest the planned 33,000 at the trial
 synthesis. Every format
 below is given for any W in that range.
 
+Measured on the databases of run S6 (``make instance-count``), whose
+floorplan and placement were built in run S3, the planned size of about
+33,000 instances becomes 43,199 instances at the floorplan and 51,420
+after placement, at width 12 and with the function unchanged. Placement
+adds one tie cell for every constant pin (3,948 of them on the reset pins
+of flops without a reset, 1,274 on SRAM pins), a buffer at every data port
+and the repair buffers. Most of the logic belongs to the five complex
+multipliers. The combinational fan-in of their registers holds about
+27,100 of the placed cells, from 4,170 for a twiddle multiplier to 8,217
+for the leakage multiplier of the canceller. After the clock tree, hold
+repair and routing the block holds 54,296 standard cells and the six
+macros, filler not counted.
+
+The counts by kind in the floorplan and placed databases of run S6 are
+given below, with the cell area of the placed block.
+
+.. table:: Instances of run S6 by kind
+
+   ======================================== ========== ========== ===============
+   Kind                                     Floorplan  Placed     Placed area
+                                                                  (um2)
+   ======================================== ========== ========== ===============
+   flops (scan flops from the scan stage)   4,423      4,423      280,878
+   clock gates                              21         21         648
+   tie cells                                2          5,239      38,023
+   buffers and inverters from synthesis     4,475      4,475      26,739
+   port buffers                             0          85         617
+   repair buffers                           0          2,899      23,130
+   other logic                              34,272     34,272     324,132
+   SRAM macros                              6          6          484,044
+   total                                    43,199     51,420     1,178,209
+   ======================================== ========== ========== ===============
+
 2. Clocks, resets and modes
 ===========================
 
@@ -76,6 +109,34 @@ Registers that drive SRAM address, data and enable pins have no
 asynchronous reset. They are cleared synchronously to ``clk_core``, so an
 asynchronous reset assertion never changes an SRAM input inside its hold
 window. The stored tables survive a core reset.
+
+At power-up the SRAM pin registers hold arbitrary values until the first
+``clk_core`` edge inside the core reset clears them. Those of the FFT
+delays are cleared at every edge while ``core_rst_n`` is low, and those of
+the canceller tables while the clear register of ``lkc_table_access`` is
+set, which is from the reset until the first edge after it. At every edge
+before the clear each macro port can therefore make one arbitrary access:
+a write of any word with any data, a read, or in a two-port macro a read
+of the word that port B writes at the same edge, whose result the macro
+leaves undefined. A word read in this way is never used, because every
+register that takes an SRAM output is loaded again before the first marked
+bin. The outcome for each table is given below. The same-word check in
+``lkc_sram_2p`` is armed at the first edge after the core reset has ended,
+by which time every pin register has been cleared.
+
+.. table:: Power-up accesses
+
+   ======================== ================================================================
+   Table                    Outcome of a power-up access
+   ======================== ================================================================
+   FFT delays 128 and 64    a word may change, and every word is written by the first
+                            marked frame before a marked bin uses it
+   C and Cinv               a word may change, and the tables hold undefined words at
+                            power-up in any case until they are loaded over the ring
+   E (real, imaginary)      a word may change, and the estimate-valid flag is clear after
+                            the core reset, so the stored estimate is not used until a
+                            complete period has written every word
+   ======================== ================================================================
 
 2.3 Modes
 ---------
@@ -488,11 +549,17 @@ The RTL is frozen at commit 9dcc7fb, and the outline with it. The frozen
 netlist has 632,407 um2 of standard cells, counted as above, and
 484,044 um2 of macros (floorplan report of run D2). The outline is
 1,857.12 by 1,160.46 um (307 rows of 3.78 um and 3,869 sites of 0.48 um),
-1.600:1, which holds the frozen netlist at 51.8% utilization. The die and
-the core are the same rectangle. The floorplan stage derives the outline
-from each netlist again and stops when the utilization in the frozen
-outline leaves 51% to 53%. After the freeze an RTL change needs a reason
-from a report, a review or a failing test.
+1.600:1. The Metal1 rails are centred on the row edges, so rows that
+reach the north and south edges would put half a rail (0.22 um) outside
+the die, and the wells of the cells at the west and east ends of the rows
+reach 0.24 um past their outline. No block could then abut those edges.
+The core therefore starts one row (3.78 um) inside the north and south
+edges and one site (0.48 um) inside the west and east edges. It is
+1,856.16 by 1,152.90 um (305 rows of 3,867 sites), which holds the frozen
+netlist at 52.2% utilization (floorplan report of run S8). The floorplan stage
+derives the outline from each netlist again and stops when the
+utilization in the frozen outline leaves 51% to 53%. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 .. table:: Macro placement
 
@@ -515,6 +582,18 @@ clock pin is at the middle of the north edge, between the two north
 macros. The ring, ring clock and scan pins are in the matching gap on the
 south edge. Macro halos are 40 um. The placement density is set from the
 area outside the halos.
+
+The architecture planned the cells to fill about 43% of the rows outside
+the halos at the floorplan and about 50% after the clock tree and repair,
+for 502,000 um2 of cells. The frozen netlist is larger (section 1), and
+its cells fill 44.5% of the 1,419,594 um2 of rows outside the halos at the
+floorplan (run S8). The clock tree, hold buffers, repair and antenna
+diodes added 20% to the cell area in run S6 (from 0.441 to 0.531 of the
+rows), which is the growth that the kit's tree and repairs are known to
+bring. The density outside the halos after routing is therefore expected
+at 0.445 times 1.20, or 0.53, and is held to at most 0.55, which leaves 5
+points of that growth as margin. Run S6 routed without a violation of the
+router at 0.531.
 
 Every cell with six or more signal pins (every pin but supplies, the clock
 included) gets one placement site of padding on each side. The masters are
@@ -545,33 +624,92 @@ the routed estimates. Metal2 and Metal4 end at the SRAMs, so a vertical
 net between logic north and south of a macro runs round its end, and such
 detours only show once the nets are routed.
 
-The detailed router leaves stacked-via pads as pieces of Metal2 to Metal4
-of 0.21 by 0.29 um, under the kit's minimum area of 0.144 um2, and does not
-report them. A stage after routing (``flow/min_area.tcl``) finds every
-piece of a net on Metal2 to Metal5 whose area is under the minimum, and
-adds a patch of the piece's width along the preferred direction of its
-layer, centred or flush with either end, wherever it keeps spacing to all
-other shapes.
+The kit's technology LEF gives Metal2 to Metal5 a minimum area of
+0.144 um2, and the detailed router reads it (its constraint report lists
+an area of 144,000 nm2 on each of these layers). The router mends a
+minimum-area miss only with patch rectangles added to a net's wire, and
+in this design it wrote none: the routed database of run S6 holds no
+patch, and its last routing pass reported no violation. The router's own
+checker, run alone on that database (``drt::check_drc``), does mark the
+stacked-via pads as minimum-area violations, 89 of them in a 20 by 20 um
+window at the C table, so the pads are missed by the check inside the
+routing passes only. Why that check passes them was not found. A stacked
+via leaves a pad of 0.21 by 0.29 um (0.061 um2) on each layer that it
+crosses without a wire, some 48,000 of them on Metal2 to Metal4 in run S2.
+
+A stage after routing (``flow/min_area.tcl``) therefore finds every piece
+of a net on Metal2 to Metal5 whose area is under the minimum, counting
+patches already made, and adds a patch of the piece's width along the
+preferred direction of its layer, centred or flush with either end,
+wherever it keeps spacing to all other shapes. A piece with no room for a
+patch has its net routed again in a session of its own
+(``flow/min_area_reroute.tcl``), starting from the unpatched database of
+that round, and the patch stage runs again, for up to three rounds. The
+router reads patch rectangles of a patched database as violations
+(270,000 of them on a copy of run S6), which is why each reroute starts
+from the unpatched database.
 
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree
 buffers, inverters or clock gates. They are detail-routed first and alone,
 with Metal4 to Metal5 as the routing range, so that the router reaches the
 Metal1 buffer pins by via stacks only. They are then held as fixed wires
-while every other net is routed, and released for antenna repair. Clusters
-hold at most 8 sinks. A clock gate drives its own
-buffered subtree and at most six flops directly. The SRAM clock pins lead
-the register mean by 0.4 to 0.5 ns, because the SRAM inputs need 0.8 to
-1.0 ns of hold at the slow corner. Each macro's clock pins hang on a
+while every other net is routed. Each later detailed route (an antenna
+round or a minimum-area reroute) runs in a session of its own, with the
+trunks again held as fixed wires, and the stage stops if any trunk wire
+lies below Metal4. In run S6 the antenna rounds ran in the session of the
+full route, and one of them brought a trunk back with two Metal3 jogs at
+two leaf buffers, where no diode was placed and no trunk net broke an
+antenna rule (no trunk net is among the antenna violators after the full
+route). The same round in a session of its own, on a copy of that run,
+left every trunk on Metal4 and Metal5.
+
+Clusters hold at most 8 sinks. A clock gate drives its own buffered
+subtree and at most six flops directly.
+
+The SRAM inputs need 0.8 to 1.0 ns of hold at the slow corner, so the SRAM
+clock pins lead the register mean. Each macro's clock pins hang on a
 buffer of their own just outside the halo, whose tap on the tree and
 drive strength are chosen by timing each candidate at the slow corner,
-with taps within 300 um tried first. The target is 0.43 ns, below the
-middle of the window, because the extracted lead of the FFT delay SRAMs
-came out about 0.04 ns longer than the clock tree stage's estimate. The
+with taps within 300 um tried first. The target is 0.43 ns, and the
 choice is made again after timing repair for any macro whose lead is more
-than 15 ps off the target. Every
-SRAM output goes straight into a register placed at the pin. Core clock insertion delay is at most 2.7 ns
-at the slow and fast corners.
+than 15 ps off the target. Routing moves each lead by up to 0.04 ns from
+the clock tree stage's figure.
+
+The plan's window of 0.4 to 0.5 ns for the lead was a planning figure.
+The lead is held instead to the least value that keeps 0.1 ns of hold
+slack at every SRAM input at both corners, derived from the slacks that
+run S6 measured at every SRAM pin. A lead that is shorter by d lowers the
+slow-corner hold slack at that macro's inputs by d and its fast-corner
+slack by about d/k, where k is the ratio of the slow to the fast lead
+(2.1 to 2.2). The same change lowers the read path's setup slack by d,
+and a longer lead lowers the input setup and the output hold slack. The
+following table gives the measured figures.
+
+.. table:: SRAM leads and worst slacks at the SRAM pins, run S6 (ns)
+
+   ============ ========= ========= ============ ============ ============= =============== =========
+   Macro        Lead slow Lead fast Input hold,  Input hold,  Read setup,   Input setup,    Least
+                                    slow         fast         slow          slow            lead
+   ============ ========= ========= ============ ============ ============= =============== =========
+   estimate im  0.464     0.213     0.347        0.134        1.219         4.782           0.272
+   estimate re  0.432     0.194     0.386        0.166        1.102         4.580           0.162
+   C            0.384     0.177     0.278        0.089        1.163         4.726           0.291
+   Cinv         0.434     0.198     0.349        0.135        1.509         4.696           0.238
+   delay 128    0.501     0.238     0.246        0.136        1.562         4.253           0.355
+   delay 64     0.481     0.230     0.309        0.164        1.488         5.097           0.272
+   ============ ========= ========= ============ ============ ============= =============== =========
+
+The least lead of a macro is its lead less the smaller of its slow hold
+slack and k times its fast hold slack, plus the 0.1 ns kept. The largest
+of these, 0.355 ns, is rounded to 0.36 ns and held for every macro. The
+read path's setup slack (at least 1.10 ns) does not bind above that. No
+bound applies from above below the insertion delay, because the input
+setup slack (at least 4.25 ns) and the output hold slack at the fast
+corner (at least 1.51 ns, about 3.3 ns of slow lead) exceed it.
+
+Every SRAM output goes straight into a register placed at the pin. Core
+clock insertion delay is at most 2.7 ns at the slow and fast corners.
 
 9. Units
 ========

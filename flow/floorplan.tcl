@@ -72,18 +72,22 @@ puts [format "outline %.2f x %.2f um, derived from this netlist %.2f x %.2f um" 
     $die_width $die_height $derived_width $derived_height]
 
 # The Metal1 rails are centred on the row edges, so rows that reached the
-# north and south edges put half a rail outside the die. The core therefore
-# starts one row inside both edges, and the utilization is taken on it.
-set core_inset  $row_height
-set core_width  $die_width
-set core_height [expr {$die_height - 2 * $core_inset}]
+# north and south edges put half a rail outside the die, and the wells of
+# the cells at the west and east ends reach 0.24 um past their outline. The
+# core therefore starts one row inside the north and south edges and one
+# site inside the west and east edges, and the utilization is taken on it.
+set core_inset_x $site_width
+set core_inset_y $row_height
+set core_width   [expr {$die_width - 2 * $core_inset_x}]
+set core_height  [expr {$die_height - 2 * $core_inset_y}]
 set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$frozen_utilization < 0.51 || $frozen_utilization > 0.53} {
     error [format "utilization %.3f in the frozen outline, allowed 0.51 to 0.53" $frozen_utilization]
 }
 
 initialize_floorplan -die_area  [list 0 0 $die_width $die_height] \
-                     -core_area [list 0 $core_inset $core_width [expr {$die_height - $core_inset}]] \
+                     -core_area [list $core_inset_x $core_inset_y \
+                                      [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]] \
                      -site CoreSite
 
 # Tracks on the cell grid of the kit: the platform's own pitches miss it

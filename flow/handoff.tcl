@@ -50,7 +50,7 @@ if {$view in {lib sdc}} {
     read_spef -corner $corner $::env(IN_SPEF)
 
     set ::clock_tree_built 1
-    set mode [expr {$view eq "sdc" ? $::env(HANDOFF_MODE) : "func"}]
+    set mode $::env(HANDOFF_MODE)
     read_sdc constraints/$mode.sdc
 }
 
@@ -75,7 +75,41 @@ if {$view eq "lib"} {
         sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
     }
 
-    write_timing_model -library_name lkc_$corner $out_file
+    # The model is nominal at its corner. write_timing_model sets the OCV
+    # derates aside anyway, and the top level derates the model's delay arcs
+    # with its own factors, so they are removed here as well and the
+    # latency printed below is the one that the model carries.
+    unset_timing_derate
+    report_clock_latency -clocks [all_clocks] -digits 3
+
+    set library [expr {$mode eq "func" ? "lkc_$corner" : "lkc_${mode}_$corner"}]
+    write_timing_model -library_name $library -cell_name lkc $out_file
+
+    # The supply ports come out as plain inputs. They are turned into pg_pin
+    # groups on the corner's voltage, as the abstract has them, so that the
+    # top level does not see them as unconnected signal inputs.
+    set voltage [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
+    set channel [open $out_file]
+    set text [read $channel]
+    close $channel
+    set maps ""
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set type [$bterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set name [$bterm getName]
+        set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+        append maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);\n"
+        set pattern "pin\\(\"$name\"\\) \\{\\s+direction : input;\\s+capacitance : \[0-9.\]+;\\s+\\}"
+        set group "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }"
+        if {![regsub $pattern $text $group text]} {
+            error "the model has no plain pin $name to turn into a pg_pin"
+        }
+    }
+    regsub {library \([^)]+\) \{\n} $text "&$maps" text
+    set channel [open $out_file w]
+    puts -nonewline $channel $text
+    close $channel
+
     mark_generated $out_file "/*" "*/"
 }
 
@@ -86,8 +120,57 @@ if {$view eq "lib"} {
 # Every layer that holds a shape is blocked over the whole block, and the
 # pins stay on their own layers at the edge.
 if {$view eq "lef"} {
+    source flow/pdn_tracks.tcl
     read_db $::env(IN_DB)
     write_abstract_lef -bloat_occupied_layers $out_file
+
+    # The reserved Metal5 tracks are cut out of the Metal5 obstruction,
+    # each with the room of a minimum-width wire and its spacing on both
+    # sides, so that the SoC can route on them. The obstruction is given the
+    # design rule width of a minimum wire, because the router would
+    # otherwise apply the wide-metal spacing of a full-width slab and leave
+    # the openings unused.
+    set block    [ord::get_db_block]
+    set metal5   [[ord::get_db_tech] findLayer Metal5]
+    set dbu      [$block getDbUnitsPerMicron]
+    set width    [$metal5 getWidth]
+    set reach    [expr {$width / 2 + [$metal5 getSpacing]}]
+    set reserved [dict get [metal5_track_plan $block] reserved]
+
+    set channel [open $out_file]
+    set text [read $channel]
+    close $channel
+    set pattern {(\n    LAYER Metal5 ;\n)((?:\s+RECT[^\n]*\n)+)}
+    if {![regexp $pattern $text -> layer_line rect_lines]} {
+        error "the abstract has no Metal5 obstruction to open"
+    }
+    set rects {}
+    foreach {x0 y0 x1 y1} [regexp -all -inline {[-0-9.]+} $rect_lines] {
+        set bottom [expr {round($y0 * $dbu)}]
+        set top    [expr {round($y1 * $dbu)}]
+        foreach y $reserved {
+            if {$y + $reach <= $bottom || $y - $reach >= $top} continue
+            if {$y - $reach > $bottom} {
+                lappend rects [list $x0 $bottom $x1 [expr {$y - $reach}]]
+            }
+            set bottom [expr {$y + $reach}]
+        }
+        if {$bottom < $top} {
+            lappend rects [list $x0 $bottom $x1 $top]
+        }
+    }
+    set lines [format "\n    LAYER Metal5 DESIGNRULEWIDTH %.3f ;\n" [expr {double($width) / $dbu}]]
+    foreach rect $rects {
+        lassign $rect x0 bottom x1 top
+        append lines [format "     RECT  %s %.3f %s %.3f ;\n" $x0 [expr {double($bottom) / $dbu}] $x1 [expr {double($top) / $dbu}]]
+    }
+    set start [string first "$layer_line$rect_lines" $text]
+    set text [string replace $text $start [expr {$start + [string length "$layer_line$rect_lines"] - 1}] $lines]
+    set channel [open $out_file w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "[llength $reserved] reserved Metal5 tracks opened in [llength $rects] obstruction rectangles"
+
     mark_generated $out_file "#" ""
 }
 

@@ -4,6 +4,7 @@
 
 module lkc_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
@@ -54,11 +55,24 @@ module lkc_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
-  // Same-word collision
-  // The macro does not define a read of the word being written, while the
-  // behavioural model returns the old word and would hide the fault.
+  // Same-word access
+  // The macro leaves a read of the word that port B writes at the same edge
+  // undefined, while its behavioural model returns the old word, so only
+  // this check shows such an access in simulation. The pin registers start
+  // from any value and are cleared at the edges inside the core reset, so
+  // the check starts after the reset has ended.
+  logic armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= 1'b1;
+    end
+  end
+
   property no_same_word;
-    @(posedge clk) !(read_enable && write_enable && (read_addr == write_addr));
+    @(posedge clk) disable iff (!armed) !(read_enable && write_enable && (read_addr == write_addr));
   endproperty
 
   assert property (no_same_word);

@@ -78,6 +78,7 @@ module lkc_sram_delay #(
 
   lkc_sram_2p u_sram (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_word),

@@ -493,6 +493,7 @@ module lkc_table_access (
 
   lkc_sram_2p u_estimate_re (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (estimate_read_pin),
     .read_addr    (estimate_read_addr_pin),
     .read_data    (estimate_re_dout),
@@ -503,6 +504,7 @@ module lkc_table_access (
 
   lkc_sram_2p u_estimate_im (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (estimate_read_pin),
     .read_addr    (estimate_read_addr_pin),
     .read_data    (estimate_im_dout),

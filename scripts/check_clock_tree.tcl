@@ -102,29 +102,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set sinks [concat [sta::all_registers -clock_pins] $sram_pins]
-
-foreach corner {slow fast} {
-    set latest  0.0
-    set worst   ""
-    set counted 0
-    foreach pin $sinks {
-        set arrival [late_arrival $pin $corner]
-        if {$arrival eq ""} continue
-        incr counted
-        if {$arrival > $latest} {
-            set latest $arrival
-            set worst  [sta::get_full_name $pin]
-        }
-    }
-    set text [format "core insertion delay at %s %.3f ns over %d sinks, latest %s" \
-        $corner $latest $counted $worst]
-    if {$latest > $insertion_limit || $counted == 0} {
-        fault "$text, limit $insertion_limit ns"
-    } else {
-        pass $text
-    }
-}
 
 # ---------------------------------------------------------------------------
 # SRAM clock lead
@@ -151,6 +128,43 @@ foreach corner {slow fast} {
         } else {
             pass $text
         }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Insertion delay
+# ---------------------------------------------------------------------------
+
+# The figure given to the SoC: latest rising arrival at every register and
+# SRAM clock pin, extracted, from an ideal edge at the clock pin and
+# without OCV derates. The SoC's own driver and derates act on it at the
+# top, as on the timing models, which carry the same figure.
+unset_timing_derate
+foreach port {clk_core clk_smp clk_ring} {
+    sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
+}
+
+set sinks [concat [sta::all_registers -clock_pins] $sram_pins]
+
+foreach corner {slow fast} {
+    set latest  0.0
+    set worst   ""
+    set counted 0
+    foreach pin $sinks {
+        set arrival [late_arrival $pin $corner]
+        if {$arrival eq ""} continue
+        incr counted
+        if {$arrival > $latest} {
+            set latest $arrival
+            set worst  [sta::get_full_name $pin]
+        }
+    }
+    set text [format "core insertion delay at %s %.3f ns over %d sinks, latest %s" \
+        $corner $latest $counted $worst]
+    if {$latest > $insertion_limit || $counted == 0} {
+        fault "$text, limit $insertion_limit ns"
+    } else {
+        pass $text
     }
 }
 

@@ -1782,7 +1782,114 @@ module lkc_tb;
       wait_firsts(1);
     end
     wait_firsts(1);
+
+    restart_sweep();
+    wait_firsts(1);
     stop_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stopped-stream Cinv write meeting the restart
+  // --------------------------------------------------------------------------
+
+  // A stopped-stream write reaches the waiting register two cycles after its
+  // service, so a restart one or two cycles after the service is the hazard.
+  // The service is not visible at the ports, so the restart is swept one
+  // sample period at a time with the core clock phase held against the ring
+  // and sample clocks, which moves the first bin_tick by one or two cycles
+  // per step. The first restart that finds the load served as stopped then
+  // falls in that window.
+  localparam int  RESTART_WORD  = 111;
+  localparam int  RESTART_FIRST = 32;
+  localparam int  RESTART_LIMIT = 8;
+  localparam real RESTART_PHASE = 2.0;
+
+  realtime core_edge = 0.0;
+
+  always @(posedge clk_core)
+    core_edge = $realtime;
+
+  // Returns at a ring falling edge whose successor comes 0 to 0.3 ns after
+  // the given core clock phase. That phase moves by 0.29 ns every two ring
+  // cycles, so the window is always met.
+  task automatic wait_ring_phase(input real phase);
+    real ahead;
+    real offset;
+    forever begin
+      @(negedge clk_ring);
+      ahead  = $realtime + ring_period - core_edge;
+      offset = ahead - core_period * $floor(ahead / core_period);
+      if (offset >= phase && offset < phase + 0.3)
+        return;
+    end
+  endtask
+
+  // One load of the word for position 246 with the samples restarting
+  // `delay` sample periods after the header byte
+  task automatic restart_attempt(input int delay, input bit [31:0] value, output int gap, output bit stopped);
+    int         status;
+    int         served;
+    int         count;
+    table_write entry;
+    stop_stream();
+    repeat (300) @(posedge clk_core);
+    count = model_count_seen();
+    wait_ring_phase(RESTART_PHASE);
+    gap = 0;
+    fork
+      send_load(TABLE_CINV, RESTART_WORD, value, status, entry);
+      begin
+        @(negedge clk_ring);
+        fork
+          begin
+            repeat (delay) @(posedge clk_smp);
+            stream_on = 1'b1;
+          end
+          begin
+            do begin
+              @(posedge clk_core);
+              gap++;
+            end while (!bin_tick);
+          end
+        join
+      end
+    join
+    stopped = 1'b0;
+    if (entry == null) begin
+      fail($sformatf("restart load answered %0d", status));
+      return;
+    end
+    wait_not_pending();
+    reg_read(REG_SERVED, served);
+    resolve(entry, served);
+    stopped = served == count;
+    if (served != count && served != ((count + 1) & 255))
+      fail($sformatf("restart load served in period %0d, expected %0d or %0d", served, count, (count + 1) & 255));
+    note($sformatf("restart %0d sample periods after the header: first bin_tick %0d cycles after it, served in period %0d",
+                   delay, gap, served));
+    wait_firsts(1);
+  endtask
+
+  task automatic restart_sweep();
+    bit [31:0] value;
+    bit        stopped;
+    int        gap;
+    int        previous_gap;
+    value = {16'(sat(-sign_extend(longint'(table_cinv[RESTART_WORD][31:16]), 16), 16)),
+             16'(sat(-sign_extend(longint'(table_cinv[RESTART_WORD][15:0]), 16), 16))};
+    previous_gap = -1;
+    for (int attempt = 0; attempt < RESTART_LIMIT; attempt++) begin
+      restart_attempt(RESTART_FIRST + attempt, attempt % 2 == 0 ? value : table_cinv[RESTART_WORD], gap, stopped);
+      if (previous_gap >= 0 && (gap - previous_gap < 1 || gap - previous_gap > 2))
+        fail($sformatf("first bin_tick moved by %0d cycles between two restarts", gap - previous_gap));
+      if (stopped) begin
+        if (previous_gap < 0)
+          fail("the first restart of the sweep already came after the service");
+        return;
+      end
+      previous_gap = gap;
+    end
+    fail("no restart of the sweep came after the service");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1874,6 +1981,13 @@ module lkc_tb;
     wait_firsts(3);
     wait_position(60);
     misplace_at = 100;
+    excuse($realtime + 2200.0);
+    wait_firsts(3);
+
+    // a start seven samples into a frame sends the bin index back from 252
+    // to 246, so the E read-ahead meets the words that port B writes
+    wait_position(60);
+    misplace_at = 7;
     excuse($realtime + 2200.0);
     wait_firsts(3);
 
