@@ -144,6 +144,10 @@ foreach port {clk_core clk_smp clk_ring} {
     sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
 }
 
+# Arrivals are brought up to date by a slack query before they are read
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
 set sinks [concat [sta::all_registers -clock_pins] $sram_pins]
 
 foreach corner {slow fast} {
