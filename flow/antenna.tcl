@@ -11,6 +11,10 @@ pad_wide_cells
 
 source flow/clock_route.tcl
 
+# Wires that the router would misread, written again before it reads them
+source flow/route_wires.tcl
+split_turns_before_extensions
+
 set stage [file rootname [file tail $::env(OUT_DB)]]
 
 # ---------------------------------------------------------------------------
@@ -56,6 +60,12 @@ set channel [open [file rootname $::env(OUT_DB)]_antenna_nets.txt w]
 puts $channel $antenna_nets
 close $channel
 
+# The database is written before extraction. The router misreads the wires
+# of an extracted database: a reroute in a new session started from about
+# 330,000 violations on it (run S8), and its checker found 2,729 in a
+# 100 um window of the same database after extraction and none before.
+write_db $::env(OUT_DB)
+
 set spef_file [file rootname $::env(OUT_DB)].spef
 extract_corner_parasitics $spef_file
 
@@ -72,5 +82,3 @@ puts $summary [format "%-24s %10.3f ns" "hold WNS, fast"  [sta::worst_slack -min
 puts $summary [format "%-24s %10d"      "antenna nets"    $antenna_nets]
 close $summary
 puts [exec cat $report_dir/$stage.rpt]
-
-write_db $::env(OUT_DB)

@@ -11,6 +11,10 @@ pad_wide_cells
 
 set block [ord::get_db_block]
 
+# Wires that the router would misread, written again before it reads them
+source flow/route_wires.tcl
+split_turns_before_extensions
+
 # Nets named by the patch stage, one a line
 set channel [open $::env(REROUTE_NETS)]
 set names [lsort -unique [split [string trim [read $channel]] \n]]
