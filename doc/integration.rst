@@ -21,10 +21,14 @@ has just built.
    File                  Contents
    ===================== =========================================================================
    lkc.gds               layout, cells and SRAMs merged, filler included
-   lkc.lef               abstract: outline, pins on their layers, every used layer blocked
-   lkc_slow.lib          timing model at slow 1.08 V 125 C, max RC
-   lkc_typ.lib           timing model at typical 1.2 V 25 C, nominal RC
-   lkc_fast.lib          timing model at fast 1.32 V -40 C, min RC
+   lkc.lef               abstract: outline, pins on their layers, obstructions inside the outline,
+                         reserved Metal5 tracks open, TopMetal1 supply pins
+   lkc_slow.lib          functional timing model at slow 1.08 V 125 C, max RC
+   lkc_typ.lib           functional timing model at typical 1.2 V 25 C, nominal RC
+   lkc_fast.lib          functional timing model at fast 1.32 V -40 C, min RC
+   lkc_shift_slow.lib    scan shift timing model at slow, max RC
+   lkc_shift_typ.lib     scan shift timing model at typical, nominal RC
+   lkc_shift_fast.lib    scan shift timing model at fast, min RC
    lkc_func.sdc          constraints of the functional mode, port budgets resolved
    lkc_shift.sdc         constraints of the scan shift mode, port budgets resolved
    lkc_pins.txt          pin order: name, direction, edge, layer and centre of every signal pin
@@ -34,19 +38,42 @@ has just built.
 
 Each timing model is written in a session of its own with only its
 corner's libraries loaded, because with several corners loaded the fast
-model took the slow corner's clock-to-output delays. The models carry the
-clock tree in their arcs (``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock), so the SoC balances against them
-directly. They are written without driving cells on the inputs, so the
-SoC's own drivers time into the model's pin capacitance. They cover the
-functional mode only, without OCV derates, with scalar setup and hold
-checks. Scan shift is timed from ``lkc_shift.sdc`` on the netlist.
+model took the slow corner's clock-to-output delays. The functional models
+are written with the functional constraints and the shift models with the
+shift constraints. They differ mainly at the reset inputs, which reach the
+flops directly through the synchroniser bypass in shift mode. Both kinds
+name their cell ``lkc``, so the SoC times each mode in a session of its
+own. With both kinds loaded in one OpenSTA session as scenes of two modes,
+the shift scenes took the functional arcs. VDD and VSS are power and
+ground pins of the models at the corner's voltage.
+
+The models carry the clock tree in their arcs (``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock), with the insertion delay of
+section 3. They are written without driving cells on the inputs, so the
+SoC's own drivers time into the model's pin capacitance, and without OCV
+derates, so every arc is the nominal delay at its corner with extracted
+parasitics. The SoC applies its own OCV once. Its derates act on the
+models' clock-to-output arcs as on any cell arc, while the setup and hold
+checks and the clock tree latencies are taken as written. The block's
+internal paths are signed off inside the block with 5% OCV. On the
+boundary paths the block's share of OCV is not in the models' setup and
+hold checks. At 5% of the insertion delay plus the data delay inside the
+block it is about 0.1 ns at slow and 0.05 ns at fast, and the block's
+port budgets were closed with OCV, so an SoC that meets the budgets keeps
+that margin.
+
+``make handoff-readback`` reads every view back on the database that it
+came from: the LEF and each model in OpenROAD, against the database's
+pins, outline, reserved tracks and clock latency, and the GDS in KLayout
+against the LEF's outline and pins.
 
 2. Outline and pins
 ===================
 
-The outline is 1,857.12 by 1,160.46 um, and the die and core are the same
-rectangle. Pins on the west and east edges are on Metal3 at a pitch of
+The outline is 1,857.12 by 1,160.46 um. The rows start one row (3.78 um)
+inside the north and south edges and one site (0.48 um) inside the west
+and east edges, so every rail, cell and well lies inside the outline and
+the block can abut any edge. Pins on the west and east edges are on Metal3 at a pitch of
 2.1 um, pins on the north and south edges on Metal4 at a pitch of 2.4 um,
 and the sample clock pin is on Metal5.
 
@@ -69,11 +96,6 @@ in ``lkc_pins.txt`` (run S6).
             scan_en, test_mode, scan_in, scan_out
    ======== ===================================================== ====================== ================
 
-The Metal1 rails of the top and bottom rows are centred on the outline,
-so half a rail (0.22 um) lies outside the outline at the north and south
-edges, and the abstract's obstructions extend as far. Blocks that abut on
-those edges must allow for it.
-
 3. Clocks and timing
 ====================
 
@@ -84,17 +106,32 @@ to the core clock and to each other. The functional and shift constraints
 set the port budgets of the specification, counted from the mean register
 arrival of the port's clock.
 
-.. table:: Core clock insertion delay (run S6, extracted)
+The insertion delay is defined once, as the latest arrival of the rising
+core clock edge at any register or SRAM clock pin, measured from an ideal
+edge at ``clk_core`` with extracted parasitics at the corner and without
+OCV derates. It is the figure of the clock tree check
+(``make check-clock-tree``) and the ``max_clock_tree_path`` of the timing
+models, and the two agree within 2 ps by ``make handoff-readback``. The
+SoC's own driver and the transition that it gives at ``clk_core`` come on
+top of it, as its own timing of the model's input.
 
-   ========================= =========== ===========
-   Figure                    Slow        Fast
-   ========================= =========== ===========
-   latest register clock pin 2.119 ns    1.001 ns
-   ========================= =========== ===========
+.. table:: Core clock insertion delay (run S8, extracted)
 
-The timing models give the tree per clock port in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the SoC
-uses for balancing.
+   ============================== =========== ===========
+   Figure                         Slow        Fast
+   ============================== =========== ===========
+   latest register or SRAM pin    INS_SLOW    INS_FAST
+   earliest (an SRAM clock pin)   EARLY_SLOW  EARLY_FAST
+   ============================== =========== ===========
+
+The model cannot carry how the latency grows with the transition at the
+pin. On run S6 the latest arrival at slow grew from 1.777 ns with an ideal
+edge to 1.830 ns at 0.1 ns of transition and 1.905 ns at 0.3 ns, and at
+fast from 0.880 ns to 0.914 ns and 0.952 ns. The pin net carries 0.131 pF
+at slow from the north pin to the two root buffers. The clock tree check
+of earlier runs read the functional constraints as they are, with the 5%
+late derate and the port's ``sg13g2_buf_4`` driving cell, and gave
+2.119 ns for the same tree of run S6.
 
 4. Power
 ========
@@ -144,10 +181,12 @@ its router is blocked on every one across the full width. The exit report
 of run S6 (``make exit-report``) finds none of the block's 22,898 Metal5
 shapes on or beside a reserved track.
 
-The abstract of run S6 obstructs Metal5 over the whole outline, as it does
-every layer that the block uses, so it does not yet leave the reserved
-tracks open as the specification requires. An abstract with the tracks
-open will come from the closing run.
+The abstract leaves every reserved track open. Its Metal5 obstruction is
+cut along each reserved track over 0.62 um (a minimum wire and its
+spacing on both sides), and it carries a design-rule width of 0.20 um, so
+that a router applies the minimum spacing to it and not the spacing of a
+wide plate. ``make handoff-readback`` checks that all reserved tracks are
+open in the abstract.
 
 6. Ring node number
 ===================

@@ -628,14 +628,12 @@ The kit's technology LEF gives Metal2 to Metal5 a minimum area of
 0.144 um2, and the detailed router reads it (its constraint report lists
 an area of 144,000 nm2 on each of these layers). The router mends a
 minimum-area miss only with patch rectangles added to a net's wire, and
-in this design it wrote none: the routed database of run S6 holds no
-patch, and its last routing pass reported no violation. The router's own
-checker, run alone on that database (``drt::check_drc``), does mark the
-stacked-via pads as minimum-area violations, 89 of them in a 20 by 20 um
-window at the C table, so the pads are missed by the check inside the
-routing passes only. Why that check passes them was not found. A stacked
-via leaves a pad of 0.21 by 0.29 um (0.061 um2) on each layer that it
-crosses without a wire, some 48,000 of them on Metal2 to Metal4 in run S2.
+in this design it writes none: a stacked via leaves a pad of 0.21 by
+0.29 um (0.061 um2) on each layer that it crosses without a wire, some
+48,000 of them on Metal2 to Metal4, and neither the routing passes nor
+the router's checker run alone on the routed database mark any of them.
+The router's minimum-area check passes over any polygon with an edge
+that it takes as fixed, and why it counts these pads so was not found.
 
 A stage after routing (``flow/min_area.tcl``) therefore finds every piece
 of a net on Metal2 to Metal5 whose area is under the minimum, counting
@@ -644,10 +642,14 @@ preferred direction of its layer, centred or flush with either end,
 wherever it keeps spacing to all other shapes. A piece with no room for a
 patch has its net routed again in a session of its own
 (``flow/min_area_reroute.tcl``), starting from the unpatched database of
-that round, and the patch stage runs again, for up to three rounds. The
-router reads patch rectangles of a patched database as violations
-(270,000 of them on a copy of run S6), which is why each reroute starts
-from the unpatched database.
+that round, and the patch stage runs again, for up to three rounds.
+
+The router misreads the wires of a database that was extracted before it
+was written: its checker finds 2,729 violations (shorts, spacing and
+minimum area) in a 100 um window of run S8's full route after
+extraction and none in the same window before it, and a route on such a
+database stops on wires it reads as skewed (DRT-1010). Every stage whose
+database is routed again therefore writes it before extraction.
 
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree

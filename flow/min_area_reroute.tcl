@@ -24,10 +24,9 @@ close $channel
 # Wires taken up
 # ---------------------------------------------------------------------------
 
-# The database is the one that the patch stage read, without its patches.
-# The router takes the patch rectangles of a patched database for
-# violations (270,000 of them on a copy of run S6), so the patches are
-# made again after every reroute.
+# The database is the one that the patch stage read, without its patches,
+# so that the router reads only wires that it wrote itself. The patches
+# are made again after every reroute.
 set reroute {}
 foreach name $names {
     set net [$block findNet $name]
