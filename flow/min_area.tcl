@@ -10,6 +10,12 @@
 
 read_db $::env(IN_DB)
 
+# The path iterator below reads only wires that extraction has ordered. The
+# database that this stage writes is not routed again, while the routed
+# databases that reach it were written before extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 set block      [ord::get_db_block]
 set tech       [ord::get_db_tech]
 set dbu        [$block getDbUnitsPerMicron]

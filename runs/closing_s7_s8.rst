@@ -108,3 +108,102 @@ the trunk. Each antenna round now runs in a session of its own
 route as in the full pass, and the stage stops on any trunk wire below
 Metal4. The rounds also add diodes with a ratio margin of 30%, as the
 global-route repair does, so that a round leaves fewer nets for the next.
+
+3. Rails and wells at the outline
+=================================
+
+The rows of runs S1 to S6 filled the die, so the Metal1 rails of the top
+and bottom rows reached 0.22 um past the north and south edges, the
+abstract's obstructions with them, and the wells of the cells at the row
+ends 0.24 um past the west and east edges (the top cell box of S6's GDS
+was (-0.24, -0.22; 1857.36, 1160.85) um). The core now starts one row
+inside the north and south edges and one site inside the west and east
+edges. The floorplan check gained a test that every row, supply shape and
+placed instance lies inside the die, which fails on S6's final database:
+
+::
+
+   FAIL  18 rows, supply shapes or instances reach outside the die, first: VSS shape at 1051.58 -0.14 um
+
+.. table:: Outline and core before and after
+
+   ================================ ==================== ====================
+   Figure                           Run S6               Run S8
+   ================================ ==================== ====================
+   die                              1,857.12 x 1,160.46  1,857.12 x 1,160.46
+   core                             1,857.12 x 1,160.46  1,856.16 x 1,152.90
+   rows                             307                  305
+   utilization at the floorplan     51.8%                52.2%
+   rows outside the halos (um2)     1,434,740            1,419,594
+   cell density there, floorplan    0.441                0.445
+   ================================ ==================== ====================
+
+4. SRAM lead and density
+========================
+
+Both windows were planning figures. The specification now derives the
+least SRAM lead from the slacks that run S6 measured at every SRAM pin at
+both corners (section 8 of the specification): 0.36 ns at the slow
+corner, which keeps 0.1 ns of hold slack at every SRAM input, with no
+bound from above below the insertion delay. The density outside the halos
+is held to 0.55, the floorplan's 0.445 grown by the 20% that the tree and
+repairs added in S6, with 5 points of margin (section 7). The clock tree
+check and the floorplan check hold these figures.
+
+5. Insertion delay
+==================
+
+The slow model gave the core clock tree as 1.777 ns and the clock tree
+check 2.119 ns for the same tree of S6. Both read the same corner
+parasitics and count the same 4,000 sinks, and the latest sink is the same
+register. The difference is in the constraints that the check read as
+they are:
+
+.. table:: Insertion delay of run S6, from the check's setting to the model's (ns)
+
+   ================================================ ======== ========
+   Setting                                          Slow     Fast
+   ================================================ ======== ========
+   functional constraints (5% late derate, buf_4)   2.119    1.001
+   without the late derate                          2.018    0.953
+   without the driving cell on clk_core             1.777    0.880
+   model's max_clock_tree_path (rise)               1.777    0.880
+   ================================================ ======== ========
+
+The figure is now defined once, from an ideal edge at ``clk_core``
+without OCV derates, and the check measures it so. The SoC's own driver
+and derates act on the model at the top, so counting them inside the
+block as well would count them twice. ``make handoff-readback`` holds
+every model's latency to the database's figure within 2 ps, and fails on
+a slow model whose latency is set to 2.119 ns.
+
+6. Instances
+============
+
+``make instance-count`` gives the count by kind from the placed database.
+The specification (section 1) now states the planned size from it: 43,199
+instances at the floorplan and 51,420 placed in S6, of which 5,239 are
+tie cells (3,948 on the reset pins of flops without a reset) and about
+27,100 lie in the fan-in of the five complex multipliers' registers.
+
+7. Tests
+========
+
+The table-access branch that the bench never reached (a stopped-stream
+Cinv write whose word is still at the SRAM pins when the stream
+restarts) is now reached by a final phase of the table_traffic run, which
+sweeps the restart one sample period at a time. Branch coverage is 100%
+(409 of 409) and line coverage 100% (847 of 847). The same-word assertion
+of ``lkc_sram_2p`` starts at the first edge after the core reset, so it no
+longer fires from an all-ones start, and every run passes from all-ones
+and random starts. It takes the core reset as a new port, which leaves
+the synthesized netlist unchanged (87,458 cells and 4,423 flops).
+
+The survivors of the mutants check stay survivors, each with its reason
+in the design review (cases M1 to M3). The kit's SRAM model cannot be made
+to return an unknown word for a same-word access in the mutants check,
+which reads the RTL without simulation-only code. Run misplaced_start now
+brings both ports of a delay SRAM onto one word, and with mutant M1 the
+same-word assertion stops that run. The new reset port moved the
+mutants' draw, which now takes a third survivor (M3, the test-mode
+select of the core reset synchroniser inverted).
