@@ -312,6 +312,7 @@ proc keeps_spacing {layer id x0 y0 x1 y1} {
                 if {$owner == $id && $owner >= 0
                     && $sx0 <= $x1 && $x0 <= $sx1 && $sy0 <= $y1 && $y0 <= $sy1} continue
                 if {$sx0 < $qx1 && $qx0 < $sx1 && $sy0 < $qy1 && $qy0 < $sy1} {
+                    set ::blocker $owner
                     return 0
                 }
             }
@@ -389,6 +390,7 @@ foreach net $wired_nets {
             }
 
             set placed 0
+            set blockers {}
             foreach origin $starts {
                 if {$vertical($name)} {
                     set patch [list $x0 $origin $x1 [expr {$origin + $length}]]
@@ -402,9 +404,20 @@ foreach net $wired_nets {
                     set placed 1
                     break
                 }
+                lappend blockers $::blocker
             }
             if {!$placed} {
                 lappend unpatched_nets [$net getName]
+
+                # Signal nets whose wires leave no room go to the reroute
+                # too, so that the router can move them aside. Clock nets
+                # stay, since the trunks are held through the reroute.
+                foreach owner [lsort -unique $blockers] {
+                    if {$owner < 0 || $owner == $id} continue
+                    set other [odb::dbNet_getNet $block $owner]
+                    if {[$other isSpecial] || [$other getSigType] eq "CLOCK"} continue
+                    lappend unpatched_nets [$other getName]
+                }
                 lappend unpatched [format "%s %s at %.3f %.3f um" [$net getName] $name \
                     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
             }

@@ -62,9 +62,9 @@ $(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/antenna.sha256
 	done
 
 # Patches, then a reroute of the nets whose pieces had no room for one,
-# for up to three rounds. The reroute starts from the unpatched database of
+# for up to four rounds. The reroute starts from the unpatched database of
 # its round, and each round's reports are kept under its number.
-MIN_AREA_ROUNDS ?= 3
+MIN_AREA_ROUNDS ?= 4
 
 $(LKC_BUILD)/8_1_min_area.odb: $(LKC_STAMPS)/min_area.sha256
 	@mkdir -p $(LKC_LOGS)
