@@ -367,37 +367,60 @@ foreach net $wired_nets {
             incr found($name)
 
             # Full width of the island across the layer direction, long
-            # enough along it for the area
-            if {$vertical($name)} {
-                set across [expr {$x1 - $x0}]
-                set low    $y0
-                set high   $y1
-            } else {
-                set across [expr {$y1 - $y0}]
-                set low    $x0
-                set high   $x1
+            # enough along it for the area, centred first, then flush with
+            # either end, then slid along in steps of 50 nm. Patches across
+            # the layer direction, of the island's full length, are tried
+            # after those.
+            set candidates {}
+            foreach along {preferred across} {
+                set along_y [expr {$vertical($name) == ($along eq "preferred")}]
+                if {$along_y} {
+                    set width [expr {$x1 - $x0}]
+                    set low   $y0
+                    set high  $y1
+                } else {
+                    set width [expr {$y1 - $y0}]
+                    set low   $x0
+                    set high  $x1
+                }
+                set length [snap_up [expr {int(ceil(double($min_area($name)) / $width))}]]
+                set length [expr {max($length, $high - $low)}]
+                set middle [expr {(($low + $high) / 2 / $grid) * $grid}]
+                set starts [list [expr {$middle - (($length / 2) / $grid) * $grid}] $low [expr {$high - $length}]]
+                set step [expr {10 * $grid}]
+                for {set origin [expr {$high - $length + $step}]} {$origin < $low} {incr origin $step} {
+                    lappend starts $origin
+                }
+                foreach origin $starts {
+                    if {$along_y} {
+                        lappend candidates [list $x0 $origin $x1 [expr {$origin + $length}]]
+                    } else {
+                        lappend candidates [list $origin $y0 [expr {$origin + $length}] $y1]
+                    }
+                }
             }
-            set length [snap_up [expr {int(ceil(double($min_area($name)) / $across))}]]
-            set length [expr {max($length, $high - $low)}]
-            set middle [expr {(($low + $high) / 2 / $grid) * $grid}]
-            set starts [list [expr {$middle - (($length / 2) / $grid) * $grid}] $low [expr {$high - $length}]]
 
-            # Centred first, then flush with either end, then slid along
-            # in steps of 50 nm
-            set step [expr {10 * $grid}]
-            for {set origin [expr {$high - $length + $step}]} {$origin < $low} {incr origin $step} {
-                lappend starts $origin
-            }
-
+            # Only the parts of a patch beyond the island are checked. The
+            # box check is stricter than the rule at corners, so the island
+            # itself can fail it against a diagonal neighbour that the rule
+            # allows (two pads 0.23 um apart corner to corner in run S8).
             set placed 0
             set blockers {}
-            foreach origin $starts {
-                if {$vertical($name)} {
-                    set patch [list $x0 $origin $x1 [expr {$origin + $length}]]
-                } else {
-                    set patch [list $origin $y0 [expr {$origin + $length}] $y1]
+            foreach patch $candidates {
+                lassign $patch px0 py0 px1 py1
+                set parts {}
+                if {$py0 < $y0} { lappend parts [list $px0 $py0 $px1 $y0] }
+                if {$py1 > $y1} { lappend parts [list $px0 $y1 $px1 $py1] }
+                if {$px0 < $x0} { lappend parts [list $px0 $py0 $x0 $py1] }
+                if {$px1 > $x1} { lappend parts [list $x1 $py0 $px1 $py1] }
+                set clear 1
+                foreach part $parts {
+                    if {![keeps_spacing $name $id {*}$part]} {
+                        set clear 0
+                        break
+                    }
                 }
-                if {[keeps_spacing $name $id {*}$patch]} {
+                if {$clear} {
                     lappend patches [list $net $name $patch]
                     index_shape $name $id {*}$patch
                     incr patched($name)
