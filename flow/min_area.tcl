@@ -311,7 +311,13 @@ proc keeps_spacing {layer id x0 y0 x1 y1} {
                 lassign $entry owner sx0 sy0 sx1 sy1
                 if {$owner == $id && $owner >= 0
                     && $sx0 <= $x1 && $x0 <= $sx1 && $sy0 <= $y1 && $y0 <= $sy1} continue
-                if {$sx0 < $qx1 && $qx0 < $sx1 && $sy0 < $qy1 && $qy0 < $sy1} {
+                # Spacing is measured as the rule measures it, corner to
+                # corner where two shapes are diagonal. A box grown by the
+                # spacing is stricter there: it failed two pads 0.23 um
+                # apart corner to corner against 0.21 um (run S8).
+                set dx [expr {max($sx0 - $x1, $x0 - $sx1, 0)}]
+                set dy [expr {max($sy0 - $y1, $y0 - $sy1, 0)}]
+                if {$dx * $dx + $dy * $dy < $space * $space} {
                     set ::blocker $owner
                     return 0
                 }
@@ -400,26 +406,10 @@ foreach net $wired_nets {
                 }
             }
 
-            # Only the parts of a patch beyond the island are checked. The
-            # box check is stricter than the rule at corners, so the island
-            # itself can fail it against a diagonal neighbour that the rule
-            # allows (two pads 0.23 um apart corner to corner in run S8).
             set placed 0
             set blockers {}
             foreach patch $candidates {
-                lassign $patch px0 py0 px1 py1
-                set parts {}
-                if {$py0 < $y0} { lappend parts [list $px0 $py0 $px1 $y0] }
-                if {$py1 > $y1} { lappend parts [list $px0 $y1 $px1 $py1] }
-                if {$px0 < $x0} { lappend parts [list $px0 $py0 $x0 $py1] }
-                if {$px1 > $x1} { lappend parts [list $x1 $py0 $px1 $py1] }
-                set clear 1
-                foreach part $parts {
-                    if {![keeps_spacing $name $id {*}$part]} {
-                        set clear 0
-                        break
-                    }
-                }
+                set clear [keeps_spacing $name $id {*}$patch]
                 if {$clear} {
                     lappend patches [list $net $name $patch]
                     index_shape $name $id {*}$patch
