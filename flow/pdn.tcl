@@ -123,8 +123,11 @@ pdngen -skip_trim -dont_add_pins
 # Block pins
 # ---------------------------------------------------------------------------
 
-# pdngen stretches the straps by half a rail past the core, which is the
-# die here, so each TopMetal1 strap is cut back to the die and made a pin.
+# pdngen ends the straps half a rail past the core, which starts one row
+# inside the die. The TopVia1 pads of the outer rows' stacks reach past
+# that end, and the slivers of TopMetal1 below the strap break its width
+# rule (TM1.a, eight pads in run S10). Each TopMetal1 strap therefore runs
+# the full height of the die and is made a pin.
 set top_layer [$tech findLayer TopMetal1]
 foreach net_name {VDD VSS} {
     set net   [$block findNet $net_name]
@@ -142,8 +145,8 @@ foreach net_name {VDD VSS} {
         set swire [$strap getSWire]
         set x0 [$strap xMin]
         set x1 [$strap xMax]
-        set y0 [expr {max([$strap yMin], [$die yMin])}]
-        set y1 [expr {min([$strap yMax], [$die yMax])}]
+        set y0 [$die yMin]
+        set y1 [$die yMax]
         odb::dbSBox_destroy $strap
         odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $y1 STRIPE
         set bpin [odb::dbBPin_create $bterm]
