@@ -6,6 +6,35 @@ set view     $::env(HANDOFF_VIEW)
 set out_file $::env(OUT_FILE)
 
 # First line of every view, in the comment syntax of its format
+# Gate and diffusion area of every cell pin in a LEF file, as a dict of
+# MASTER/PIN to {gate diff} in um2
+proc lef_antenna_areas {file} {
+    set channel [open $file]
+    set areas [dict create]
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            MACRO { set macro [lindex $words 1] }
+            PIN   {
+                set pin $macro/[lindex $words 1]
+                dict set areas $pin {0.0 0.0}
+            }
+            ANTENNAGATEAREA {
+                lassign [dict get $areas $pin] gate diff
+                dict set areas $pin [list [expr {$gate + [lindex $words 1]}] $diff]
+            }
+            ANTENNADIFFAREA {
+                lassign [dict get $areas $pin] gate diff
+                dict set areas $pin [list $gate [expr {$diff + [lindex $words 1]}]]
+            }
+        }
+    }
+    close $channel
+    return $areas
+}
+
 proc mark_generated {file opening closing} {
     set channel [open $file]
     set text [read $channel]
@@ -170,6 +199,56 @@ if {$view eq "lef"} {
     puts -nonewline $channel $text
     close $channel
     puts "[llength $reserved] reserved Metal5 tracks opened in [llength $rects] obstruction rectangles"
+
+    # Antenna figures of each signal pin, so that the SoC's router can
+    # repair its own wires into the block: the gate area of every cell
+    # input on the pin's net inside the block, and the diffusion area of
+    # every cell output and diode on it, summed from the kit's cell
+    # abstracts. The block's own wires were repaired inside the block, and
+    # their metal area is not given.
+    set cell_areas [lef_antenna_areas $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
+    set channel [open $out_file]
+    set text [read $channel]
+    close $channel
+    set annotated 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set gate 0.0
+        set diff 0.0
+        foreach iterm [[$bterm getNet] getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $cell_areas $key]} {
+                error "pin $name reaches $key, which has no antenna figure in the cell abstracts"
+            }
+            lassign [dict get $cell_areas $key] cell_gate cell_diff
+            set gate [expr {$gate + $cell_gate}]
+            set diff [expr {$diff + $cell_diff}]
+        }
+        if {$gate == 0.0 && $diff == 0.0} {
+            error "pin $name reaches neither a gate nor a diffusion inside the block"
+        }
+        set lines ""
+        if {$diff > 0.0} {
+            append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diff]
+        }
+        if {$gate > 0.0} {
+            append lines "    ANTENNAMODEL OXIDE1 ;\n"
+            append lines [format "      ANTENNAGATEAREA %.4f ;\n" $gate]
+        }
+        set head "\n  PIN $name\n    DIRECTION [string toupper [$bterm getIoType]] ;\n    USE SIGNAL ;\n"
+        set start [string first $head $text]
+        if {$start < 0} {
+            error "the abstract has no pin block for $name"
+        }
+        set end [expr {$start + [string length $head]}]
+        set text [string replace $text $start [expr {$end - 1}] "$head$lines"]
+        incr annotated
+    }
+    set channel [open $out_file w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "$annotated signal pins given antenna figures"
 
     mark_generated $out_file "#" ""
 }

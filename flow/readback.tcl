@@ -430,6 +430,36 @@ if {$view eq "lef"} {
         pass "[dict size $lef_pins] pins match the database by name, direction, layer and shape"
     }
 
+    # Antenna figures: OpenROAD reads a gate area on every signal input,
+    # and the abstract gives a diffusion area on every output
+    set channel [open $::env(HANDOFF_DIR)/lkc.lef]
+    set lef_text [read $channel]
+    close $channel
+    set missing {}
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set name [$mterm getName]
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+            if {![$mterm hasDefaultAntennaModel]} {
+                lappend missing "$name has no gate area"
+            }
+        } else {
+            incr outputs
+            set pattern "\n  PIN [string map {[ \\[ ] \\]} $name]\n(?:    \[^\n\]*\n)*?    ANTENNADIFFAREA \[0-9.\]+ ;"
+            if {![regexp $pattern $lef_text]} {
+                lappend missing "$name has no diffusion area"
+            }
+        }
+    }
+    if {[llength $missing]} {
+        fault "[llength $missing] signal pins lack antenna figures, first [lindex $missing 0]"
+    } else {
+        pass "$inputs inputs carry a gate area and $outputs outputs a diffusion area"
+    }
+
     # Layers of the signal and supply pins
     set layers {}
     foreach mterm [$master getMTerms] {
