@@ -92,13 +92,13 @@ pieces of the sign-off DRC:
 
 .. table:: Minimum-area pieces on S2's route
 
-   ======== ========================== ================= =========
+   ======== ========================== ================== =========
    Layer    Sign-off DRC markers (S2)  Found by the stage Patched
-   ======== ========================== ================= =========
-   Metal2   42,139                     42,139            42,128
-   Metal3    4,738                      4,738             4,737
-   Metal4    1,552                      1,552             1,552
-   ======== ========================== ================= =========
+   ======== ========================== ================== =========
+   Metal2   42,139                     42,139             42,128
+   Metal3    4,738                      4,738              4,737
+   Metal4    1,552                      1,552              1,552
+   ======== ========================== ================== =========
 
 The 12 pieces left have no room for a patch of the minimum area in either
 direction. A first version ignored shapes of the piece's own net and put
