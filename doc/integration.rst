@@ -9,6 +9,11 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
+Every figure in these notes comes from run S11, the release run, built
+by ``make signoff`` from commit f6b6646 in an empty build folder and
+signed off by run S12 at commit 88d27e9, which holds S11's timing models,
+unless another run is named.
+
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
 into ``build/lkc/handoff/``. The text views are also kept in ``views/``,
@@ -21,8 +26,9 @@ has just built.
    File                  Contents
    ===================== =========================================================================
    lkc.gds               layout, cells and SRAMs merged, filler included
-   lkc.lef               abstract: outline, pins on their layers, obstructions inside the outline,
-                         reserved Metal5 tracks open, TopMetal1 supply pins
+   lkc.lef               abstract: outline, pins on their layers with antenna figures,
+                         obstructions inside the outline, reserved Metal5 tracks open,
+                         TopMetal1 supply pins
    lkc_slow.lib          functional timing model at slow 1.08 V 125 C, max RC
    lkc_typ.lib           functional timing model at typical 1.2 V 25 C, nominal RC
    lkc_fast.lib          functional timing model at fast 1.32 V -40 C, min RC
@@ -62,6 +68,15 @@ block it is about 0.1 ns at slow and 0.05 ns at fast, and the block's
 port budgets were closed with OCV, so an SoC that meets the budgets keeps
 that margin.
 
+Each signal pin of the abstract carries the antenna figures of its net
+inside the block: ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``)
+sums the gate area of every cell input on the net, and
+``ANTENNADIFFAREA`` the diffusion area of every cell output and diode on
+it, from the kit's cell abstracts. The SoC's router can then judge and
+repair its own wires into each pin. The metal area of the block's own
+wires on the net is not given; those wires were repaired inside the
+block.
+
 ``make handoff-readback`` reads every view back on the database that it
 came from: the LEF and each model in OpenROAD, against the database's
 pins, outline, reserved tracks and clock latency, and the GDS in KLayout
@@ -80,7 +95,7 @@ and the sample clock pin is on Metal5.
 Along each edge the pins stand in the order below, from south to north on
 the west and east edges and from west to east on the north and south
 edges. Bus bits run from bit 0 upwards. The centre of every pin is listed
-in ``lkc_pins.txt`` (run S6).
+in ``lkc_pins.txt`` (run S11).
 
 .. table:: Pin order
 
@@ -115,14 +130,19 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S8, extracted)
+.. table:: Core clock insertion delay (run S11, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
    ============================== =========== ===========
-   latest register or SRAM pin    INS_SLOW    INS_FAST
-   earliest (an SRAM clock pin)   EARLY_SLOW  EARLY_FAST
+   latest register or SRAM pin    1.611 ns    0.768 ns
+   earliest register or SRAM pin  1.065 ns    0.498 ns
    ============================== =========== ===========
+
+The same figures stand as ``max_clock_tree_path`` and
+``min_clock_tree_path`` of ``clk_core`` in ``lkc_slow.lib`` and
+``lkc_fast.lib``, and ``make handoff-readback`` of run S11 found the
+models and the database equal to the picosecond.
 
 The model cannot carry how the latency grows with the transition at the
 pin. On run S6 the latest arrival at slow grew from 1.777 ns with an ideal
@@ -131,15 +151,16 @@ fast from 0.880 ns to 0.914 ns and 0.952 ns. The pin net carries 0.131 pF
 at slow from the north pin to the two root buffers. The clock tree check
 of earlier runs read the functional constraints as they are, with the 5%
 late derate and the port's ``sg13g2_buf_4`` driving cell, and gave
-2.119 ns for the same tree of run S6.
+2.119 ns for the same tree of run S6. These growth figures are run S6's
+and were not measured again on run S11.
 
 4. Power
 ========
 
 The supply pins are the block's TopMetal1 straps, 5 um wide and running
-the full height of the block. Each net has 19 straps at a pitch of
-98.4 um, VDD from x = 15.86 um and VSS from x = 65.06 um (left edges), so
-the nets alternate every 49.2 um. TopMetal2 holds nothing of the block.
+the full height of the block, from y = 0 to 1,160.46 um. Each net has 19
+straps at a pitch of 98.4 um, VDD from x = 15.86 um and VSS from
+x = 65.06 um (left edges), so the nets alternate every 49.2 um. TopMetal2 holds nothing of the block.
 The SoC feeds the block by vias from its own TopMetal2 straps onto these
 straps.
 
@@ -149,36 +170,41 @@ straps to the cell rails. The SoC's drop down to the feed points adds to
 it and belongs to the SoC's budget. The sign-off run computes the block's
 drop with every TopMetal1 strap fed along its full length, which stands
 for a SoC TopMetal2 grid that crosses the straps at a pitch well below the
-strap length. The figures of run S6 rest on that assumed feed, so they
-are estimates. They are given below.
+strap length. The figures of run S11 rest on that assumed feed, so they
+are estimates. They are given below, with the power of the sign-off
+run's workload at the typical corner (38.59 mW).
 
-.. table:: Static IR drop of the block (run S6, assumed feed)
+.. table:: Static IR drop of the block (run S11, assumed feed)
 
    ====== ============ ============== ==============
    Rail   Worst drop   Average drop   Worst, of 1.2 V
    ====== ============ ============== ==============
-   VDD    9.17 mV      1.42 mV        0.76%
-   VSS    8.29 mV      1.44 mV        0.69%
+   VDD    6.59 mV      1.43 mV        0.55%
+   VSS    5.86 mV      1.48 mV        0.49%
    ====== ============ ============== ==============
 
-The SoC's TopMetal2 feed pitch is not known yet. The drop with feed points
-at the real crossings of the SoC's TopMetal2 straps with the block's
-straps will come from the closing run, once the SoC gives that pitch.
+The worst drop of both rails lies at the supply pins of the C table SRAM
+on the east edge. The SoC's TopMetal2 feed pitch is not known, so the
+drop with feed points at the real crossings of the SoC's TopMetal2 straps
+with the block's straps has not been computed. The SoC computes it with
+its own grid, or gives the pitch for a run of the block.
 
 5. Reserved Metal5 tracks
 =========================
 
 Metal5 carries the block's horizontal supply straps, 1.64 um wide, VDD and
-VSS alternating every 16.8 um from y = 0.02 um, 69 in all. Between two
-straps every fourth Metal5 track is reserved for the SoC's own routes
-across the block. On the 0.42 um track grid the reserved tracks lie at
-y = 3.36 + 1.68 n um from the lower edge of the outline, leaving out the
-positions under a strap or within its spacing. There are eight in each
-gap between straps and nine above the top strap, 553 in all (run S6).
+VSS alternating every 16.8 um, 68 in all, the lowest (VDD) from
+y = 16.82 um and the highest (VSS) up to y = 1,144.06 um, each from
+x = 0.48 to 1,856.64 um. Every fourth Metal5 track is reserved for the
+SoC's own routes across the block. On the 0.42 um track grid the reserved
+tracks lie at y = 1.68 n um from the lower edge of the outline (n = 1 to
+690), leaving out the positions under a strap or within its spacing.
+There are nine below the lowest strap, eight in each gap between straps
+and nine above the highest strap, 554 in all (run S11).
 
 The block has no wire, via, strap, pin or fill on a reserved track, and
 its router is blocked on every one across the full width. The exit report
-of run S6 (``make exit-report``) finds none of the block's 22,898 Metal5
+of run S11 (``make exit-report``) finds none of the block's 22,656 Metal5
 shapes on or beside a reserved track.
 
 The abstract leaves every reserved track open. Its Metal5 obstruction is
@@ -255,9 +281,9 @@ below.
 
 Every flop is a scan flop on one of eight chains, which are stitched by
 location after placement. No chain crosses a clock domain, so none needs
-a lockup latch. The chains of run S6 are listed below.
+a lockup latch. The chains of run S11 are listed below.
 
-.. table:: Scan chains (run S6)
+.. table:: Scan chains (run S11)
 
    ====== ============ ============= ========== =======
    Chain  Input        Output        Clock      Flops
@@ -277,9 +303,9 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S6 passes through every chain of the final netlist.
+simulation of run S11 passes through every chain of the final netlist.
 
 The order of the flops in each chain is written by the stitch stage to
 ``scan_chains.txt`` in the build folder and is not among the committed
-views. It follows the placement, so the order for the test patterns will
-come from the closing run.
+views. It follows the placement, so the order for the test patterns is
+the one that ``make`` writes for the release database (run S11).

@@ -29,23 +29,23 @@ whose instance count came nearest the planned 33,000 at the trial
 synthesis. Every format
 below is given for any W in that range.
 
-Measured on the databases of run S6 (``make instance-count``), whose
-floorplan and placement were built in run S3, the planned size of about
-33,000 instances becomes 43,199 instances at the floorplan and 51,420
-after placement, at width 12 and with the function unchanged. Placement
+Measured on the databases of run S11 (``make instance-count``), the
+planned size of about 33,000 instances becomes 43,199 instances at the
+floorplan and 51,459 after placement, at width 12 and with the function
+unchanged. Placement
 adds one tie cell for every constant pin (3,948 of them on the reset pins
 of flops without a reset, 1,274 on SRAM pins), a buffer at every data port
 and the repair buffers. Most of the logic belongs to the five complex
 multipliers. The combinational fan-in of their registers holds about
-27,100 of the placed cells, from 4,170 for a twiddle multiplier to 8,217
+27,100 of the placed cells, from 4,169 for a twiddle multiplier to 8,264
 for the leakage multiplier of the canceller. After the clock tree, hold
-repair and routing the block holds 54,296 standard cells and the six
+repair and routing the block holds 54,610 standard cells and the six
 macros, filler not counted.
 
-The counts by kind in the floorplan and placed databases of run S6 are
+The counts by kind in the floorplan and placed databases of run S11 are
 given below, with the cell area of the placed block.
 
-.. table:: Instances of run S6 by kind
+.. table:: Instances of run S11 by kind
 
    ======================================== ========== ========== ===============
    Kind                                     Floorplan  Placed     Placed area
@@ -56,10 +56,10 @@ given below, with the cell area of the placed block.
    tie cells                                2          5,239      38,023
    buffers and inverters from synthesis     4,475      4,475      26,739
    port buffers                             0          85         617
-   repair buffers                           0          2,899      23,130
+   repair buffers                           0          2,938      23,517
    other logic                              34,272     34,272     324,132
    SRAM macros                              6          6          484,044
-   total                                    43,199     51,420     1,178,209
+   total                                    43,199     51,459     1,178,596
    ======================================== ========== ========== ===============
 
 2. Clocks, resets and modes
@@ -556,7 +556,7 @@ reach 0.24 um past their outline. No block could then abut those edges.
 The core therefore starts one row (3.78 um) inside the north and south
 edges and one site (0.48 um) inside the west and east edges. It is
 1,856.16 by 1,152.90 um (305 rows of 3,867 sites), which holds the frozen
-netlist at 52.2% utilization (floorplan report of run S8). The floorplan stage
+netlist at 52.2% utilization (floorplan report of run S11). The floorplan stage
 derives the outline from each netlist again and stops when the
 utilization in the frozen outline leaves 51% to 53%. After the freeze an
 RTL change needs a reason from a report, a review or a failing test.
@@ -587,13 +587,13 @@ The architecture planned the cells to fill about 43% of the rows outside
 the halos at the floorplan and about 50% after the clock tree and repair,
 for 502,000 um2 of cells. The frozen netlist is larger (section 1), and
 its cells fill 44.5% of the 1,419,594 um2 of rows outside the halos at the
-floorplan (run S8). The clock tree, hold buffers, repair and antenna
+floorplan (run S11). The clock tree, hold buffers, repair and antenna
 diodes added 20% to the cell area in run S6 (from 0.441 to 0.531 of the
 rows), which is the growth that the kit's tree and repairs are known to
 bring. The density outside the halos after routing is therefore expected
 at 0.445 times 1.20, or 0.53, and is held to at most 0.55, which leaves 5
 points of that growth as margin. Run S6 routed without a violation of the
-router at 0.531.
+router at 0.531, and run S11 at 0.541.
 
 Every cell with six or more signal pins (every pin but supplies, the clock
 included) gets one placement site of padding on each side. The masters are
@@ -638,11 +638,15 @@ that it takes as fixed, and why it counts these pads so was not found.
 A stage after routing (``flow/min_area.tcl``) therefore finds every piece
 of a net on Metal2 to Metal5 whose area is under the minimum, counting
 patches already made, and adds a patch of the piece's width along the
-preferred direction of its layer, centred or flush with either end,
-wherever it keeps spacing to all other shapes. A piece with no room for a
-patch has its net routed again in a session of its own
-(``flow/min_area_reroute.tcl``), starting from the unpatched database of
-that round, and the patch stage runs again, for up to three rounds.
+preferred direction of its layer, centred, flush with either end or slid
+along it, and failing that across it, wherever it keeps spacing to all
+other shapes, measured corner to corner where two shapes are diagonal as
+the rule measures it. A piece with no room for a patch has its net, and
+the signal nets whose wires leave it no room, routed again in a session
+of its own (``flow/min_area_reroute.tcl``), starting from the unpatched
+database of that round, and the patch stage runs again, for up to four
+rounds. In run S11 the first round left one piece, and the reroute of its
+net and one blocking net left none.
 
 The router misreads the wires of a database that was extracted before it
 was written: its checker finds 2,729 violations (shorts, spacing and

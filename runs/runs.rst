@@ -19,6 +19,14 @@ the route stage's own report, with the same corner parasitics. Area is
 the standard-cell area plus the six macros. Overflow and DRC count are
 given for runs that reached routing. D1 and D2 ran from the working tree
 that became the named commit, with the differences given in their record.
+For S7 and S8 the slack is the route stage's own report after the first
+antenna round; S7 ended in a router crash and S8 in a stop of the
+machine, and S8's DRC count is the minimum-area pieces left after its
+third patch round. S10 reused S9's databases up to the route, whose
+inputs had not changed, and S11 built everything from an empty build
+folder. S12 is the sign-off run and the project's checks again on S11's
+databases, after the timing models that S11 built were committed; it
+rebuilt nothing and gave SIGNOFF PASS.
 
 .. table:: Runs
 
@@ -37,17 +45,31 @@ that became the named commit, with the differences given in their record.
    S4    b29b556  route (stopped)   --       --       --        0          --        --
    S5    dbd06eb  route (crashed)   --       --       --        0          --        --
    S6    d6421ea  GDS, sign-off     +0.138   0.000    +0.059    0          13        1,246,517
+   S7    c87e4b2  route (crashed)   +0.210   0.000    --        0          --        --
+   S8    5130edb  min-area, stopped +0.080   0.000    +0.050    0          4         --
+   S9    b37bbbd  GDS, sign-off     +0.095   0.000    +0.055    0          292       1,252,035
+   S10   5d5d243  GDS, sign-off     +0.095   0.000    +0.055    0          8         1,252,035
+   S11   f6b6646  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
+   S12   88d27e9  sign-off of S11   +0.095   0.000    +0.055    0          0         1,252,035
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
 ==========
 
-* Run T1, trial synthesis by width: trial_synthesis.rst.
-* Run P1, first placement at width 12: placement_p1.rst.
-* Run S1, first pass to GDS and the whole sign-off run: signoff_s1.rst.
-* Run S2, padding set again before each legalisation: section 4 of
-  signoff_s1.rst.
+Each run's record is named by its title.
+
+* Run T1, trial synthesis by width: "Run T1: Trial Synthesis by Width".
+* Run P1, first placement at width 12: "Run P1: First Placement, W 12".
+* Run S1, first pass to GDS and the whole sign-off run: "Run S1: First
+  Pass to GDS and Sign-off".
+* Run S2, padding set again before each legalisation: section 4 of "Run
+  S1: First Pass to GDS and Sign-off".
 * Runs D1 and D2, corner parasitics, detours round the SRAMs and the
-  minimum-area stage: closing_d1_d2.rst.
+  minimum-area stage: "Runs D1 and D2: Corner Parasitics, Detours and Min
+  Area".
 * Runs S3 to S6, the whole make signoff from a clean checkout and the
-  clock trunks on Metal4 and Metal5: signoff_s3_s6.rst.
+  clock trunks on Metal4 and Metal5: "Runs S3 to S6: make signoff from a
+  Clean Checkout".
+* Runs S7 to S11, the closure of the open classes, the closing and release
+  run S11 and trials E1 to E13 on copies of earlier runs' databases: "Runs
+  S7 to S11: Closure of the Open Classes".
