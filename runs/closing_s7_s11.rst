@@ -248,8 +248,13 @@ left 282:
    Metal3 pieces patched                5372
    pieces left without a patch           503
 
-Its sign-off run gave 292 DRC markers (157 M2.d, 125 M3.d, 2 M2.b, 8
-TM1.a) and SIGNOFF FAIL, with every other check of the layout passing.
+Its sign-off run gave SIGNOFF FAIL with 292 DRC markers (157 M2.d, 125
+M3.d, 2 M2.b, 8 TM1.a). The routing check found the same minimum-area
+pieces and one Metal2 spacing violation between ``_080248_`` and
+``_080250_`` at (949.74, 375.27) um, where a patch tested only on its
+parts came too near a neighbour; the same piece of ``_080248_`` is the
+one that the corrected stage leaves for a reroute in S10 and S11. The
+other checks of the layout (opens, shorts, LVS, antenna, IR) passed.
 Trial E12 ran the patch stage of commit 5d5d243 on S9's route database:
 the whole patch is tested again, with the spacing measured corner to
 corner, and the first round left one piece.
