@@ -435,3 +435,26 @@ DRC ran all 862 rules with no marker.
 The insertion delay of S6 in this table is the figure of that run's
 check, with the late derate and the port's driving cell; S11's is the
 figure defined in section 5, from an ideal edge.
+
+10. Run S13: the release in one command
+=======================================
+
+Run S13 is one ``make -k signoff ROUTE_THREADS=8`` from a clean checkout
+of the tag ``v1.0`` (commit 5f2fd8e) in an empty build folder beside the
+lock. It took 56 minutes and gave:
+
+::
+
+   SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
+   FLOORPLAN CHECK PASSED
+   PASS reserved Metal5 tracks
+   clock tree check passed
+   scan chains pass
+   SCAN SHIFT PASS
+   FOUR-STATE PASS
+   EXIT REPORT PASSED
+   read-back lef passed
+   read-back gds passed
+
+Its ``record`` and ``rebuilt`` checks passed, so its figures lie within
+2% of the recorded ones and its views equal the committed views.

@@ -26,7 +26,9 @@ third patch round. S10 reused S9's databases up to the route, whose
 inputs had not changed, and S11 built everything from an empty build
 folder. S12 is the sign-off run and the project's checks again on S11's
 databases, after the timing models that S11 built were committed; it
-rebuilt nothing and gave SIGNOFF PASS.
+rebuilt nothing and gave SIGNOFF PASS. S13 is one whole make signoff from
+a clean checkout of the tag v1.0 (commit 5f2fd8e) in an empty build
+folder, and gave SIGNOFF PASS.
 
 .. table:: Runs
 
@@ -51,6 +53,7 @@ rebuilt nothing and gave SIGNOFF PASS.
    S10   5d5d243  GDS, sign-off     +0.095   0.000    +0.055    0          8         1,252,035
    S11   f6b6646  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
    S12   88d27e9  sign-off of S11   +0.095   0.000    +0.055    0          0         1,252,035
+   S13   5f2fd8e  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records

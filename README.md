@@ -25,7 +25,11 @@ the same results gives SIGNOFF PASS as well. Every project check passes
 on the same databases: floorplan, reserved tracks, padding, trunk
 layers, insertion delay at slow and fast, scan chains, scan shift on the
 final netlist, four-state reset, the exit report and the read-back of
-every view. The items that stay open are listed under Open.
+every view. Run S13, one `make -k signoff ROUTE_THREADS=8` from a clean
+checkout of the tag `v1.0` in an empty build folder (56 minutes), gives
+the same `SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels,
+faults` in one command, and every project check, the exit report and the
+read-back pass on it. The items that stay open are listed under Open.
 
 Every figure below comes from run S11, one `make -k signoff
 ROUTE_THREADS=8` from a clean checkout of commit f6b6646 in an empty
