@@ -192,3 +192,56 @@ built     = "build/$build/handoff/lkc_*.sdc"
 [[rebuilt]]
 committed = "views/lkc_pins.txt"
 built     = "build/$build/handoff/lkc_pins.txt"
+
+# Power feed
+# The SoC feeds the block from TopMetal2 straps that cross its TopMetal1
+# straps. The feed analysed is one strap of each rail at the north edge,
+# the worst phase of the largest allowed TopMetal2 pitch (the block's height).
+[power]
+sources.VDD = [
+  ["TopMetal1",    18.36,  1155.46],
+  ["TopMetal1",   116.76,  1155.46],
+  ["TopMetal1",   215.16,  1155.46],
+  ["TopMetal1",   313.56,  1155.46],
+  ["TopMetal1",   411.96,  1155.46],
+  ["TopMetal1",   510.36,  1155.46],
+  ["TopMetal1",   608.76,  1155.46],
+  ["TopMetal1",   707.16,  1155.46],
+  ["TopMetal1",   805.56,  1155.46],
+  ["TopMetal1",   903.96,  1155.46],
+  ["TopMetal1",  1002.36,  1155.46],
+  ["TopMetal1",  1100.76,  1155.46],
+  ["TopMetal1",  1199.16,  1155.46],
+  ["TopMetal1",  1297.56,  1155.46],
+  ["TopMetal1",  1395.96,  1155.46],
+  ["TopMetal1",  1494.36,  1155.46],
+  ["TopMetal1",  1592.76,  1155.46],
+  ["TopMetal1",  1691.16,  1155.46],
+  ["TopMetal1",  1789.56,  1155.46],
+]
+sources.VSS = [
+  ["TopMetal1",    67.56,  1155.46],
+  ["TopMetal1",   165.96,  1155.46],
+  ["TopMetal1",   264.36,  1155.46],
+  ["TopMetal1",   362.76,  1155.46],
+  ["TopMetal1",   461.16,  1155.46],
+  ["TopMetal1",   559.56,  1155.46],
+  ["TopMetal1",   657.96,  1155.46],
+  ["TopMetal1",   756.36,  1155.46],
+  ["TopMetal1",   854.76,  1155.46],
+  ["TopMetal1",   953.16,  1155.46],
+  ["TopMetal1",  1051.56,  1155.46],
+  ["TopMetal1",  1149.96,  1155.46],
+  ["TopMetal1",  1248.36,  1155.46],
+  ["TopMetal1",  1346.76,  1155.46],
+  ["TopMetal1",  1445.16,  1155.46],
+  ["TopMetal1",  1543.56,  1155.46],
+  ["TopMetal1",  1641.96,  1155.46],
+  ["TopMetal1",  1740.36,  1155.46],
+  ["TopMetal1",  1838.76,  1155.46],
+]
+
+# Block's share of the drop limit, the SoC's grid taking the other half
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
