@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
-.PHONY: exit-report exit-report-selftest instance-count
+.PHONY: exit-report exit-report-selftest instance-count worst-paths
 
 include flow/flow.mk
 include flow/dft.mk
@@ -48,10 +48,17 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run final-checks exit-report handoff-readback picture
+signoff: signoff-run worst-paths final-checks exit-report handoff-readback picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
+
+# Worst path of each mode, corner and check, read from the sign-off reports
+RUN_NAME ?= local
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --timing build/signoff/lkc/timing --run $(RUN_NAME) \
+	    --out $(LKC_BUILD)/reports/worst_paths.rst
 
 final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state
 
