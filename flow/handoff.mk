@@ -10,6 +10,7 @@ HANDOFF_SHIFT_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lkc_shift_%.lib)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,                 \
                     lkc.gds lkc.lef lkc.v lkc_pins.txt        \
+                    lkc_scan.def                              \
                     lkc.spef lkc_slow.spef lkc_fast.spef      \
                     lkc_func.sdc lkc_shift.sdc)               \
                 $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
@@ -32,6 +33,7 @@ $(LKC_BUILD)/final_slow.spef $(LKC_BUILD)/final_fast.spef: $(LKC_BUILD)/final.od
 
 $(LKC_STAMPS)/handoff_lef.sha256:  $(LKC_BUILD)/final.odb flow/handoff.tcl flow/pdn_tracks.tcl
 $(LKC_STAMPS)/handoff_pins.sha256: $(LKC_BUILD)/final.odb flow/handoff.tcl
+$(LKC_STAMPS)/handoff_scan.sha256: $(LKC_BUILD)/final.odb flow/handoff.tcl
 $(LKC_STAMPS)/handoff_slow.sha256: $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_slow) flow/handoff.tcl $(FLOW_SDC)
 $(LKC_STAMPS)/handoff_typ.sha256:  $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_typ)  flow/handoff.tcl $(FLOW_SDC)
 $(LKC_STAMPS)/handoff_fast.sha256: $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_fast) flow/handoff.tcl $(FLOW_SDC)
@@ -53,6 +55,11 @@ $(HANDOFF_DIR)/lkc_pins.txt: $(LKC_STAMPS)/handoff_pins.sha256
 	@mkdir -p $(@D) $(LKC_LOGS)
 	HANDOFF_VIEW=pins IN_DB=$(LKC_BUILD)/final.odb OUT_FILE=$@ \
 	    $(OPENROAD) -log $(LKC_LOGS)/handoff_pins.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/lkc_scan.def: $(LKC_STAMPS)/handoff_scan.sha256
+	@mkdir -p $(@D) $(LKC_LOGS)
+	HANDOFF_VIEW=scan IN_DB=$(LKC_BUILD)/final.odb OUT_FILE=$@ \
+	    $(OPENROAD) -log $(LKC_LOGS)/handoff_scan.log flow/handoff.tcl
 
 # One session for each mode and corner
 $(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/lkc_%.lib: $(LKC_STAMPS)/handoff_%.sha256

@@ -1,11 +1,10 @@
 # ===========================================================================
-# handoff.tcl  abstract, timing models, constraints and pin order of lkc
+# handoff.tcl  abstract, timing models, constraints, pins and scan of lkc
 # ===========================================================================
 
 set view     $::env(HANDOFF_VIEW)
 set out_file $::env(OUT_FILE)
 
-# First line of every view, in the comment syntax of its format
 # Gate and diffusion area of every cell pin in a LEF file, as a dict of
 # MASTER/PIN to {gate diff} in um2
 proc lef_antenna_areas {file} {
@@ -35,6 +34,7 @@ proc lef_antenna_areas {file} {
     return $areas
 }
 
+# First line of every view, in the comment syntax of its format
 proc mark_generated {file opening closing} {
     set channel [open $file]
     set text [read $channel]
@@ -45,8 +45,8 @@ proc mark_generated {file opening closing} {
     close $channel
 }
 
-if {$view ni {lib sdc lef pins}} {
-    error "HANDOFF_VIEW must be lib, sdc, lef or pins, not $view"
+if {$view ni {lib sdc lef pins scan}} {
+    error "HANDOFF_VIEW must be lib, sdc, lef, pins or scan, not $view"
 }
 
 # ---------------------------------------------------------------------------
@@ -300,4 +300,205 @@ if {$view eq "pins"} {
     close $channel
     mark_generated $out_file "#" ""
     puts "[llength $rows] signal pins written to $out_file"
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Every chain is traced from its scan_in port through buffers and inverters
+# to the SCD pin of each flop in turn, and on to a scan_out port.
+if {$view eq "scan"} {
+    read_db $::env(IN_DB)
+    set block [ord::get_db_block]
+
+    # Scan inputs and scan_out ports reached from a net through buffers and
+    # inverters, as {kind object inversions}. Flops that drive output
+    # ports (u_fft.out_bin drives bin_tick) are on chains too, so only a
+    # scan_out port ends a chain.
+    proc scan_loads {net} {
+        set found {}
+        set seen  [dict create $net 0]
+        set queue [list $net 0]
+        while {[llength $queue]} {
+            set queue [lassign $queue net inversions]
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+                    lappend found [list port $bterm $inversions]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getIoType] ne "INPUT"} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_sdf* $master]} {
+                    if {[$mterm getName] eq "SCD"} {
+                        lappend found [list flop $iterm $inversions]
+                    }
+                    continue
+                }
+                set inputs  {}
+                set outputs {}
+                foreach other [$inst getITerms] {
+                    if {[[$other getMTerm] getSigType] ne "SIGNAL"} continue
+                    switch [[$other getMTerm] getIoType] {
+                        INPUT  { lappend inputs $other }
+                        OUTPUT { lappend outputs $other }
+                    }
+                }
+                if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+                set next [[lindex $outputs 0] getNet]
+                if {$next eq "NULL" || [dict exists $seen $next]} continue
+                dict set seen $next 0
+                lappend queue $next [expr {$inversions + [string match *inv* $master]}]
+            }
+        }
+        return $found
+    }
+
+    # Clock port and edge of a flop, followed back through buffers,
+    # inverters and clock gates
+    proc clock_of {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        set inversions 0
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return "[$bterm getName]_[expr {$inversions % 2 ? {falling} : {rising}}]"
+                }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_slgcp* $master]} {
+                set net [[$driver findITerm CLK] getNet]
+                continue
+            }
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                error "the clock of [$inst getName] comes from logic at [$driver getName] ($master)"
+            }
+            incr inversions [string match *inv* $master]
+            set net [[lindex $inputs 0] getNet]
+        }
+        error "the clock of [$inst getName] reaches no clock port"
+    }
+
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+            lappend ports [list $index $bterm]
+        }
+    }
+    if {![llength $ports]} {
+        error "the database has no scan_in port"
+    }
+
+    # Chains
+    set chains {}
+    set on_chain [dict create]
+    foreach entry [lsort -integer -index 0 $ports] {
+        lassign $entry index start
+        set name    "chain_$index"
+        set members {}
+        set net     [$start getNet]
+        set from    [$start getName]
+        while {1} {
+            if {$net eq "NULL"} {
+                error "$name stops at $from, which drives no net"
+            }
+            set position [llength $members]
+            set loads    [scan_loads $net]
+            if {[llength $loads] != 1} {
+                error "$name position $position: $from reaches [llength $loads] scan inputs or scan_out ports, not one"
+            }
+            lassign [lindex $loads 0] kind object inversions
+            if {$inversions % 2} {
+                error "$name position $position: the link from $from is inverted, which the view cannot state"
+            }
+            if {$kind eq "port"} {
+                set stop $object
+                break
+            }
+            set inst [$object getInst]
+            if {[dict exists $on_chain $inst]} {
+                error "$name position $position: [$inst getName] is reached a second time, after $from"
+            }
+            dict set on_chain $inst $name
+            set output [$inst findITerm Q]
+            lappend members [list $inst [[$object getMTerm] getName] [[$output getMTerm] getName]]
+            set net  [$output getNet]
+            set from [$inst getName]
+        }
+        if {![llength $members]} {
+            error "$name runs from [$start getName] to [$stop getName] through no flop"
+        }
+
+        set partitions [lsort -unique [lmap member $members {clock_of [lindex $member 0]}]]
+        if {[llength $partitions] != 1} {
+            error "$name shifts on more than one clock or edge ([join $partitions {, }])"
+        }
+        lappend chains [list $name [$start getName] [$stop getName] [lindex $partitions 0] $members]
+        puts [format "%-8s %-12s %-12s %-16s %5d flops" $name [$start getName] [$stop getName] \
+            [lindex $partitions 0] [llength $members]]
+    }
+
+    set stops [lsort -unique [lmap chain $chains {lindex $chain 2}]]
+    if {[llength $stops] != [llength $chains]} {
+        error "[llength $chains] chains end on only [llength $stops] scan_out ports"
+    }
+    if {[dict size $on_chain] != $scan_flops} {
+        error "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
+    }
+
+    # Scan DEF
+    set channel [open $out_file w]
+    puts $channel "VERSION 5.8 ;"
+    puts $channel "DIVIDERCHAR \"/\" ;"
+    puts $channel "BUSBITCHARS \"\[\]\" ;"
+    puts $channel "DESIGN [$block getName] ;"
+    puts $channel "UNITS DISTANCE MICRONS [$block getDefUnits] ;"
+    puts $channel ""
+    puts $channel "SCANCHAINS [llength $chains] ;"
+    foreach chain $chains {
+        lassign $chain name scan_in scan_out partition members
+        regexp {^(.*)_(rising|falling)$} $partition -> clock edge
+        puts $channel ""
+        puts $channel "  # $name shifts on the $edge edge of $clock, [llength $members] flops"
+        puts $channel "  - $name"
+        puts $channel "    + PARTITION $partition"
+        puts $channel "    + START PIN $scan_in"
+        puts $channel "    + ORDERED"
+        foreach member $members {
+            lassign $member inst scan_pin output_pin
+            puts $channel "      [$inst getName] ( IN $scan_pin ) ( OUT $output_pin )"
+        }
+        puts $channel "    + STOP PIN $scan_out ;"
+    }
+    puts $channel ""
+    puts $channel "END SCANCHAINS"
+    puts $channel ""
+    puts $channel "END DESIGN"
+    close $channel
+
+    mark_generated $out_file "#" ""
+    puts "[llength $chains] chains of [dict size $on_chain] flops written to $out_file"
 }

@@ -192,3 +192,7 @@ built     = "build/$build/handoff/lkc_*.sdc"
 [[rebuilt]]
 committed = "views/lkc_pins.txt"
 built     = "build/$build/handoff/lkc_pins.txt"
+
+[[rebuilt]]
+committed = "views/lkc_scan.def"
+built     = "build/$build/handoff/lkc_scan.def"
