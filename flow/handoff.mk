@@ -96,7 +96,9 @@ $(HANDOFF_DIR)/lkc_%.spef: $(LKC_BUILD)/final_%.spef
 # ---------------------------------------------------------------------------
 
 # Every view is read back by the tools that the SoC uses and held against
-# the database that it came from. Any difference fails the target.
+# the database that it came from. Any difference fails the target. The scan
+# chains are traced again in the netlist by a script that shares no code
+# with the database trace.
 READBACK_DIR    = $(LKC_BUILD)/readback
 READBACK_MODELS = $(foreach mode,func shift,$(HANDOFF_CORNERS:%=$(mode)_%))
 
@@ -128,3 +130,4 @@ handoff-readback: $(HANDOFF_VIEWS) $(READBACK_CHECKS)
 	    $(OPENROAD) -log $(READBACK_DIR)/modes_func.log flow/readback.tcl
 	$(READBACK_ENV) READBACK_VIEW=modes READBACK_MODE=shift \
 	    $(OPENROAD) -log $(READBACK_DIR)/modes_shift.log flow/readback.tcl
+	$(PYTHON) flow/readback_scan.py $(HANDOFF_DIR)/lkc.v $(HANDOFF_DIR)/lkc_scan.def
