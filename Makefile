@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
-.PHONY: exit-report exit-report-selftest instance-count
+.PHONY: exit-report exit-report-selftest scan-view-selftest instance-count
 
 include flow/flow.mk
 include flow/dft.mk
@@ -97,6 +97,33 @@ exit-report-selftest: $(EXIT_DB)
 	        || { echo "FAIL  bad $$part input ($$changed) not reported"; exit 1; }; \
 	done
 	@echo "exit report fails on every bad input"
+
+# A copy of the scan view with two neighbouring flops of one chain swapped
+# must fail the read-back, which must name both flops. A database with one
+# scan link cut must stop the view and name the flop before the cut.
+SCAN_WORK = $(LKC_BUILD)/scan_selftest
+
+scan-view-selftest: $(HANDOFF_DIR)/lkc_scan.def $(HANDOFF_DIR)/lkc.v $(LKC_BUILD)/final.odb
+	@mkdir -p $(SCAN_WORK)
+	@$(PYTHON) tests/cases/scan_view_swapped.py $< $(SCAN_WORK)/swapped.def > $(SCAN_WORK)/swapped.txt \
+	    || { echo "FAIL  swapped scan view not written"; exit 1; }
+	@[ "$$(grep -c '^changed ' $(SCAN_WORK)/swapped.txt)" = 2 ] || { echo "FAIL  swapped scan view names no pair"; exit 1; }
+	@if $(PYTHON) flow/readback_scan.py $(HANDOFF_DIR)/lkc.v $(SCAN_WORK)/swapped.def > $(SCAN_WORK)/swapped.log; then \
+	    echo "FAIL  scan read-back passed the swapped view"; exit 1; \
+	fi
+	@grep '^FAIL' $(SCAN_WORK)/swapped.log
+	@sed -n 's/^changed //p' $(SCAN_WORK)/swapped.txt | while read -r flop; do \
+	    grep '^FAIL' $(SCAN_WORK)/swapped.log | grep -qF -- "$$flop" || { echo "FAIL  swapped flop $$flop not named"; exit 1; }; \
+	done
+	@IN_DB=$(LKC_BUILD)/final.odb OUT_DB=$(SCAN_WORK)/cut.odb $(OPENROAD) tests/cases/scan_cut_link.tcl \
+	    > $(SCAN_WORK)/cut.log 2>&1 || { echo "FAIL  database with a cut scan link not written"; exit 1; }
+	@if HANDOFF_VIEW=scan IN_DB=$(SCAN_WORK)/cut.odb OUT_FILE=$(SCAN_WORK)/cut.def \
+	    $(OPENROAD) flow/handoff.tcl > $(SCAN_WORK)/cut_view.log 2>&1; then \
+	    echo "FAIL  scan view written from a database with a cut scan link"; exit 1; \
+	fi
+	@flop=$$(sed -n 's/^changed //p' $(SCAN_WORK)/cut.log); \
+	grep '^Error' $(SCAN_WORK)/cut_view.log | grep -F -- "$$flop" || { echo "FAIL  cut after $$flop not named"; exit 1; }
+	@echo "scan view and read-back fail on every bad input and name the flops"
 
 instance-count: $(COUNT_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl
