@@ -38,6 +38,7 @@ has just built.
    lkc_func.sdc          constraints of the functional mode, port budgets resolved
    lkc_shift.sdc         constraints of the scan shift mode, port budgets resolved
    lkc_pins.txt          pin order: name, direction, edge, layer and centre of every signal pin
+   lkc_scan.def          scan chains: ports, flop order with scan pins, shift clock and edge
    lkc.v                 final netlist
    lkc.spef              nominal parasitics; lkc_slow.spef and lkc_fast.spef scale capacitance
    ===================== =========================================================================
@@ -79,8 +80,9 @@ block.
 
 ``make handoff-readback`` reads every view back on the database that it
 came from: the LEF and each model in OpenROAD, against the database's
-pins, outline, reserved tracks and clock latency, and the GDS in KLayout
-against the LEF's outline and pins.
+pins, outline, reserved tracks and clock latency, the GDS in KLayout
+against the LEF's outline and pins, and the scan DEF against the chains
+traced in the final netlist (section 8).
 
 2. Outline and pins
 ===================
@@ -281,22 +283,8 @@ below.
 
 Every flop is a scan flop on one of eight chains, which are stitched by
 location after placement. No chain crosses a clock domain, so none needs
-a lockup latch. The chains of run S11 are listed below.
-
-.. table:: Scan chains (run S11)
-
-   ====== ============ ============= ========== =======
-   Chain  Input        Output        Clock      Flops
-   ====== ============ ============= ========== =======
-   0      scan_in[0]   scan_out[0]   clk_core   664
-   1      scan_in[1]   scan_out[1]   clk_core   664
-   2      scan_in[2]   scan_out[2]   clk_core   663
-   3      scan_in[3]   scan_out[3]   clk_core   663
-   4      scan_in[4]   scan_out[4]   clk_core   663
-   5      scan_in[5]   scan_out[5]   clk_core   663
-   6      scan_in[6]   scan_out[6]   clk_smp    247
-   7      scan_in[7]   scan_out[7]   clk_ring   196
-   ====== ============ ============= ========== =======
+a lockup latch. Every flop is an ``sg13g2_sdfrbpq_1``, which shifts in
+on ``SCD`` and out on ``Q`` at the rising edge of ``CLK``.
 
 In shift mode ``scan_en`` and ``test_mode`` are high and all three clocks
 run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
@@ -305,7 +293,42 @@ must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
 simulation of run S11 passes through every chain of the final netlist.
 
-The order of the flops in each chain is written by the stitch stage to
-``scan_chains.txt`` in the build folder and is not among the committed
-views. It follows the placement, so the order for the test patterns is
-the one that ``make`` writes for the release database (run S11).
+The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
+only a ``SCANCHAINS`` section. Each chain gives its ``scan_in`` and
+``scan_out`` ports as ``START PIN`` and ``STOP PIN``, and its flops in
+shift order from ``scan_in`` as ``ORDERED`` entries with their pins
+(``( IN SCD ) ( OUT Q )``). The ``PARTITION`` of a chain is named after
+the clock and edge on which it shifts (``clk_core_rising``), so the six
+core chains share one partition. Instance names are those of ``lkc.v``,
+written as DEF writes them, with the brackets inside a name escaped
+(``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). The chains of the view,
+written from the release database of run S11, are listed below.
+
+.. table:: Scan chains (lkc_scan.def, run S11)
+
+   ======== ============ ============= ======= =========== =======
+   Chain    Input        Output        Flops   Shift clock Edge
+   ======== ============ ============= ======= =========== =======
+   chain_0  scan_in[0]   scan_out[0]   664     clk_core    rising
+   chain_1  scan_in[1]   scan_out[1]   664     clk_core    rising
+   chain_2  scan_in[2]   scan_out[2]   663     clk_core    rising
+   chain_3  scan_in[3]   scan_out[3]   663     clk_core    rising
+   chain_4  scan_in[4]   scan_out[4]   663     clk_core    rising
+   chain_5  scan_in[5]   scan_out[5]   663     clk_core    rising
+   chain_6  scan_in[6]   scan_out[6]   247     clk_smp     rising
+   chain_7  scan_in[7]   scan_out[7]   196     clk_ring    rising
+   ======== ============ ============= ======= =========== =======
+
+``make handoff`` traces each chain in the routed database, from its
+``scan_in`` port through buffers and inverters to the ``SCD`` pin of each
+flop in turn and on to a ``scan_out`` port, and fails if a chain breaks,
+forks, inverts or mixes clocks, or if a scan flop is on no chain. The
+order follows the placement of the run, so the view of the release
+database is the one for the test patterns. ``make handoff-readback``
+traces every chain again in ``lkc.v`` as text, with the kit's Liberty
+files for the cell functions, and fails on any difference in the ports,
+the order, the pins or the partition, naming the chain, the position
+(counted from 0 at ``scan_in``) and the flop. ``make scan-view-selftest``
+swaps two neighbouring flops of ``chain_3`` in a copy of the view and
+requires the read-back to fail and name both. It also cuts one scan link
+in a copy of the database and requires the view to stop there.
