@@ -68,6 +68,8 @@ def read_liberty(path):
     while index < len(tokens):
         token = tokens[index]
         if token == "}":
+            if len(stack) == 1:
+                raise Unread(f"{path} line {lines[index]}: '}}' closes no group")
             stack.pop()
             index += 1
         elif token == ";":
@@ -101,6 +103,11 @@ class Cell:
         self.directions = {}
         self.functions = {}
         self.role = "logic"
+        self.clock = None
+        self.clock_inverted = False
+        self.scan_in = None
+        self.scan_out = None
+        self.scan_out_inverted = False
         for pin in group.find("pin") + group.find("bus") + group.find("bundle"):
             for name in pin.arguments:
                 self.directions[name] = pin.attributes.get("direction", "")
@@ -130,7 +137,7 @@ class Cell:
         flops = group.find("ff")
         tests = group.find("test_cell")
         if flops and tests:
-            clocked_on = flops[0].attributes["clocked_on"].replace(" ", "")
+            clocked_on = flops[0].attributes.get("clocked_on", "").replace(" ", "")
             self.clock = clocked_on.lstrip("!")
             self.clock_inverted = clocked_on.startswith("!")
             for pin in tests[0].find("pin"):
@@ -140,7 +147,7 @@ class Cell:
                 elif signal in ("test_scan_out", "test_scan_out_inverted"):
                     self.scan_out = pin.arguments[0]
                     self.scan_out_inverted = signal.endswith("inverted")
-            if hasattr(self, "scan_in") and hasattr(self, "scan_out"):
+            if self.clock and self.scan_in and self.scan_out:
                 self.role = "scan flop"
 
     def direction(self, pin):
@@ -463,6 +470,7 @@ def read_view(path, top):
             count = int(take())
             take(";")
             while peek() == "-":
+                number = line()
                 take("-")
                 name = take()
                 chain = {"name": name, "members": [], "line": number}
@@ -573,7 +581,10 @@ def main():
             fault(str(error))
             broken += 1
             continue
-        traced.update(member[3] for member in members)
+        for member in members:
+            if member[3] in traced:
+                fault(f"{name}: {member[0]} is on another chain too")
+            traced.add(member[3])
         if chain is None:
             fault(f"{name} ({len(members)} flops to {scan_out}) is not in the view")
             continue
@@ -584,6 +595,8 @@ def main():
         partition = ", ".join(sorted(partitions))
         if chain["partition"] != partition:
             fault(f"{name} has PARTITION {chain['partition']} in the view, and shifts on {partition} in the netlist")
+        if len(chain["members"]) != len(members):
+            fault(f"{name} has {len(chain['members'])} flops in the view and {len(members)} in the netlist")
         differences = 0
         for position in range(max(len(members), len(chain["members"]))):
             listed = chain["members"][position][:3] if position < len(chain["members"]) else None
