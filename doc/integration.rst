@@ -294,7 +294,7 @@ against its own chain's clock, in both modes' constraints. The shift
 simulation of run S11 passes through every chain of the final netlist.
 
 The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
-only a ``SCANCHAINS`` section. Each chain gives its ``scan_in`` and
+the design header and a ``SCANCHAINS`` section and nothing else. Each chain gives its ``scan_in`` and
 ``scan_out`` ports as ``START PIN`` and ``STOP PIN``, and its flops in
 shift order from ``scan_in`` as ``ORDERED`` entries with their pins
 (``( IN SCD ) ( OUT Q )``). The ``PARTITION`` of a chain is named after
