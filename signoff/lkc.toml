@@ -196,6 +196,7 @@ built     = "build/$build/handoff/lkc_pins.txt"
 [[rebuilt]]
 committed = "views/lkc_scan.def"
 built     = "build/$build/handoff/lkc_scan.def"
+
 # Power feed
 # The SoC feeds the block from TopMetal2 straps that cross its TopMetal1
 # straps. The feed analysed is one strap of each rail at the north edge,
