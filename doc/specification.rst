@@ -611,6 +611,22 @@ block. The rail stacks step on Metal2 to the middle of the nearest window
 of three free tracks before they rise to Metal5. Static IR drop is at most
 3% of 1.2 V (36 mV) on each of VDD and VSS.
 
+The SoC feeds the block by vias from its TopMetal2 straps onto the
+block's TopMetal1 straps, and its own drop down to those feed points adds
+to the block's. The 3% limit is therefore shared between the two levels.
+The block's share is 1.5% (18 mV) on each rail, counted from the feed
+points to the cell rails, and the SoC's grid takes the other 1.5% from
+its supply to the feed points. The block's drop is computed with feed
+points only at the crossings of one TopMetal2 strap of each rail with
+that rail's TopMetal1 straps, at the north edge of the block. That is
+the worst phase of a TopMetal2 grid whose pitch equals the block's
+height (1,160 um), the largest pitch at which every placement of the
+block is crossed by at least one strap of each rail. Of the single-strap
+positions computed (north edge, middle and south edge, run F1) the north
+edge gave the largest drop, and further feed points can only lower a
+static drop, so the figure stands for every SoC grid at that pitch or
+below. It rests on this assumed feed and is an estimate.
+
 Parasitics are estimated and extracted at each corner's own RC. The kit's
 max-RC and min-RC extraction corners carry 12% more and 12% less
 capacitance than nominal, so the slow corner is timed with the
