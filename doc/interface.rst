@@ -79,7 +79,8 @@ in bit-reversed order: the n-th bin of a period is bin k = bitrev(n).
 ``bin_first`` marks n = 0. ``bin_tick`` is high for one cycle exactly 7
 cycles before each ``bin_valid``, and never otherwise. Bins of a period
 leave while the samples of the following period enter. Between bins the
-outputs ``bin_i`` and ``bin_q`` hold their last value.
+outputs ``bin_i`` and ``bin_q`` hold their last value. A core reset sets
+them to zero at once, and they stay zero up to the first bin after it.
 
 4. Ring
 =======
@@ -187,6 +188,17 @@ is answered BUSY while the request is set and also while the core's
 acknowledge of the previous access is still seen high, which after a ring
 reset can happen with bit 2 clear.
 
+The data byte of a REG_READ gives the register as it stands just before
+the rising ``clk_ring`` edge at which the node takes the packet's status
+byte from ``ring_in_data``. The node sees the core's acknowledge through a
+two-stage synchroniser and clears access pending (STATUS bit 2) at the
+third rising ``clk_ring`` edge after the ``clk_core`` edge at which the
+acknowledge rises, SERVED_PERIOD being written at the same edge. This
+count holds where no ring edge meets that core edge, as in a simulation
+without delays; in silicon the synchroniser may take one ring cycle more.
+The Block Specification (section 2.2) gives the ``clk_core`` edge at which
+an access held across a core reset is acknowledged.
+
 5. Shared resources and collisions
 ==================================
 
@@ -227,8 +239,15 @@ Each domain can be reset alone. The outcome is as follows.
                   the next smp_start, and a period cut short is not marked. Core and ring state stay.
    rst_core_n     The FIFO is cleared on both sides and accepts no sample. The FFT, canceller pipeline,
                   period count and estimate-valid flag are cleared. The tables C, Cinv and E keep their
-                  contents. bin_valid, bin_first and bin_tick are low. The ring node refuses table accesses
-                  with CORE_RESET. An access accepted before the reset is served after it ends.
+                  contents. bin_valid, bin_first and bin_tick are low, and bin_i and bin_q are zero up to
+                  the first bin. The ring node refuses table accesses with CORE_RESET. An access accepted
+                  before the reset is served after it ends. With no sample stream, a table write accepted
+                  before the reset is acknowledged at the 259th rising clk_core edge after rst_core_n
+                  rises in the functional mode, and at the 257th with test_mode high, also after a pulse
+                  that no clk_core edge sees; SERVED_PERIOD then reads 255 (Block Specification, section
+                  2.2). With test_mode high, a pulse that no clk_core edge sees right after an output step
+                  leaves the FFT wrong until a reset that an edge sees, so rst_core_n must be held low
+                  across a rising clk_core edge before the block is to run.
    rst_ring_n     ring_out_valid is low and the registers take their reset values. A table access in
                   flight is cancelled if the core has not yet served it. After the reset the node answers
                   BUSY until the core confirms that the link is idle. The core keeps its control bits until

@@ -122,7 +122,9 @@ leaves undefined. A word read in this way is never used, because every
 register that takes an SRAM output is loaded again before the first marked
 bin. The outcome for each table is given below. The same-word check in
 ``lkc_sram_2p`` is armed at the first edge after the core reset has ended,
-by which time every pin register has been cleared.
+by which time every pin register has been cleared, or after a pulse that
+no edge sees (below) still holds the access of the last step, whose two
+ports address different words.
 
 .. table:: Power-up accesses
 
@@ -137,6 +139,116 @@ by which time every pin register has been cleared.
                             the core reset, so the stored estimate is not used until a
                             complete period has written every word
    ======================== ================================================================
+
+Release of the core domain. Below, edge n is the n-th rising edge of
+``clk_core`` after ``rst_core_n`` rises, and the core domain is the set of
+registers that ``core_rst_n`` resets. In the functional mode
+``u_reset_core`` passes the release through its two stages, so
+``core_rst_n`` rises at edge 2. The core domain holds its reset values up
+to and including edge 2, leaves reset two edges after the pin, and
+advances first at edge 3. With ``test_mode`` high ``core_rst_n`` is the pin
+itself: the core domain leaves reset as the pin rises and advances first
+at edge 1. A pulse on ``rst_core_n`` that no ``clk_core`` edge sees low
+clears the same registers at once, since the reset is asynchronous. With
+``test_mode`` high they then advance first at the first edge after the
+pulse, and in the functional mode the synchroniser still holds
+``core_rst_n`` low up to edge 2. The FIFO read side (``fifo_rd_rst_n``)
+leaves reset at the same edge as the core domain when ``rst_smp_n`` is
+already high. In the ring domain ``core_rst_in_ring_n`` rises at the second
+rising ``clk_ring`` edge after the pin in the functional mode, and with the
+pin when ``test_mode`` is high. Until then the ring node refuses table
+accesses with CORE_RESET and STATUS bit 3 reads 1.
+
+Where the core domain leaves reset, its registers hold the values below.
+The last column gives where each value shows at the ports, or that it
+shows at none. Registers without a reset (data words, waiting words, the
+copy of an access, the SRAM pin registers) are not listed.
+
+.. table:: Core domain where it leaves reset
+
+   ======================= ================================================= ==================================================
+   Registers               Values                                            At the ports
+   ======================= ================================================= ==================================================
+   FIFO read side          ``read_binary``, ``read_gray`` and the            samples before the first ``smp_start`` after the
+                           synchronised write pointer 0; ``read_active``,    reset are discarded, so bins leave from the first
+                           ``aligned``, ``out_valid``, ``out_start`` 0;      complete period that begins at one
+                           ``out_i``, ``out_q`` 0
+   FFT counters            ``sample_count`` 0; ``stage2_position`` 60,       none: the FIFO delivers nothing before a start,
+                           ``stage3_position`` 8; ``twiddle1_index`` 65,     and the start step loads them again
+                           ``twiddle2_index`` 13
+   FFT marking             ``entering_marked``, ``frame_complete``,          no bin before the first frame that begins at an
+                           ``emitting`` 0                                    ``smp_start`` and enters whole
+   FFT output flags        ``out_step``, ``out_bin``, ``out_first`` 0;       ``bin_tick`` low; ``out_step`` clear starts the
+                           ``out_index`` 0                                   idle count at the first advancing edge, which
+                                                                             sets the acknowledge of a held access (below);
+                                                                             ``out_index``: none
+   FFT delays 128 and 64   ``position`` 0, ``landing`` 0; ``fill_slot`` and  none beyond the bit-exact bins of the first
+                           ``drain_slot`` at the slot of word 1              marked frame
+   Table access pipeline   ``step_1``, ``bin_1`` to ``bin_4``, ``first_1``   none: no bin is in flight
+                           to ``first_3``, ``writes_1`` to ``writes_3``,
+                           ``flag_1`` to ``flag_4`` 0; ``index_1`` to
+                           ``index_4`` 0
+   Table pin clear         ``clear`` 1                                       none: the pin registers of C, Cinv and E are
+                                                                             cleared at the first advancing edge
+   Pending control bits    toggle synchroniser and ``toggle_seen`` 0;        the first period takes CONTROL and SHIFT as the
+                           ``reload`` 1; ``pending_enable`` 0,               ring registers hold them, copied at the first
+                           ``pending_freeze`` 0, ``pending_shift`` 4         advancing edge without a toggle (section 6.4)
+   Period control bits     ``period_enable`` 0, ``period_freeze`` 0,         none: the first marked bin replaces them before
+                           ``period_shift`` 4                                any bin uses them
+   Period count and flag   ``period_count`` 255; ``estimate_valid`` 0;       STATUS bit 0 reads 0; an access served before the
+                           ``period_complete`` 0                             first marked bin returns SERVED_PERIOD 255, and
+                                                                             the first period is counted 0
+   Access handshake        request synchroniser 0; ``pending`` 0;            an access accepted before the reset and not yet
+                           ``access_ack`` 0; ``stopped_read_pin``,           served keeps STATUS bit 2 set through the reset
+                           ``stopped_read_dout``, ``stopped_read_done`` 0    and is served once after it
+   Idle counter            ``idle_count`` 0                                  with no output step, the edge at which that
+                                                                             access is acknowledged (below), and the ring
+                                                                             edge at which STATUS bit 2 clears
+   Read-ahead landing      ``ahead_pin``, ``ahead_dout``,                    none: they steer only waiting words of steps
+                           ``estimate_ahead_pin``, ``estimate_ahead_dout``,  before the first marked bin, which later
+                           ``code_slot_pin``, ``code_slot_dout``,            read-aheads load again
+                           ``inverse_stopped_pin``,
+                           ``inverse_stopped_dout``,
+                           ``inverse_stopped_hit`` 0; ``ahead_pin_slot``,
+                           ``ahead_slot`` 0; ``last_ahead_position`` 0
+   Access results          ``result_re``, ``result_im``, ``result_period``,  none: every completion after the reset follows a
+                           ``result_flag`` 0                                 service that loads them
+   Canceller pipeline      ``bin_stage``, ``first_stage``, ``enable_stage``  ``bin_valid`` and ``bin_first`` low up to the
+                           1 to 6 clear; ``writes_1``, ``writes_2``,         first marked bin
+                           ``flag_1`` 0; ``shift_1``, ``shift_2`` 0
+   Output register         ``bin_valid``, ``bin_first`` 0; ``bin_i``,        ``bin_valid`` and ``bin_first`` low; ``bin_i``
+                           ``bin_q`` 0                                       and ``bin_q`` zero up to the first bin
+   ======================= ================================================= ==================================================
+
+A table access held across a core reset. The ring domain keeps the
+request of an access that it accepted before the reset, so an access that
+the core had not served is taken again after it: the synchronised request
+is seen at the second advancing edge and the access is pending from the
+third. ``out_step`` is clear, so the idle counter counts from the first
+advancing edge, and with no output step it reaches 256 at the 256th. The
+access is then served as a stopped-stream access at the next edge, in
+period 255. The acknowledge of a table write rises at that edge, which is
+edge 259 in the functional mode and edge 257 with ``test_mode`` high. With
+``test_mode`` high this holds after a pulse that no edge sees as well,
+also when the last edge before the pulse had an output step, since the
+pulse clears ``out_step``. The acknowledge of an estimate read rises three
+edges later (edges 262 and 260). How the ring node shows the acknowledge
+is given in the Interface Specification, section 4.3. Run reset_core
+checks edges 259 and 257 in both modes and after such a pulse, and
+SERVED_PERIOD 255.
+
+A pulse that no edge sees with ``test_mode`` high does not clear the SRAM
+pin registers of the FFT delays, whose clear is synchronous. They keep
+the access that the last step before the pulse ordered, and the macros
+make it at edge 1. After an output step that access includes a read,
+whose word lands in a slot at edge 2 and moves the fill pointer, which
+the pulse has reset with the drain pointer, one slot ahead of it. The FFT
+then emits wrong outputs until a core reset that a ``clk_core`` edge sees.
+A core reset after which the block is to run must therefore hold
+``rst_core_n`` low across a rising ``clk_core`` edge, and a shorter pulse
+is for test only. The canceller's tables are not affected, since the
+clear register clears their pin registers at edge 1. In the functional
+mode such a pulse is safe, since ``core_rst_n`` stays low up to edge 2.
 
 2.3 Modes
 ---------
