@@ -108,6 +108,7 @@ module lkc_tb;
   real   smp_period  = 8.0;
   real   ring_period = 40.0;
   bit    settings_ready = 1'b0;
+  bit    ring_locked    = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -133,8 +134,23 @@ module lkc_tb;
         clk_smp = ~clk_smp;
       end
       forever begin
-        #(ring_period / 2.0);
-        clk_ring = ~clk_ring;
+        if (ring_locked) begin
+          // Five ring cycles in each core cycle, their rising edges 0.05,
+          // 0.25, 0.45, 0.65 and 0.85 core periods after the core's rising
+          // edge and their falling edges 0.1 core periods later, so that no
+          // ring edge meets a core edge
+          clk_ring = 1'b0;
+          @(posedge clk_core);
+          for (int k = 0; k < 5; k++) begin
+            #(core_period * (k == 0 ? 0.05 : 0.1));
+            clk_ring = 1'b1;
+            #(core_period * 0.1);
+            clk_ring = 1'b0;
+          end
+        end else begin
+          #(ring_period / 2.0);
+          clk_ring = ~clk_ring;
+        end
       end
     join_none
   end
@@ -848,9 +864,17 @@ module lkc_tb;
     matched_last = best;
   endfunction
 
+  // A core reset is taken from its falling edge, so that a pulse shorter
+  // than a core cycle, which no clock edge sees low, counts as well
+  bit core_reset_fell = 1'b0;
+  bit zero_check      = 1'b0;
+
+  always @(negedge rst_core_n)
+    core_reset_fell = 1'b1;
+
   always @(posedge clk_core) begin
     core_cycle++;
-    if (!rst_core_n) begin
+    if (!rst_core_n || core_reset_fell) begin
       if (!core_in_reset) begin
         close_period();
         current = new;
@@ -861,15 +885,29 @@ module lkc_tb;
         tick_times.delete();
         resets_seen++;
       end
+      hold_check = 1'b0;
+      last_first = -1;
+      zero_check = 1'b1;
+    end
+    core_reset_fell = 1'b0;
+    if (!rst_core_n) begin
       core_in_reset = 1'b1;
-      hold_check    = 1'b0;
-      last_first    = -1;
       reset_cycles++;
       if (reset_cycles > 1 && (bin_valid || bin_tick || bin_first))
         fail("bin_valid, bin_first or bin_tick high during core reset");
+      if (reset_cycles > 1 && (bin_i !== 16'd0 || bin_q !== 16'd0))
+        fail($sformatf("bin_i, bin_q %04h,%04h during core reset, expected zero", bin_i, bin_q));
     end else begin
       core_in_reset = 1'b0;
       reset_cycles  = 0;
+
+      // the output register keeps its reset value up to the first bin
+      if (zero_check && !bin_valid && (bin_i !== 16'd0 || bin_q !== 16'd0)) begin
+        fail($sformatf("bin_i, bin_q %04h,%04h after a core reset before the first bin, expected zero", bin_i, bin_q));
+        zero_check = 1'b0;
+      end
+      if (bin_valid)
+        zero_check = 1'b0;
 
       // latency
       if (bin_tick) begin
@@ -1239,7 +1277,7 @@ module lkc_tb;
   // Period count of the last bin_first, as the core counts it
   int count_since_reset = 255;
 
-  always @(posedge clk_core)
+  always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
       count_since_reset <= 255;
     else if (bin_valid && bin_first)
@@ -1302,6 +1340,40 @@ module lkc_tb;
     results.push_back(result);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Back-to-back reads of STATUS
+  // --------------------------------------------------------------------------
+
+  // Register reads of STATUS with one idle cycle between them, five ring
+  // cycles each. The data byte of a read gives STATUS as it stood before the
+  // ring edge that samples the read's status byte, whose time is kept.
+  realtime   poll_slots [$];
+  byte_queue poll_reply;
+
+  task automatic do_status_polls(input int count);
+    ring_reply.delete();
+    poll_slots.delete();
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        @(negedge clk_ring);
+        if (i == 0 && b == 0)
+          packet_start = $realtime;
+        ring_in_valid <= 1'b1;
+        ring_in_data  <= b == 0 ? 8'(NODE_ID * 16 + OP_REG_READ) : b == 1 ? 8'(REG_STATUS) : 8'h00;
+        ring_fixed    <= b < 2;
+      end
+      @(posedge clk_ring);
+      poll_slots.push_back($realtime);
+      @(negedge clk_ring);
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= 8'd0;
+      ring_fixed    <= 1'b1;
+    end
+    packet_end = $realtime;
+    repeat (4) @(posedge clk_ring);
+    poll_reply = ring_reply;
+  endtask
+
   // ==========================================================================
   // Ring agent
   // ==========================================================================
@@ -1317,6 +1389,7 @@ module lkc_tb;
   localparam int CMD_WAIT_IDLE = 6;
   localparam int CMD_LOAD      = 7;
   localparam int CMD_ESTIMATE  = 8;
+  localparam int CMD_POLL      = 9;
 
   bit         command_pending  = 1'b0;
   int         command_kind     = 0;
@@ -1349,6 +1422,7 @@ module lkc_tb;
         CMD_WAIT_IDLE: do_wait_not_pending();
         CMD_LOAD:      do_table_load(command_table, command_address, command_value, command_flag);
         CMD_ESTIMATE:  do_estimate_read(command_address);
+        CMD_POLL:      do_status_polls(command_address);
         default:       fail("unknown ring command");
       endcase
       command_pending = 1'b0;
@@ -1427,6 +1501,11 @@ module lkc_tb;
   task automatic estimate_read(input int word);
     command_address = word;
     ring_command(CMD_ESTIMATE);
+  endtask
+
+  task automatic status_polls(input int count);
+    command_address = count;
+    ring_command(CMD_POLL);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1551,6 +1630,185 @@ module lkc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Table write held across a core reset
+  // --------------------------------------------------------------------------
+
+  // With no sample stream, a table write that the node accepted before a
+  // core reset is served when the core has counted 256 cycles without an
+  // output step from the first edge at which it leaves reset. Its
+  // acknowledge rises at the 259th clk_core rising edge after rst_core_n
+  // rises in the functional mode, and at the 257th with test_mode high,
+  // also after a pulse that no clock edge sees. The node clears STATUS bit 2
+  // at the third clk_ring rising edge after that core edge. With the ring
+  // clock locked to five cycles per core cycle, back-to-back reads of STATUS
+  // see the bit clear one core cycle later for each core edge that the
+  // service comes late, so a single edge is resolved.
+  localparam int HELD_FUNCTIONAL      = 0;
+  localparam int HELD_TEST_LONG       = 1;
+  localparam int HELD_TEST_PULSE      = 2;
+  localparam int HELD_EDGE_FUNCTIONAL = 259;
+  localparam int HELD_EDGE_TEST       = 257;
+  localparam int HELD_POLLS           = 16;
+
+  int      release_count  = 0;
+  realtime release_edges  [$];
+  bit      ring_recording = 1'b0;
+  realtime ring_edges     [$];
+
+  // Rising clk_core edges counted from the last rise of rst_core_n
+  always @(posedge rst_core_n) begin
+    release_count = 0;
+    release_edges.delete();
+  end
+
+  always @(posedge clk_core)
+    if (rst_core_n && release_count < 400) begin
+      release_count++;
+      release_edges.push_back($realtime);
+    end
+
+  always @(posedge clk_ring)
+    if (ring_recording && ring_edges.size() < 400)
+      ring_edges.push_back($realtime);
+
+  // The third recorded ring rising edge after time t, or -1.0 when the
+  // record does not reach back to t
+  function automatic realtime third_ring_edge(input realtime t);
+    int seen;
+    seen = 0;
+    if (ring_edges.size() == 0 || ring_edges[0] >= t)
+      return -1.0;
+    foreach (ring_edges[i])
+      if (ring_edges[i] > t) begin
+        seen++;
+        if (seen == 3)
+          return ring_edges[i];
+      end
+    return -1.0;
+  endfunction
+
+  task automatic held_access_reset(input int kind, input int word);
+    string      name;
+    int         status;
+    int         value;
+    int         expected_edge;
+    int         seen_edge;
+    int         first_clear;
+    realtime    expected_clear;
+    realtime    clear_at;
+    bit         expected_set;
+    bit         ordered;
+    bit         mismatch;
+    table_write entry;
+    name = kind == HELD_FUNCTIONAL ? "in the functional mode" :
+           kind == HELD_TEST_LONG  ? "with test_mode high" :
+                                     "with test_mode high and a pulse shorter than a core cycle";
+    expected_edge = kind == HELD_FUNCTIONAL ? HELD_EDGE_FUNCTIONAL : HELD_EDGE_TEST;
+
+    // bins flowing, the ring clock locked to the core clock
+    test_mode   = kind != HELD_FUNCTIONAL;
+    ring_locked = 1'b1;
+    wait_firsts(1);
+
+    // a Cinv write accepted long before its slot
+    send_load(TABLE_CINV, word, table_cinv[word] ^ 32'h0040_0040, status, entry);
+    if (status != ST_OK || entry == null) begin
+      fail($sformatf("load before the core reset %s answered %0d", name, status));
+      test_mode   = 1'b0;
+      ring_locked = 1'b0;
+      return;
+    end
+
+    // the reset cuts the sample stream; the pulse follows an output step
+    @(negedge clk_core);
+    if (kind == HELD_TEST_PULSE)
+      while (!bin_tick)
+        @(negedge clk_core);
+    stream_on     = 1'b0;
+    restart_frame = 1'b1;
+    excuse($realtime);
+    if (kind == HELD_TEST_PULSE) begin
+      #0.2;
+      rst_core_n <= 1'b0;
+      #0.5;
+      rst_core_n <= 1'b1;
+    end else begin
+      rst_core_n <= 1'b0;
+      repeat (6) @(negedge clk_core);
+      rst_core_n <= 1'b1;
+    end
+    @(posedge clk_core);
+
+    // STATUS read once per core cycle around the expected acknowledge
+    wait (release_count >= expected_edge - HELD_POLLS / 2);
+    ring_edges.delete();
+    ring_recording = 1'b1;
+    status_polls(HELD_POLLS);
+    ring_recording = 1'b0;
+
+    expected_clear = third_ring_edge(release_edges[expected_edge - 1]);
+    mismatch       = 1'b0;
+    ordered        = 1'b1;
+    first_clear    = -1;
+    if (poll_reply.size() != 4 * HELD_POLLS || expected_clear < 0.0)
+      fail($sformatf("core reset %s: %0d bytes came back from %0d reads of STATUS around core edge %0d", name,
+                     poll_reply.size(), HELD_POLLS, expected_edge));
+    else for (int i = 0; i < HELD_POLLS; i++) begin
+      expected_set = poll_slots[i] <= expected_clear;
+      if (poll_reply[4 * i + 3] != 8'(ST_OK))
+        fail($sformatf("core reset %s: read of STATUS answered %0d", name, poll_reply[4 * i + 3]));
+      if (poll_reply[4 * i + 2][3] || poll_reply[4 * i + 2][0])
+        fail($sformatf("core reset %s: STATUS %02h at %0.3f ns, near core edge %0d after the reset, shows the core in reset or the estimate valid",
+                       name, poll_reply[4 * i + 2], poll_slots[i], expected_edge));
+      if (poll_reply[4 * i + 2][2] != expected_set)
+        mismatch = 1'b1;
+      if (!poll_reply[4 * i + 2][2] && first_clear < 0)
+        first_clear = i;
+      if (poll_reply[4 * i + 2][2] && first_clear >= 0)
+        ordered = 1'b0;
+    end
+    if (mismatch) begin
+      seen_edge = -1;
+      if (ordered && first_clear > 0)
+        foreach (release_edges[n]) begin
+          clear_at = third_ring_edge(release_edges[n]);
+          if (clear_at > poll_slots[first_clear - 1] && clear_at <= poll_slots[first_clear])
+            seen_edge = n + 1;
+        end
+      if (seen_edge > 0)
+        fail($sformatf("core reset %s: the write held across it was acknowledged at core edge %0d after rst_core_n rose, expected %0d",
+                       name, seen_edge, expected_edge));
+      else
+        fail($sformatf("core reset %s: the write held across it was not acknowledged near core edge %0d after rst_core_n rose (first clear read %0d of %0d)",
+                       name, expected_edge, first_clear, HELD_POLLS));
+    end
+
+    // served as a stopped-stream access in period 255
+    wait_not_pending();
+    reg_read(REG_SERVED, value);
+    if (value != 255)
+      fail($sformatf("core reset %s: SERVED_PERIOD %0d for the write held across it, expected 255", name, value));
+    resolve(entry, value);
+
+    // A pulse that no clock edge sees leaves the read-ahead slots of the FFT
+    // delays out of step after an output step (specification, section 2.2),
+    // so a reset across clock edges follows before the stream restarts
+    if (kind == HELD_TEST_PULSE) begin
+      @(negedge clk_core);
+      rst_core_n <= 1'b0;
+      repeat (4) @(negedge clk_core);
+      rst_core_n <= 1'b1;
+      repeat (20) @(posedge clk_core);
+    end
+
+    // the stream again, with the ring and mode as before
+    test_mode   = 1'b0;
+    ring_locked = 1'b0;
+    stream_on   = 1'b1;
+    wait_firsts(2);
+  endtask
+
+  // --------------------------------------------------------------------------
   // reset_core
   // --------------------------------------------------------------------------
 
@@ -1601,6 +1859,12 @@ module lkc_tb;
     wait_firsts(2);
     estimate_read(37);
     check_register(REG_STATUS, 8'h01, 8'h1d);
+
+    // a table write held across a core reset in each mode
+    held_access_reset(HELD_FUNCTIONAL, 21);
+    held_access_reset(HELD_TEST_LONG, 13);
+    held_access_reset(HELD_TEST_PULSE, 11);
+    estimate_read(21);
     stop_stream();
   endtask
 
