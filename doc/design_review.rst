@@ -12,8 +12,10 @@ Gangtok-LKC Design Review
 The plan was reviewed against the requirements by readers who had no part
 in it, each working concrete cases through it. A second review of the
 interface added the cases S1 to S6. The cases M1 to M3 are mutants that
-the sign-off mutants check keeps as survivors, each with the reason why no
-port shows it. The table keeps every case that held,
+the sign-off mutants check kept as survivors. Run reset_core now catches
+M2 and M3, and M1 stays with the reason why no bench within the sign-off
+rules sees it. The case V1 came up while the checks for M2 and M3 were
+written. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -200,42 +202,68 @@ not been run on the design at the commit that the README names.
      - Run misplaced_start, whose start seven samples into a frame brings
        the ports onto words 95 and 223; with the mutant the same-word
        assertion stops the run. The mutants check reads the RTL without
-       assertions, so it keeps the mutant as a survivor.
+       assertions, so it keeps the mutant as a survivor. A monitor on the
+       pins of RM_IHPSG13_2P_256x32_c2_bm_bist, bound to the macro module
+       and armed from the first clk_core edge after rst_core_n rises,
+       stops misplaced_start on the mutant in the mutants check's own
+       build, and passes misplaced_start and reset_core without it
+       (tried outside the repository), but signoff's design check counts any
+       bind in the bench as reaching inside the design (bench/inside
+       fails), and a hierarchical name through dut likewise. No bench
+       within the rules sees the pins, so the mutant stays a survivor.
    * - M2
      - low
      - Mutant: the FFT step flag out_step loses its reset and only
        follows the step input at clock edges.
-     - None needed. In a core reset the FIFO read side is in reset too,
-       so the step input is low and the flag clears at the first edge
-       inside the reset. At that edge every register that reads the flag
-       is reset or cleared, except the Cinv word for the next step, which
-       every later step loads again. A reset held across an edge, which
-       the synchronisers ensure in the functional mode, therefore leaves
-       no difference at the ports.
-       Only a pulse shorter than a core cycle with test_mode high lets a
-       flag set before the pulse reach the first edge after it. That
-       edge then sees a step with no bin. The waiting words and the C
-       word that it loads are loaded again before the first marked bin,
-       and bin_tick, the period count and the flag follow out_bin, which
-       keeps its reset. The idle counter stays at zero one cycle longer,
-       so a stopped-stream access is served one core cycle later, and
-       that reaches the ring only through the asynchronous acknowledge,
-       whose delay the interface leaves open. No port therefore shows a
-       departure from the specification.
-     - None at the ports; the reasoning above. Runs reset_core and
-       ring_protocol hold every reset across several edges.
+     - None needed in the RTL. In a core reset that a clock edge sees the
+       FIFO read side is in reset too, so the step input is low and the
+       flag clears at that edge, which leaves no difference at the ports.
+       A pulse shorter than a core cycle with test_mode high lets a flag
+       set before the pulse reach the first edge after it, and the idle
+       counter then starts one edge late. The specification (section 2.2)
+       now states that a table write held across the reset is
+       acknowledged at the 257th clk_core edge after rst_core_n rises in
+       that case, and the interface (section 4.3) when the ring node
+       shows it.
+     - Run reset_core, pulse phase: a Cinv write is accepted, the sample
+       stream is cut, and rst_core_n pulses low for 0.5 ns right after an
+       edge with bin_tick high. With the ring clock locked to five cycles
+       per core cycle, STATUS is read once per core cycle around the
+       acknowledge; the mutant acknowledges at edge 258 and fails the run
+       ("acknowledged at core edge 258 after rst_core_n rose, expected
+       257").
    * - M3
      - low
      - Mutant: the test_mode select of the core reset synchroniser
        (u_reset_core) inverted, so the functional mode takes the reset
        pin directly and the test mode takes the synchronised reset.
-     - None needed in the testbench. The core domain then leaves reset
-       two core edges earlier in the functional mode and two edges later
-       in test mode. The FIFO keeps its own reset synchronisers, and a
-       sample needs several core edges after the reset to pass the FIFO,
-       so the first sample reaches the FFT at the same edge either way, and
-       a ring access held across the reset is only accepted earlier or
-       later, which reaches the ring through the asynchronous
-       acknowledge. A zero-delay simulation cannot show the metastable
-       release that the synchroniser prevents.
-     - None at the ports; the reasoning above.
+     - None needed in the RTL. The core domain then leaves reset two core
+       edges earlier in the functional mode and two edges later in test
+       mode. The specification (section 2.2) now states the edges (the
+       core advances first at edge 3 in the functional mode and at edge 1
+       with test_mode high) and the acknowledge of a table write held
+       across the reset (edges 259 and 257), which the ring node shows at
+       a fixed ring edge after it. A zero-delay simulation still cannot
+       show the metastable release that the synchroniser prevents.
+     - Run reset_core, three phases with a Cinv write held across a core
+       reset and STATUS read once per core cycle: the functional mode
+       (the mutant acknowledges at edge 257, expected 259), test_mode high
+       with a reset across edges, and the pulse (edge 259, expected 257).
+   * - V1
+     - medium
+     - With test_mode high, a core reset pulse that no clk_core edge sees,
+       right after an output step, leaves the FFT delay pin registers
+       uncleared. Their read lands at edge 2 and moves the fill pointer of
+       the read-ahead slots one slot ahead of the drain pointer, which the
+       pulse has reset, and every FFT output is wrong until a core reset
+       that a clock edge sees.
+     - No RTL change yet (an RTL matter for the designer). The
+       specification (section 2.2) and the interface (section 6) require a
+       core reset before functional use to hold rst_core_n low across a
+       rising clk_core edge; the pulse is for test only. In the functional
+       mode the synchroniser holds the core in reset up to edge 2, and the
+       pulse is safe.
+     - Run reset_core: without a reset across edges after the pulse, every
+       bin of the following periods differs from the reference (seen while
+       the checks for M2 were written); the run therefore resets the core
+       across edges before the stream restarts.
