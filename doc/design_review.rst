@@ -12,10 +12,10 @@ Gangtok-LKC Design Review
 The plan was reviewed against the requirements by readers who had no part
 in it, each working concrete cases through it. A second review of the
 interface added the cases S1 to S6. The cases M1 to M3 are mutants that
-the sign-off mutants check kept as survivors. Run reset_core now catches
-M2 and M3, and M1 stays with the reason why no bench within the sign-off
-rules sees it. The case V1 came up while the checks for M2 and M3 were
-written. The table keeps every case that held,
+the sign-off mutants check kept as survivors. Run misplaced_start now
+catches M1 through a monitor in the two-port macro's model, and run
+reset_core catches M2 and M3. The case V1 came up while the checks for M2
+and M3 were written. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -200,17 +200,15 @@ not been run on the design at the commit that the README names.
        an undefined word there would change no port either. Only the
        macro's rule is broken.
      - Run misplaced_start, whose start seven samples into a frame brings
-       the ports onto words 95 and 223; with the mutant the same-word
-       assertion stops the run. The mutants check reads the RTL without
-       assertions, so it keeps the mutant as a survivor. A monitor on the
-       pins of RM_IHPSG13_2P_256x32_c2_bm_bist, bound to the macro module
-       and armed from the first clk_core edge after rst_core_n rises,
-       stops misplaced_start on the mutant in the mutants check's own
-       build, and passes misplaced_start and reset_core without it
-       (tried outside the repository), but signoff's design check counts any
-       bind in the bench as reaching inside the design (bench/inside
-       fails), and a hierarchical name through dut likewise. No bench
-       within the rules sees the pins, so the mutant stays a survivor.
+       the ports onto words 95 and 223. The mutants check reads the RTL
+       without assertions, so the wrapper's assertion cannot stop it there.
+       The sign-off configuration therefore gives the two-port macro a
+       model of the bench's own (tb/lkc_sram_2p_model.sv), the kit's
+       behavioural core with a monitor on its pins that stops a run on a
+       read of the word that port B writes at the same edge, armed at the
+       first edge with both ports idle. With the mutant the monitor stops
+       misplaced_start ("port A reads word 95 that port B writes at the
+       same edge"), and the mutants check counts it caught.
    * - M2
      - low
      - Mutant: the FFT step flag out_step loses its reset and only
@@ -257,7 +255,7 @@ not been run on the design at the commit that the README names.
        the read-ahead slots one slot ahead of the drain pointer, which the
        pulse has reset, and every FFT output is wrong until a core reset
        that a clock edge sees.
-     - No RTL change yet (an RTL matter for the designer). The
+     - None in the frozen RTL, which is listed as a known limit. The
        specification (section 2.2) and the interface (section 6) require a
        core reset before functional use to hold rst_core_n low across a
        rising clk_core edge; the pulse is for test only. In the functional

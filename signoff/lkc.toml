@@ -24,8 +24,12 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # Macros
+# The two-port model carries a monitor that stops a run on a read of the
+# word that the other port writes at the same edge
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/lkc_sram_2p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
