@@ -9,9 +9,9 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Every figure in these notes comes from run S11, the release run, built
-by ``make signoff`` from commit f6b6646 in an empty build folder and
-signed off by run S12 at commit 88d27e9, which holds S11's timing models,
+Every figure in these notes comes from run S15, the release run of
+release 1.0.1, built and signed off by one ``make -k signoff`` from a
+clean checkout of commit b0679ac in an empty build folder,
 unless another run is named.
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
@@ -97,7 +97,7 @@ and the sample clock pin is on Metal5.
 Along each edge the pins stand in the order below, from south to north on
 the west and east edges and from west to east on the north and south
 edges. Bus bits run from bit 0 upwards. The centre of every pin is listed
-in ``lkc_pins.txt`` (run S11).
+in ``lkc_pins.txt`` (run S15).
 
 .. table:: Pin order
 
@@ -132,7 +132,7 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S11, extracted)
+.. table:: Core clock insertion delay (run S15, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
@@ -143,7 +143,7 @@ top of it, as its own timing of the model's input.
 
 The same figures stand as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` of ``clk_core`` in ``lkc_slow.lib`` and
-``lkc_fast.lib``, and ``make handoff-readback`` of run S11 found the
+``lkc_fast.lib``, and ``make handoff-readback`` of run S15 found the
 models and the database equal to the picosecond.
 
 The model cannot carry how the latency grows with the transition at the
@@ -154,7 +154,7 @@ at slow from the north pin to the two root buffers. The clock tree check
 of earlier runs read the functional constraints as they are, with the 5%
 late derate and the port's ``sg13g2_buf_4`` driving cell, and gave
 2.119 ns for the same tree of run S6. These growth figures are run S6's
-and were not measured again on run S11.
+and were not measured again on runs S11 and S15.
 
 4. Power
 ========
@@ -166,30 +166,42 @@ x = 65.06 um (left edges), so the nets alternate every 49.2 um. TopMetal2 holds 
 The SoC feeds the block by vias from its own TopMetal2 straps onto these
 straps.
 
-The specification limits the block's own static IR drop to 3% of 1.2 V
-(36 mV) on each rail, counted from the feed points on the TopMetal1
-straps to the cell rails. The SoC's drop down to the feed points adds to
-it and belongs to the SoC's budget. The sign-off run computes the block's
-drop with every TopMetal1 strap fed along its full length, which stands
-for a SoC TopMetal2 grid that crosses the straps at a pitch well below the
-strap length. The figures of run S11 rest on that assumed feed, so they
-are estimates. They are given below, with the power of the sign-off
-run's workload at the typical corner (38.59 mW).
+The specification limits the static IR drop to 3% of 1.2 V (36 mV) on
+each rail, from the SoC's supply to the cell rails, and shares it between
+the two levels: 1.5% (18 mV) for the block, counted from the feed points
+on its TopMetal1 straps, and 1.5% for the SoC's grid down to those feed
+points. The sign-off run computes the block's drop with feed points only
+at the crossings of one TopMetal2 strap of each rail with that rail's
+TopMetal1 straps, 19 crossings for each rail, at the north edge of the
+block (y = 1,155.46 um). That is the worst phase of a TopMetal2 grid at a
+pitch of 1,160 um, the block's height. The figures rest on that assumed
+feed and are estimates, given below with the power of the sign-off run's
+workload at the typical corner (38.59 mW, 32.2 mA on each rail, or about
+1.7 mA for each crossing).
 
-.. table:: Static IR drop of the block (run S11, assumed feed)
+.. table:: Static IR drop of the block (run S15, one TopMetal2 strap per rail at the north edge)
 
-   ====== ============ ============== ==============
-   Rail   Worst drop   Average drop   Worst, of 1.2 V
-   ====== ============ ============== ==============
-   VDD    6.59 mV      1.43 mV        0.55%
-   VSS    5.86 mV      1.48 mV        0.49%
-   ====== ============ ============== ==============
+   ====== ============ ========== ============== =================================
+   Rail   Worst drop   Of 1.2 V   Block's share  Worst place
+   ====== ============ ========== ============== =================================
+   VDD    10.10 mV     0.84%      1.5% (18 mV)   C table SRAM, east edge
+   VSS    8.67 mV      0.72%      1.5% (18 mV)   east edge, near the middle
+   ====== ============ ========== ============== =================================
 
-The worst drop of both rails lies at the supply pins of the C table SRAM
-on the east edge. The SoC's TopMetal2 feed pitch is not known, so the
-drop with feed points at the real crossings of the SoC's TopMetal2 straps
-with the block's straps has not been computed. The SoC computes it with
-its own grid, or gives the pitch for a run of the block.
+A TopMetal2 grid at a pitch of 1,160 um or less crosses every placement of
+the block with at least one strap of each rail, and the block stays
+within its share there: 1,160 um is the largest pitch that the block
+allows. A pitch above the block's height can leave a copy of the block
+with no strap of a rail across it. Of the single-strap positions computed
+on the same database (run F1), the north edge gave the largest drop
+of either rail (VDD 10.10 mV). At the south edge VDD dropped 9.60 mV and
+VSS 9.57 mV, the largest VSS figure, and in the middle 6.77 mV and
+6.13 mV. More feed points can only lower a static drop, so a finer SoC
+grid gives less.
+With every TopMetal1 strap fed along its whole length, the feed assumed
+for release 1.0, the drop was 6.59 mV (0.55%) on VDD and 5.86 mV
+(0.49%) on VSS (run S11). The SoC's vias onto the straps must each carry
+the current of its crossing (about 1.7 mA at this workload).
 
 5. Reserved Metal5 tracks
 =========================
@@ -202,11 +214,11 @@ SoC's own routes across the block. On the 0.42 um track grid the reserved
 tracks lie at y = 1.68 n um from the lower edge of the outline (n = 1 to
 690), leaving out the positions under a strap or within its spacing.
 There are nine below the lowest strap, eight in each gap between straps
-and nine above the highest strap, 554 in all (run S11).
+and nine above the highest strap, 554 in all (run S15).
 
 The block has no wire, via, strap, pin or fill on a reserved track, and
 its router is blocked on every one across the full width. The exit report
-of run S11 (``make exit-report``) finds none of the block's 22,656 Metal5
+of run S15 (``make exit-report``) finds none of the block's 22,656 Metal5
 shapes on or beside a reserved track.
 
 The abstract leaves every reserved track open. Its Metal5 obstruction is
@@ -291,7 +303,7 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S11 passes through every chain of the final netlist.
+simulation of run S15 passes through every chain of the final netlist.
 
 The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
 the design header and a ``SCANCHAINS`` section and nothing else. Each chain gives its ``scan_in`` and
@@ -302,9 +314,9 @@ the clock and edge on which it shifts (``clk_core_rising``), so the six
 core chains share one partition. Instance names are those of ``lkc.v``,
 written as DEF writes them, with the brackets inside a name escaped
 (``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). The chains of the view,
-written from the release database of run S11, are listed below.
+written from the release database of run S15, are listed below.
 
-.. table:: Scan chains (lkc_scan.def, run S11)
+.. table:: Scan chains (lkc_scan.def, run S15)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge

@@ -735,9 +735,10 @@ the worst phase of a TopMetal2 grid whose pitch equals the block's
 height (1,160 um), the largest pitch at which every placement of the
 block is crossed by at least one strap of each rail. Of the single-strap
 positions computed (north edge, middle and south edge, run F1) the north
-edge gave the largest drop, and further feed points can only lower a
-static drop, so the figure stands for every SoC grid at that pitch or
-below. It rests on this assumed feed and is an estimate.
+edge gave the largest drop of either rail, and further feed points can
+only lower a static drop. VSS alone dropped most with its strap at the
+south edge, by less than VDD at the north edge. The figures rest on this
+assumed feed and are estimates.
 
 Parasitics are estimated and extracted at each corner's own RC. The kit's
 max-RC and min-RC extraction corners carry 12% more and 12% less

@@ -28,7 +28,10 @@ folder. S12 is the sign-off run and the project's checks again on S11's
 databases, after the timing models that S11 built were committed; it
 rebuilt nothing and gave SIGNOFF PASS. S13 is one whole make signoff from
 a clean checkout of the tag v1.0 (commit 5f2fd8e) in an empty build
-folder, and gave SIGNOFF PASS.
+folder, and gave SIGNOFF PASS. F1 ran only the power and IR checks on S13's
+databases, with three trial feeds. S14 and S15 are whole make signoff
+runs with --record from clean checkouts in empty build folders, and S15
+is the release run of release 1.0.1.
 
 .. table:: Runs
 
@@ -54,6 +57,9 @@ folder, and gave SIGNOFF PASS.
    S11   f6b6646  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
    S12   88d27e9  sign-off of S11   +0.095   0.000    +0.055    0          0         1,252,035
    S13   5f2fd8e  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
+   F1    46d71bf  IR of S13 only    --       --       --        --         --        --
+   S14   5c499a1  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
+   S15   b0679ac  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -76,3 +82,5 @@ Each run's record is named by its title.
 * Runs S7 to S11, the closure of the open classes, the closing and release
   run S11 and trials E1 to E13 on copies of earlier runs' databases: "Runs
   S7 to S11: Closure of the Open Classes".
+* Runs F1, S14 and S15, the IR drop at a stated feed and the release run
+  of 1.0.1 with its worst paths: "Runs F1, S14 and S15: Release 1.0.1".
