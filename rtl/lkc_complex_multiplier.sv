@@ -16,16 +16,41 @@ module lkc_complex_multiplier #(
   output logic signed [A_WIDTH+B_WIDTH:0]   p_im
 );
 
-  localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
-  localparam int ROWS  = 2 * B_WIDTH + 2;
+  localparam int WIDTH  = A_WIDTH + B_WIDTH + 1;
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS   = 2 * DIGITS + 3;
 
   // ==========================================================================
   // Partial products
   // ==========================================================================
 
-  // Rows of x*y + u*v + extra*u, all taken modulo 2^WIDTH. Each signed row
-  // goes in unsigned with its top bit inverted, and the offsets this leaves
-  // add up to one constant row, the same for every operand width pair.
+  // Booth row of x for the digit -2*bits[2] + bits[1] + bits[0], with its
+  // top bit inverted. A negative digit gives the one's complement here, and
+  // the missing one is added in a free low bit of the next row.
+  function automatic logic [A_WIDTH:0] booth_row(
+    input logic [A_WIDTH-1:0] x,
+    input logic [2:0]         bits
+  );
+    logic             one;
+    logic             two;
+    logic             negative;
+    logic [A_WIDTH:0] single;
+    logic [A_WIDTH:0] double;
+
+    one      = bits[1] ^ bits[0];
+    two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    negative = bits[2];
+    single   = {x[A_WIDTH-1], x};
+    double   = {x, 1'b0};
+
+    booth_row = ((single & {(A_WIDTH+1){one}}) | (double & {(A_WIDTH+1){two}})) ^ {(A_WIDTH+1){negative}};
+    booth_row[A_WIDTH] = ~booth_row[A_WIDTH];
+  endfunction
+
+  // Rows of x*y + u*v + extra*u, all taken modulo 2^WIDTH. The last
+  // negation bits of both products share the spare row as a half-adder
+  // pair. Every inverted sign bit leaves an offset, and the offsets add up
+  // to the constant row.
   function automatic logic [ROWS-1:0][WIDTH-1:0] partial_rows(
     input logic [A_WIDTH-1:0] x,
     input logic [B_WIDTH-1:0] y,
@@ -33,31 +58,44 @@ module lkc_complex_multiplier #(
     input logic [B_WIDTH-1:0] v,
     input logic               extra
   );
-    logic [WIDTH-1:0] first_row;
-    logic [WIDTH-1:0] second_row;
+    logic [2*DIGITS:0] y_digits;
+    logic [2*DIGITS:0] v_digits;
+    logic [WIDTH-1:0]  first_row;
+    logic [WIDTH-1:0]  second_row;
+    logic [WIDTH-1:0]  offset;
 
     partial_rows = '0;
-    for (int j = 0; j < B_WIDTH; j++) begin
-      first_row  = '0;
-      second_row = '0;
-      for (int i = 0; i < A_WIDTH; i++) begin
-        if ((i == A_WIDTH - 1) != (j == B_WIDTH - 1)) begin
-          first_row[i+j]  = ~(x[i] & y[j]);
-          second_row[i+j] = ~(u[i] & v[j]);
-        end else begin
-          first_row[i+j]  = x[i] & y[j];
-          second_row[i+j] = u[i] & v[j];
-        end
+
+    // Booth rows and negation bits
+    y_digits = {(2*DIGITS)'(signed'(y)), 1'b0};
+    v_digits = {(2*DIGITS)'(signed'(v)), 1'b0};
+    for (int j = 0; j < DIGITS; j++) begin
+      first_row  = WIDTH'(booth_row(x, y_digits[2*j +: 3])) << (2 * j);
+      second_row = WIDTH'(booth_row(u, v_digits[2*j +: 3])) << (2 * j);
+      if (j > 0) begin
+        first_row[2*j-2]  = y_digits[2*j];
+        second_row[2*j-2] = v_digits[2*j];
       end
-      partial_rows[j]           = first_row;
-      partial_rows[B_WIDTH + j] = second_row;
+      partial_rows[j]          = first_row;
+      partial_rows[DIGITS + j] = second_row;
     end
+
+    // Spare row
+    partial_rows[2*DIGITS][2*DIGITS-2] = y_digits[2*DIGITS] ^ v_digits[2*DIGITS];
+    partial_rows[2*DIGITS][2*DIGITS-1] = y_digits[2*DIGITS] & v_digits[2*DIGITS];
+
+    // Extra row
     for (int i = 0; i < A_WIDTH - 1; i++) begin
-      partial_rows[2*B_WIDTH][i] = extra & u[i];
+      partial_rows[2*DIGITS+1][i] = extra & u[i];
     end
-    partial_rows[2*B_WIDTH][A_WIDTH-1] = ~(extra & u[A_WIDTH-1]);
-    partial_rows[ROWS-1] = (WIDTH'(1) << (A_WIDTH + B_WIDTH)) + (WIDTH'(1) << B_WIDTH)
-                           + (WIDTH'(1) << (A_WIDTH - 1));
+    partial_rows[2*DIGITS+1][A_WIDTH-1] = ~(extra & u[A_WIDTH-1]);
+
+    // Constant row
+    offset = WIDTH'(1) << (A_WIDTH - 1);
+    for (int j = 0; j < DIGITS; j++) begin
+      offset = offset + (WIDTH'(2) << (A_WIDTH + 2 * j));
+    end
+    partial_rows[ROWS-1] = -offset;
   endfunction
 
   // ==========================================================================

@@ -91,12 +91,14 @@ module lkc_twiddle #(
   logic [P-1:0] product_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The product registers run on the gated clock of the stage, so that
+  // step reaches one gate here and not a hold mux at each register
   lkc_complex_multiplier #(
     .A_WIDTH (W),
     .B_WIDTH (W)
   ) u_multiplier (
-    .clk    (clk),
-    .enable (step),
+    .clk    (step_clk),
+    .enable (1'b1),
     .a_re   (in_re),
     .a_im   (in_im),
     .b_re   (coefficient_re),
