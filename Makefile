@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
-.PHONY: exit-report exit-report-selftest scan-view-selftest instance-count worst-paths
+.PHONY: exit-report exit-report-selftest scan-view-selftest ties-selftest instance-count worst-paths
 
 include flow/flow.mk
 include flow/dft.mk
@@ -48,7 +48,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest picture
+signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest ties-selftest picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -131,6 +131,21 @@ scan-view-selftest: $(HANDOFF_DIR)/lkc_scan.def $(HANDOFF_DIR)/lkc.v $(LKC_BUILD
 	@flop=$$(sed -n 's/^changed //p' $(SCAN_WORK)/cut.log); \
 	grep '^Error' $(SCAN_WORK)/cut_view.log | grep -F -- "$$flop" || { echo "FAIL  cut after $$flop not named"; exit 1; }
 	@echo "scan view and read-back fail on every bad input and name the flops"
+
+# The tie cells of a database after global placement with one of them moved
+# out of reach must stop the tie check, which must name that cell
+TIES_WORK = $(LKC_BUILD)/ties_selftest
+
+ties-selftest: $(LKC_BUILD)/5_place.odb
+	@mkdir -p $(TIES_WORK)
+	@if IN_DB=$(LKC_BUILD)/5_1_gpl.odb OUT_DB=$(TIES_WORK)/moved.odb $(OPENROAD) tests/cases/ties_moved.tcl \
+	    > $(TIES_WORK)/moved.log 2>&1; then \
+	    echo "FAIL  tie check passed a tie cell out of reach"; exit 1; \
+	fi
+	@tie=$$(sed -n 's/^moved //p' $(TIES_WORK)/moved.log); \
+	[ -n "$$tie" ] || { echo "FAIL  no tie cell was moved"; exit 1; }; \
+	grep '^Error' $(TIES_WORK)/moved.log | grep -F -- "tie cell $$tie," || { echo "FAIL  moved tie cell $$tie not named"; exit 1; }
+	@echo "tie check fails on a tie cell out of reach and names it"
 
 instance-count: $(COUNT_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl

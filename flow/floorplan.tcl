@@ -63,8 +63,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # height in whole rows and width in whole sites, rounded up so that the
 # utilization stays at or just below its target. It is fixed since, and a
 # netlist that would need another outline stops here.
-set die_width  1857.12
-set die_height 1160.46
+set die_width  1802.40
+set die_height 1126.44
 set derived_area   [expr {($cell_area + $macro_area) / $utilization}]
 set derived_height [expr {ceil(sqrt($derived_area / $aspect_ratio) / $row_height) * $row_height}]
 set derived_width  [expr {ceil($derived_height * $aspect_ratio / $site_width) * $site_width}]

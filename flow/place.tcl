@@ -151,11 +151,8 @@ write_db [file join [file dirname $::env(OUT_DB)] 5_1_gpl.odb]
 # Repair and detailed placement
 # ---------------------------------------------------------------------------
 
-# One tie cell per constant pin, placed beside its load
-foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 2 $library/$cell/$port
-}
+# Shared tie cells
+source flow/ties.tcl
 
 # A buffer at each data port, so that the load or driver outside reaches
 # no register directly
@@ -167,6 +164,25 @@ repair_timing -setup -skip_last_gasp
 
 detailed_placement
 optimize_mirroring
+
+# Loads that legalization left out of a tie cell's reach get tie cells of
+# their own, for up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set moved [regroup_far_loads]
+    puts "tie round $round: $moved loads out of reach"
+    if {!$moved} break
+    detailed_placement
+}
+report_ties $report_dir/5_place_ties.rpt
+
+# Later legalization would carry tie cells out of reach again, so they stay
+# where they were checked
+foreach inst [$block getInsts] {
+    if {[tie_polarity $inst] ne ""} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 check_placement -verbose
 
 # ---------------------------------------------------------------------------

@@ -238,8 +238,10 @@ foreach inst $gates {
 # ---------------------------------------------------------------------------
 
 # The RTL ties scan_out low, so the tie cell of each output is removed and
-# the port joins the net of the chain's last flop.
+# a buffer joins the port to the net of the chain's last flop, as at every
+# other data port.
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
 dict for {port chain} $chains {
     lassign $chain clock members
 
@@ -276,10 +278,20 @@ dict for {port chain} $chains {
         odb::dbInst_destroy $driver
     }
     odb::dbNet_destroy $tie
-    $output connect $link
+
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port"]
+    set net    [odb::dbNet_create $block [$output getName]]
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm X] connect $net
+    $output connect $net
+    set pin [$output getBBox]
+    $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
 
     puts [format "chain %d  %-8s %5d flops  %8.0f um" $port $clock [llength $members] [expr {double($length) / $dbu}]]
 }
+global_connect
 
 # ---------------------------------------------------------------------------
 # Completeness

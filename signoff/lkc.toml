@@ -102,16 +102,6 @@ text   = ["if (sum[part][25:23] == 3'b000 || sum[part][25:23] == 3'b111) begin",
           "ehat_4[part] <= ehat_wide[part][17] ? -16'sd32768 : 16'sd32767;"]
 reason = "the estimate is a weighted mean of H, whose magnitude is at most 2^22, so the 24-bit and 16-bit saturations never act"
 
-# Registers removed by synthesis
-# Bit 24 of the first saved word of each twiddle multiplier (the top bit of
-# its carry-save sum) is constant 1, and synthesis removes the register.
-# The rtl check finds no partner for it, so the saved words are listed
-# (a register is named whole here), and the product's top bit that they
-# feed is compared over random cycles.
-[[retimed]]
-registers = ["u_fft.u_twiddle*.u_multiplier.re_saved", "u_fft.u_twiddle*.u_multiplier.im_saved"]
-reason    = "synthesis proves the top carry-save bit of the first saved word constant 1 and removes its register"
-
 # Scan ports
 # The specification gives no budget for the scan ports. The tester drives
 # them at the 50 ns shift clock, so the constraints allow 2 ns outside.
@@ -171,13 +161,13 @@ reason = "control bits written with the qualifier toggle, copied after the synch
 # Fixed at RTL freeze, from 52% utilization of that netlist at 1.6:1
 [[goal]]
 figure = "die_width_um"
-min    = 1857.1
-max    = 1857.2
+min    = 1802.3
+max    = 1802.5
 
 [[goal]]
 figure = "die_height_um"
-min    = 1160.4
-max    = 1160.5
+min    = 1126.4
+max    = 1126.5
 
 # Hand-off views
 # Committed in views/ and written again by make handoff
@@ -207,46 +197,45 @@ built     = "build/$build/handoff/lkc_scan.def"
 # the worst phase of the largest allowed TopMetal2 pitch (the block's height).
 [power]
 sources.VDD = [
-  ["TopMetal1",    18.36,  1155.46],
-  ["TopMetal1",   116.76,  1155.46],
-  ["TopMetal1",   215.16,  1155.46],
-  ["TopMetal1",   313.56,  1155.46],
-  ["TopMetal1",   411.96,  1155.46],
-  ["TopMetal1",   510.36,  1155.46],
-  ["TopMetal1",   608.76,  1155.46],
-  ["TopMetal1",   707.16,  1155.46],
-  ["TopMetal1",   805.56,  1155.46],
-  ["TopMetal1",   903.96,  1155.46],
-  ["TopMetal1",  1002.36,  1155.46],
-  ["TopMetal1",  1100.76,  1155.46],
-  ["TopMetal1",  1199.16,  1155.46],
-  ["TopMetal1",  1297.56,  1155.46],
-  ["TopMetal1",  1395.96,  1155.46],
-  ["TopMetal1",  1494.36,  1155.46],
-  ["TopMetal1",  1592.76,  1155.46],
-  ["TopMetal1",  1691.16,  1155.46],
-  ["TopMetal1",  1789.56,  1155.46],
+  ["TopMetal1",    15.60,  1121.44],
+  ["TopMetal1",   114.00,  1121.44],
+  ["TopMetal1",   212.40,  1121.44],
+  ["TopMetal1",   310.80,  1121.44],
+  ["TopMetal1",   409.20,  1121.44],
+  ["TopMetal1",   507.60,  1121.44],
+  ["TopMetal1",   606.00,  1121.44],
+  ["TopMetal1",   704.40,  1121.44],
+  ["TopMetal1",   802.80,  1121.44],
+  ["TopMetal1",   901.20,  1121.44],
+  ["TopMetal1",   999.60,  1121.44],
+  ["TopMetal1",  1098.00,  1121.44],
+  ["TopMetal1",  1196.40,  1121.44],
+  ["TopMetal1",  1294.80,  1121.44],
+  ["TopMetal1",  1393.20,  1121.44],
+  ["TopMetal1",  1491.60,  1121.44],
+  ["TopMetal1",  1590.00,  1121.44],
+  ["TopMetal1",  1688.40,  1121.44],
+  ["TopMetal1",  1786.80,  1121.44],
 ]
 sources.VSS = [
-  ["TopMetal1",    67.56,  1155.46],
-  ["TopMetal1",   165.96,  1155.46],
-  ["TopMetal1",   264.36,  1155.46],
-  ["TopMetal1",   362.76,  1155.46],
-  ["TopMetal1",   461.16,  1155.46],
-  ["TopMetal1",   559.56,  1155.46],
-  ["TopMetal1",   657.96,  1155.46],
-  ["TopMetal1",   756.36,  1155.46],
-  ["TopMetal1",   854.76,  1155.46],
-  ["TopMetal1",   953.16,  1155.46],
-  ["TopMetal1",  1051.56,  1155.46],
-  ["TopMetal1",  1149.96,  1155.46],
-  ["TopMetal1",  1248.36,  1155.46],
-  ["TopMetal1",  1346.76,  1155.46],
-  ["TopMetal1",  1445.16,  1155.46],
-  ["TopMetal1",  1543.56,  1155.46],
-  ["TopMetal1",  1641.96,  1155.46],
-  ["TopMetal1",  1740.36,  1155.46],
-  ["TopMetal1",  1838.76,  1155.46],
+  ["TopMetal1",    64.80,  1121.44],
+  ["TopMetal1",   163.20,  1121.44],
+  ["TopMetal1",   261.60,  1121.44],
+  ["TopMetal1",   360.00,  1121.44],
+  ["TopMetal1",   458.40,  1121.44],
+  ["TopMetal1",   556.80,  1121.44],
+  ["TopMetal1",   655.20,  1121.44],
+  ["TopMetal1",   753.60,  1121.44],
+  ["TopMetal1",   852.00,  1121.44],
+  ["TopMetal1",   950.40,  1121.44],
+  ["TopMetal1",  1048.80,  1121.44],
+  ["TopMetal1",  1147.20,  1121.44],
+  ["TopMetal1",  1245.60,  1121.44],
+  ["TopMetal1",  1344.00,  1121.44],
+  ["TopMetal1",  1442.40,  1121.44],
+  ["TopMetal1",  1540.80,  1121.44],
+  ["TopMetal1",  1639.20,  1121.44],
+  ["TopMetal1",  1737.60,  1121.44],
 ]
 
 # Block's share of the drop limit, the SoC's grid taking the other half
