@@ -15,7 +15,10 @@ interface added the cases S1 to S6. The cases M1 to M3 are mutants that
 the sign-off mutants check kept as survivors. Run misplaced_start now
 catches M1 through a monitor in the two-port macro's model, and run
 reset_core catches M2 and M3. The case V1 came up while the checks for M2
-and M3 were written. The table keeps every case that held,
+and M3 were written. The area recovery of release 1.1 (Booth recoding,
+shared tie cells, gated twiddle registers and the smaller outline) was
+reviewed the same way, which gave the cases A1 to A6, and its first
+runs gave the cases A7 to A9. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -265,3 +268,80 @@ not been run on the design at the commit that the README names.
        bin of the following periods differs from the reference (seen while
        the checks for M2 were written); the run therefore resets the core
        across edges before the stream restarts.
+   * - A1
+     - high
+     - The outline is derived again at the second RTL freeze, 1,802.40 by
+       1,126.44 um, while the views, the integration notes and the
+       largest TopMetal2 pitch still gave 1,857.12 by 1,160.46 um. With a
+       pitch of 1,150 um and straps at block y = -12 and 1,138 um, no
+       strap of a rail crosses the smaller block.
+     - The views are written again from the candidate's run and compared
+       by the sign-off run. The integration notes give the new outline,
+       pins, straps and the largest pitch of 1,126 um for the candidate.
+       The locked ceiling on the die area stays.
+     - The rebuilt check of the sign-off run; integration notes,
+       section 9.
+   * - A2
+     - medium
+     - Hold repair at the clock tree moved tie cells by up to 44 um after
+       the tie check of the placement stage, leaving SRAM pins up to
+       118 um from their tie cell.
+     - Tie cells are fixed (FIRM) once the placement stage has checked
+       them, so no later legalization moves them.
+     - The tie check of the placement stage (5_place_ties.rpt) and the
+       FIRM status of every tie cell in the final database.
+   * - A3
+     - low
+     - The feed of the IR check was chosen on the 1.0.1 grid, where VSS
+       alone dropped more with its strap at the south edge.
+     - Run F2 computed both edges and the middle on the new grid: the
+       north edge gives the largest drop of both rails, and the sign-off
+       configuration feeds both there.
+     - Run F2 and the IR check of the sign-off run.
+   * - A4
+     - low
+     - The retimed entry for the twiddle multipliers' saved words named a
+       constant carry-save bit that the Booth rows no longer have, and
+       moved those registers from proof to random cycles.
+     - The entry is removed; the rtl check proves them.
+     - The rtl check without the entry (passes on run S17B's netlist).
+   * - A5
+     - low
+     - A regroup after legalization left a tie cell with no load, and the
+       tie check passed it.
+     - Tie cells left without a load are removed, and the tie check
+       fails on a tie net with no load.
+     - The tie check of the placement stage.
+   * - A6
+     - low
+     - The multiplier's enable is tied high at all five instances, so the
+       hold branches of its registers are unreachable from the top-level
+       bench.
+     - The port is kept, since the unit's own bench and proof drive it,
+       and the registers synthesize without a multiplexer.
+     - The unit bench (tests/cases/multiplier_bench.sv) at the three
+       width pairs of the design.
+   * - A7
+     - medium
+     - Run S16: neighbouring SRAM pins on one shared tie net were joined
+       by the router with a Metal2 bridge whose notch broke M2.a and M2.b
+       (four markers at the south macros' pin edge).
+     - SRAM pins keep one tie cell each; only register and logic pins
+       share tie cells.
+     - DRC of the sign-off run (no marker at the SRAM pin edges in runs
+       S17B and S19).
+   * - A8
+     - medium
+     - Run S16: a tie cell and its net had one name, which broke the
+       readers of the netlist and the SPEF (Yosys, Verilator, 788 nets
+       without parasitics).
+     - Tie nets are named const_lo_N and const_hi_N.
+     - The gatesim, rtl and parasitics checks of the sign-off run.
+   * - A9
+     - medium
+     - Run S16: scan_out[0] met the last flop's net without a buffer (the
+       port_buffers item); release 1.0.1 passed only because wire repair
+       happened to buffer all eight ports.
+     - The scan stitch puts a buffer, on a net named after the port,
+       between each chain's last flop and its scan_out port.
+     - The electrical check of the sign-off run and the scan read-back.

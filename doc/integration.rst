@@ -12,7 +12,9 @@ Gangtok-LKC Integration Notes
 Every figure in these notes comes from run S15, the release run of
 release 1.0.1, built and signed off by one ``make -k signoff`` from a
 clean checkout of commit b0679ac in an empty build folder,
-unless another run is named.
+unless another run is named. Section 9 gives what changes for the SoC
+with the candidate for release 1.1, whose views stand in ``views/`` at
+later commits; the views of release 1.0.1 are those of its commit.
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
@@ -344,3 +346,48 @@ the order, the pins or the partition, naming the chain, the position
 swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
+
+9. Release 1.1 candidate
+========================
+
+The main line holds a candidate for release 1.1, which recovers area
+without a change of function: radix-4 Booth recoding in the complex
+multipliers, shared tie cells and gated twiddle registers (section 1.1
+of the Gangtok-LKC Block Specification). It is not released and not
+signed off (README, Status), and the figures below are those of run
+S19, one ``make -k signoff`` from a clean checkout of commit f8fe5a9.
+The views in ``views/`` at that commit are the candidate's. What the SoC
+must change to take the candidate is given below.
+
+.. table:: Changes for the SoC, release 1.0.1 to the 1.1 candidate
+
+   ========================== ================================== ==================================
+   Item                       Release 1.0.1 (run S15)            1.1 candidate (run S19)
+   ========================== ================================== ==================================
+   outline                    1,857.12 x 1,160.46 um, 2.155 mm2  1,802.40 x 1,126.44 um, 2.030 mm2
+   four copies                8.620 mm2                          8.121 mm2
+   rows (core)                305 rows of 3,867 sites            296 rows of 3,753 sites
+   west pins, y span          528.78 to 583.38 um                509.88 to 564.48 um
+   east pins, y span          564.48 to 635.88 um                553.98 to 625.38 um
+   north pins, x span         923.52 to 928.80 um                894.72 to 901.44 um
+   south pins, x span         945.12 to 1,043.52 um              945.12 to 1,043.52 um
+   clk_smp pin (Metal5)       y = 580.44 um                      y = 563.22 um
+   TopMetal1 straps           19 VDD, 19 VSS                     19 VDD from x = 13.10 um, 18 VSS
+                                                                 from x = 62.30 um (left edges)
+   largest TopMetal2 pitch    1,160 um                           1,126 um
+   insertion delay, slow      1.611 ns                           2.015 ns
+   insertion delay, fast      0.768 ns                           0.966 ns
+   static IR drop, VDD / VSS  0.84% / 0.72%                      0.79% / 0.84%
+   ========================== ================================== ==================================
+
+The pin order along each edge, the pin layers and the pitches are
+unchanged. The abstract, the six timing models, the resolved constraints,
+the pin list and the scan view must all be taken again from ``views/``,
+since the outline, the pin positions and the arcs have changed. The scan
+chains keep their ports, clocks and lengths within one flop, but their
+order follows the new placement. The SoC's TopMetal2 grid must have a
+pitch of at most 1,126 um, so that every copy is crossed by a strap of
+each rail, and the block's drop there is the candidate's figure above,
+computed at the north edge, which gave the largest drop of both rails on
+the new grid (run F2: north VDD 9.53 mV and VSS 10.13 mV, middle 6.42 and
+6.86 mV, south 9.20 and 10.05 mV, on run S17B's database).

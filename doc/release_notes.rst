@@ -179,3 +179,35 @@ Nothing stands in the pending list. These limits stay:
   S15 with no marker.
 * Timing repair runs at global route, with no repair stage on the routed
   database.
+
+6. Release 1.1 candidate
+========================
+
+The main line holds a candidate for release 1.1, which is not released.
+It keeps the function, the testbench and the reference vectors of
+release 1.0.1 and recovers area in three places: radix-4 Booth recoding
+in the five complex multipliers, tie cells shared by up to 8 constant
+register and logic pins within 100 um, and the twiddle multipliers'
+registers on their stage's gated clock. The RTL is frozen again at
+commit 715db38, and the outline is derived from it at 52% starting
+utilization. Run S19 built commit f8fe5a9 from a clean checkout.
+
+.. table:: Area of release 1.0.1 and the 1.1 candidate
+
+   ================================= ====================== ======================
+   Figure                            1.0.1 (run S15)        1.1 candidate (S19)
+   ================================= ====================== ======================
+   outline                           1,857.12 x 1,160.46 um 1,802.40 x 1,126.44 um
+   area per copy                     2.155 mm2              2.030 mm2
+   area of four copies               8.620 mm2              8.121 mm2
+   cell area at the floorplan        632,407 um2            566,479 um2
+   instances at the floorplan        43,199                 34,821
+   standard cells after routing      54,610                 42,594
+   planned instances                 about 33,000           about 33,000
+   ================================= ====================== ======================
+
+The candidate is not signed off because the detailed router leaves two
+Metal2 faults in its layout, which the routing and DRC checks of the
+sign-off run find and the router's own report does not (record "Runs S16
+to S19: Release 1.1 Candidate"). The SoC changes that the candidate would
+bring are listed in section 9 of the integration notes.

@@ -29,38 +29,79 @@ whose instance count came nearest the planned 33,000 at the trial
 synthesis. Every format
 below is given for any W in that range.
 
-Measured on the databases of run S11 (``make instance-count``), the
-planned size of about 33,000 instances becomes 43,199 instances at the
-floorplan and 51,459 after placement, at width 12 and with the function
-unchanged. Placement
-adds one tie cell for every constant pin (3,948 of them on the reset pins
-of flops without a reset, 1,274 on SRAM pins), a buffer at every data port
-and the repair buffers. Most of the logic belongs to the five complex
-multipliers. The combinational fan-in of their registers holds about
-27,100 of the placed cells, from 4,169 for a twiddle multiplier to 8,264
-for the leakage multiplier of the canceller. After the clock tree, hold
-repair and routing the block holds 54,610 standard cells and the six
-macros, filler not counted.
+1.1 Size
+--------
 
-The counts by kind in the floorplan and placed databases of run S11 are
-given below, with the cell area of the placed block.
+The plan estimated about 33,000 instances. Release 1.0.1 held 43,199 at
+the floorplan, 51,459 after placement and 54,610 standard cells after
+routing. Release 1.1 keeps the function and recovers area in three
+places, measured in the record "Runs A0 to A4: Area recovery":
 
-.. table:: Instances of run S11 by kind
+* Tie cells are shared by up to 8 nearby constant pins (section 7)
+  instead of one per pin.
+* The complex multipliers form their partial products by radix-4 Booth
+  recoding (section 9.1), which halves the rows of the carry-save tree.
+* The registers of the three twiddle multipliers run on the gated clock
+  of their stage, as every other FFT register does, instead of holding
+  through a multiplexer on the FFT step, whose net reached 602 pins.
 
-   ======================================== ========== ========== ===============
-   Kind                                     Floorplan  Placed     Placed area
-                                                                  (um2)
-   ======================================== ========== ========== ===============
-   flops (scan flops from the scan stage)   4,423      4,423      280,878
-   clock gates                              21         21         648
-   tie cells                                2          5,239      38,023
-   buffers and inverters from synthesis     4,475      4,475      26,739
-   port buffers                             0          85         617
-   repair buffers                           0          2,938      23,517
-   other logic                              34,272     34,272     324,132
-   SRAM macros                              6          6          484,044
-   total                                    43,199     51,459     1,178,596
-   ======================================== ========== ========== ===============
+The following table gives the instances and their cell area by kind, from
+``make instance-count`` on the placed and final databases of run S15
+(release 1.0.1) and run S19 (the release 1.1 candidate). Filler and tap
+cells are not counted, and the SRAMs are counted in the totals.
+
+.. table:: Instances and cell area by kind, runs S15 and S19
+
+   ============================= ======== ========== ======== ========== ======== ========== ======== ==========
+   Kind                          S15      S15 area   S15      S15 area   S19      S19 area   S19      S19 area
+                                 placed   (um2)      routed   (um2)      placed   (um2)      routed   (um2)
+   ============================= ======== ========== ======== ========== ======== ========== ======== ==========
+   flops                         4,423    280,878    4,423    280,878    4,429    281,259    4,429    281,259
+   clock gates                   21       648        21       648        21       648        21       648
+   tie cells                     5,239    38,023     5,231    37,964     1,902    13,804     1,894    13,746
+   synthesis buffers, inverters  4,475    26,739     4,475    26,739     3,251    18,618     3,251    18,618
+   port buffers                  85       617        85       617        85       617        93       675
+   repair buffers, placement     2,937    23,493     2,937    23,493     2,462    18,857     2,462    18,857
+   repair buffers, other         1        24         1,229    13,437     11       169        1,132    11,612
+   clock tree                    0        0          1,219    48,573     0        0          1,406    54,474
+   hold repair                   0        0          698      11,398     0        0          752      12,280
+   antenna diodes                0        0          20       109        0        0          42       229
+   other logic                   34,272   324,132    34,272   324,135    27,112   265,944    27,112   265,944
+   SRAM macros                   6        484,044    6        484,044    6        484,044    6        484,044
+   total                         51,459   1,178,596  54,616   1,252,036  39,279   1,083,958  42,600   1,162,384
+   ============================= ======== ========== ======== ========== ======== ========== ======== ==========
+
+Most of the logic is in the five complex multipliers. Each is counted as
+the combinational fan-in of its registers, back to any register, macro or
+port, on the floorplan database, where no repair buffer has been added.
+The depth is the largest number of cells on a path through that logic.
+The twiddle multipliers' figures of run S15 include the hold multiplexers
+of their registers.
+
+.. table:: Complex multipliers at the floorplan, runs S15 and S19
+
+   ============================== ======= ======= ========== ===== ======= ========== =====
+   Instance                       Widths  S15     S15 area   S15   S19   S19 area S19
+                                  A x B   cells   (um2)      depth cells   (um2)      depth
+   ============================== ======= ======= ========== ===== ======= ========== =====
+   u_fft.u_twiddle1.u_multiplier  12 x 12 4,204   37,711     28    2,809   27,196     27
+   u_fft.u_twiddle2.u_multiplier  12 x 12 4,222   37,836     31    2,793   27,089     28
+   u_fft.u_twiddle3.u_multiplier  12 x 12 3,971   35,842     33    2,689   26,013     26
+   u_canceller.u_inverse          12 x 16 5,654   51,545     32    3,918   37,832     31
+   u_canceller.u_leakage          16 x 16 7,428   68,220     37    5,052   48,822     35
+   total                                  25,479  231,153          17,261  166,952
+   ============================== ======= ======= ========== ===== ======= ========== =====
+
+The instance count stays above the planned 33,000 for four reasons. The
+block has 4,429 flops, 17% more than the 3,800 planned, and each is one
+instance of 63.5 um2 after scan. The five multipliers still hold about
+17,300 cells at width 12, the lowest width allowed. The kit's Liberty
+limits every output to a fanout of 8, so the nets of the multiplier
+operands (each bit reaches 2 x B pins), the Booth selects (A + 1 pins
+each), the 48-bit selects of the canceller and the ring node and the
+resets need 2,143 buffers at placement, against a least count of
+1,841 for those nets. The clock tree (1,406 cells) and hold repair
+(752 cells) come after placement.
 
 2. Clocks, resets and modes
 ===========================
@@ -648,30 +689,40 @@ area, taken at the floorplan after synthesis, and starts at 52%. The
 outline is fixed at RTL freeze from the measured area.
 
 The six macros total 484,044 um2 (four two-port at 702.83 by 136.97 um,
-two single-port at 416.64 by 118.78 um). At ``DATA_WIDTH`` 12 synthesis
-gives 636,252 um2 of standard cells, with every flop counted at its scan
-twin's area and without padding. Cells and macros together take
-1,120,296 um2, so 52% utilization needs a core of 2.154 mm2, which at
-1.6:1 is 1,857.1 by 1,160.5 um after rounding to whole rows and sites.
-The 40 um halos and the macros leave 1,434,740 um2 of rows, which the
-cells fill to 44% at the floorplan (figures of the trial synthesis run
-T1).
+two single-port at 416.64 by 118.78 um). The outline is sized from the
+standard cells of the netlist at the floorplan, with every flop counted at
+its scan twin's area and without padding: the cells and macros over 52%
+give the core area, which at 1.6:1 is rounded up to whole rows and sites.
 
-The RTL is frozen at commit 9dcc7fb, and the outline with it. The frozen
-netlist has 632,407 um2 of standard cells, counted as above, and
-484,044 um2 of macros (floorplan report of run D2). The outline is
-1,857.12 by 1,160.46 um (307 rows of 3.78 um and 3,869 sites of 0.48 um),
-1.600:1. The Metal1 rails are centred on the row edges, so rows that
+The RTL was frozen for release 1.0 at commit 9dcc7fb, on 632,407 um2 of
+standard cells and an outline of 1,857.12 by 1,160.46 um. It was frozen
+again at commit 715db38 for release 1.1, after the area recovery of
+section 1.1, and the outline with it. The release 1.1 netlist has
+566,479 um2 of standard cells, counted as above, and 484,044 um2 of
+macros (floorplan report of run S19), so 52% needs a core of
+2.020 mm2. The outline is 1,802.40 by 1,126.44 um (298 rows of 3.78 um
+and 3,755 sites of 0.48 um), 1.600:1, and 2.030 mm2 against 2.155 mm2
+before. The Metal1 rails are centred on the row edges, so rows that
 reach the north and south edges would put half a rail (0.22 um) outside
 the die, and the wells of the cells at the west and east ends of the rows
 reach 0.24 um past their outline. No block could then abut those edges.
 The core therefore starts one row (3.78 um) inside the north and south
 edges and one site (0.48 um) inside the west and east edges. It is
-1,856.16 by 1,152.90 um (305 rows of 3,867 sites), which holds the frozen
-netlist at 52.2% utilization (floorplan report of run S11). The floorplan stage
-derives the outline from each netlist again and stops when the
-utilization in the frozen outline leaves 51% to 53%. After the freeze an
-RTL change needs a reason from a report, a review or a failing test.
+1,801.44 by 1,118.88 um (296 rows of 3,753 sites), which holds the frozen
+netlist at 52.1% utilization. The floorplan stage derives the outline
+from each netlist again and stops when the utilization in the frozen
+outline leaves 51% to 53%. After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+The floorplan is the same as in release 1.0.1 apart from the outline.
+The macros keep their corners, orientations and pin edges, and the pin
+regions, the power grid and the clock structure are found from the
+macros and the outline by the same queries. What moved follows from the
+smaller outline: the macros stand 54.72 um closer together in x and
+34.02 um in y, the gaps between the north and the south macros are
+395.4 um wide, the three channels at the east edge are 199 to 203 um
+tall, and the core has 18 VSS and 19 VDD TopMetal1 straps instead of 19
+of each.
 
 .. table:: Macro placement
 
@@ -697,19 +748,40 @@ area outside the halos.
 
 The architecture planned the cells to fill about 43% of the rows outside
 the halos at the floorplan and about 50% after the clock tree and repair,
-for 502,000 um2 of cells. The frozen netlist is larger (section 1), and
-its cells fill 44.5% of the 1,419,594 um2 of rows outside the halos at the
-floorplan (run S11). The clock tree, hold buffers, repair and antenna
-diodes added 20% to the cell area in run S6 (from 0.441 to 0.531 of the
-rows), which is the growth that the kit's tree and repairs are known to
-bring. The density outside the halos after routing is therefore expected
-at 0.445 times 1.20, or 0.53, and is held to at most 0.55, which leaves 5
-points of that growth as margin. Run S6 routed without a violation of the
-router at 0.531, and run S11 at 0.541.
+for 502,000 um2 of cells. In the release 1.1 candidate the cells fill 43.7% of the
+1,295,222 um2 of rows outside the halos at the floorplan (run S19). The
+clock tree, hold buffers, repair and antenna diodes added 20% to the cell
+area in run S6 (from 0.441 to 0.531 of the rows), which is the growth that
+the kit's tree and repairs are known to bring. The density outside the
+halos after routing is therefore held to at most 0.55. Run S11 routed
+without a violation of the router at 0.541, and run S19 at 0.524.
 
 Every cell with six or more signal pins (every pin but supplies, the clock
 included) gets one placement site of padding on each side. The masters are
 found by a query of the library.
+
+Every kit flop has a reset pin, so a flop without a reset has a constant
+on RESET_B, and the SRAMs have constant configuration and test inputs.
+These constant pins are driven by tie cells placed after global
+placement (``flow/ties.tcl``). The pins of registers and logic share tie
+cells: each ``sg13g2_tielo`` or ``sg13g2_tiehi`` drives at most 8 of them,
+all within 100 um (Manhattan) of its output. The kit's Liberty gives the
+tie cells no limits of their own, so the library defaults bind: a fanout
+of 8 and 0.3 pF. Eight loads at the full distance add under 0.2 pF of
+wire and pin capacitance, on wires that stay within a few rows of the
+tie cell. Groups are formed 20 um inside the limit, since legalization
+can move a tie cell off its place, and loads that legalization leaves out
+of reach get tie cells of their own. The tie cells are then fixed, so
+that no later stage moves them. Each SRAM pin keeps a tie cell of its
+own, because the router joined neighbouring SRAM pins of one tie net
+with a Metal2 bridge that broke the width and notch rules at the pin
+edge (case A7 of the design review). No constant pin is tied to a rail.
+The scan outputs keep one tie cell each, which the scan stitch replaces
+with a buffer from the chain's last flop. The placement stage checks
+both limits and reports the tie cells and the constant pins they drive
+(``5_place_ties.rpt``). In run S19, 1,902 tie cells drive 5,245 constant
+pins: 620 of them drive the 3,963 register and logic pins, 1,274 the
+SRAM pins one each, and 8 the scan outputs until the stitch.
 
 8. Power grid and clock tree
 ============================
@@ -732,13 +804,12 @@ its supply to the feed points. The block's drop is computed with feed
 points only at the crossings of one TopMetal2 strap of each rail with
 that rail's TopMetal1 straps, at the north edge of the block. That is
 the worst phase of a TopMetal2 grid whose pitch equals the block's
-height (1,160 um), the largest pitch at which every placement of the
+height (1,126 um), the largest pitch at which every placement of the
 block is crossed by at least one strap of each rail. Of the single-strap
-positions computed (north edge, middle and south edge, run F1) the north
-edge gave the largest drop of either rail, and further feed points can
-only lower a static drop. VSS alone dropped most with its strap at the
-south edge, by less than VDD at the north edge. The figures rest on this
-assumed feed and are estimates.
+positions computed on the release 1.1 grid (north edge, middle and south
+edge, run F2) the north edge gave the largest drop of both rails, and
+further feed points can only lower a static drop. The figures rest on
+this assumed feed and are estimates.
 
 Parasitics are estimated and extracted at each corner's own RC. The kit's
 max-RC and min-RC extraction corners carry 12% more and 12% less
@@ -872,6 +943,42 @@ are fixed, since the floorplan finds the macros by them.
    lkc_clock_gate            any         wrapper of sg13g2_slgcp_1
    lkc_sync, lkc_reset_sync  any         two-flop synchroniser and reset synchroniser
    ========================= =========== =====================================================================
+
+9.1 Complex multiplier
+----------------------
+
+Each of the five complex multipliers (``lkc_complex_multiplier``) forms
+p_re = a_re b_re - a_im b_im and p_im = a_re b_im + a_im b_re exactly,
+as signed values of A + B + 1 bits, in two register stages. The first
+stage registers each result as a carry-save pair, and the second adds the
+pair. The difference is formed as a_re b_re + a_im (~b_im) + a_im,
+because ~b_im = -b_im - 1 always fits B bits.
+
+The partial products of each real product x y are radix-4 Booth rows of
+x, one for each digit d_j = -2 y[2j+1] + y[2j] + y[2j-1] of y (with
+y[-1] = 0, and y sign-extended to an even width), so a product has
+ceil(B/2) rows of A + 1 bits instead of B rows of A bits. A negative
+digit gives the one's complement of its row, and the missing one goes
+into a free low bit of the next row, the last two into a spare row. The
+top bit of every row is inverted, and the offsets this leaves add up to
+one constant row. All rows of both products enter one 3:2 carry-save
+tree.
+
+.. table:: Complex multiplier instances
+
+   ============================== ===== ===== =================================
+   Instance                       A     B     Operands
+   ============================== ===== ===== =================================
+   u_fft.u_twiddle1..3            W     W     stage output, twiddle factor
+   u_canceller.u_inverse          W     16    Y(k), Cinv(k)
+   u_canceller.u_leakage          16    16    Ehat, C(k)
+   ============================== ===== ===== =================================
+
+``make multiplier-proof`` proves the unit equal to a behavioural product
+written with ``*`` at the three width pairs of the design, with the
+synthesis tool's equivalence commands, and fails on any result but an
+explicit proof. ``make multiplier-proof-selftest`` shows the proof failing
+on a copy with one Booth digit decoded wrongly.
 
 10. Verification
 ================

@@ -31,7 +31,37 @@ a clean checkout of the tag v1.0 (commit 5f2fd8e) in an empty build
 folder, and gave SIGNOFF PASS. F1 ran only the power and IR checks on S13's
 databases, with three trial feeds. S14 and S15 are whole make signoff
 runs with --record from clean checkouts in empty build folders, and S15
-is the release run of release 1.0.1.
+is the release run of release 1.0.1. A1 to A4 measured the area recovery
+on the 1.0.1 outline from working trees that became the named commits,
+with the differences given in their record; A1 started from S15's
+database after global placement, and A3 stopped at the floorplan, where
+its area counts flops as scan flops. S16, S17 and S17B ran from working
+trees that became commit f8fe5a9, with the differences given in their
+record; S16's slack is the finishing stage's own report, since its
+sign-off run stopped on the netlist. S19 is one whole make signoff with
+--record from a clean checkout of f8fe5a9, the release 1.1 candidate.
+
+The tie cells of each run that placed the design are given below, with
+the constant pins that they drive. Every run up to S15 had one tie cell
+per constant pin.
+
+.. table:: Tie cells by run
+
+   ===== =========== ============= ====================================
+   Run   Tie cells   Constant pins Sharing
+   ===== =========== ============= ====================================
+   S15   5,239       5,239         one per pin
+   A1    768         5,239         up to 8 pins within 100 um, SRAMs too
+   A2    5,245       5,245         one per pin
+   A4    766         5,245         up to 8 pins within 100 um, SRAMs too
+   S16   822         5,245         as A4, groups 20 um inside the limit
+   S17   930         5,245         SRAM pins alternating between groups
+   S17B  1,902       5,245         SRAM pins one each
+   S19   1,902       5,245         SRAM pins one each
+   ===== =========== ============= ====================================
+
+Placed tie cells include the 8 of the scan outputs, which the scan stitch
+replaces by buffers.
 
 .. table:: Runs
 
@@ -60,6 +90,15 @@ is the release run of release 1.0.1.
    F1    46d71bf  IR of S13 only    --       --       --        --         --        --
    S14   5c499a1  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
    S15   b0679ac  GDS, sign-off     +0.095   0.000    +0.055    0          0         1,252,035
+   A1    f8fe5a9  placement, ties   -0.015   -0.015   --        0          --        1,146,148
+   A2    715db38  placement, Booth  +0.070   0.000    --        0          --        1,115,977
+   A3    715db38  floorplan, gating --       --       --        --         --        1,111,164
+   A4    f8fe5a9  placement, all    +0.355   0.000    --        0          --        1,076,362
+   S16   f8fe5a9  GDS, sign-off     +0.016   0.000    +0.083    0          4         1,154,346
+   S17   f8fe5a9  GDS, sign-off     -0.109   -0.223   +0.061    0          3         1,155,237
+   S17B  f8fe5a9  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
+   F2    f8fe5a9  IR of S17B only   --       --       --        --         --        --
+   S19   f8fe5a9  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -84,3 +123,7 @@ Each run's record is named by its title.
   S7 to S11: Closure of the Open Classes".
 * Runs F1, S14 and S15, the IR drop at a stated feed and the release run
   of 1.0.1 with its worst paths: "Runs F1, S14 and S15: Release 1.0.1".
+* Runs A0 to A4, the area budget of release 1.0.1 and each recovery
+  measured at synthesis and placement: "Runs A0 to A4: Area recovery".
+* Runs S16 to S19 and F2, the release 1.1 candidate on the new outline
+  and the IR feed on its grid: "Runs S16 to S19: Release 1.1 Candidate".

@@ -84,7 +84,7 @@ proc kind_of {inst} {
     if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
         if {[regexp {^(clkbuf|clkload|delaybuf)|_clock_lead$} $name]} {
             set origin "clock tree (clkbuf, clkload, delaybuf, SRAM lead)"
-        } elseif {[regexp {^(input|output)\d+$} $name]} {
+        } elseif {[regexp {^(input|output)\d+$|^scan_out_buffer_} $name]} {
             set origin "port buffers (input, output)"
         } elseif {[regexp {^place\d+$} $name]} {
             set origin "placement repair (place)"
@@ -183,8 +183,46 @@ proc fan_in_cone {flops} {
     return [dict keys $cells]
 }
 
+# Logic depth in cells, from a register, macro or port to a register's D
+proc cell_depth {inst} {
+    if {[dict exists $::depth $inst]} {
+        return [dict get $::depth $inst]
+    }
+    set deepest 0
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach iterm [[$input getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock] || [is_sequential $master] || [is_clock_gate $master]} continue
+            set deepest [expr {max($deepest, [cell_depth $driver])}]
+        }
+    }
+    dict set ::depth $inst [expr {$deepest + 1}]
+    return [expr {$deepest + 1}]
+}
+
+proc cone_depth {flops} {
+    set deepest 0
+    foreach flop $flops {
+        set data [$flop findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        foreach iterm [[$data getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock] || [is_sequential $master] || [is_clock_gate $master]} continue
+            set deepest [expr {max($deepest, [cell_depth $driver])}]
+        }
+    }
+    return $deepest
+}
+
+set depth  {}
 set owners {}
 dict for {path flops} $multiplier_flops {
+    set levels($path) [cone_depth $flops]
     set named($path) 0
     set named_area($path) 0.0
     foreach inst [$block getInsts] {
@@ -221,8 +259,9 @@ puts ""
 puts "Complex multipliers. Named instances are the registers and their tie cells"
 puts "under the multiplier's path. The cone is the logic in front of those"
 puts "registers, and a shared cell lies in the cone of more than one multiplier."
+puts "Depth is the most cells on a path through the cone."
 puts ""
-puts [format "%-32s %6s %10s %6s %10s %6s" Path Named "Area (um2)" Cone "Area (um2)" Shared]
+puts [format "%-32s %6s %10s %6s %10s %6s %6s" Path Named "Area (um2)" Cone "Area (um2)" Shared Depth]
 dict for {path flops} $multiplier_flops {
     set cone_area 0.0
     set shared 0
@@ -232,8 +271,8 @@ dict for {path flops} $multiplier_flops {
             incr shared
         }
     }
-    puts [format "%-32s %6d %10.1f %6d %10.1f %6d" $path $named($path) $named_area($path) \
-        [llength $cone($path)] $cone_area $shared]
+    puts [format "%-32s %6d %10.1f %6d %10.1f %6d %6d" $path $named($path) $named_area($path) \
+        [llength $cone($path)] $cone_area $shared $levels($path)]
 }
 if {![dict size $multiplier_flops]} {
     puts "no complex multiplier found"

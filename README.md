@@ -8,125 +8,127 @@ the code spectrum and a first-order smoother, and subtracts the estimated
 leakage before the range correlator. It is one flat level with six SRAM
 macros, and the SoC places four copies. `DATA_WIDTH` is 12.
 
-![Routed lkc, run S15](runs/lkc_routed.png)
+![Routed lkc, run S19](runs/lkc_routed.png)
 
-The picture is the routed block of run S15, the release run of 1.0.1: FFT
-delay SRAMs at the west corners, estimate SRAMs at the east corners, Cinv
-above C at the east edge, TopMetal1 supply straps in orange and Metal5
-signal wires in green.
+The picture is the routed block of run S19, the release 1.1 candidate:
+FFT delay SRAMs at the west corners, estimate SRAMs at the east corners,
+Cinv above C at the east edge, TopMetal1 supply straps in orange and
+Metal5 signal wires in green.
 
 ## Status
 
-The block is **signed off** as release 1.0.1. Run S15, one `make -k
-signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of
-commit b0679ac in an empty build folder, gives `SIGNOFF PASS lkc: 30
-passed; not applicable: frozen, levels, faults, record` (record is not
-compared in a run that records) with signoff/pending empty, and every project check passes on the same databases: floorplan,
-reserved tracks, padding, trunk layers, insertion delay at slow and fast,
-scan chains, scan shift on the final netlist, four-state reset, the exit
-report, the read-back of every view including the scan view, and the
-scan view's self-test. `signoff run signoff/lkc.toml --release` on S15's
-results gives SIGNOFF PASS as well. The netlist and layout are those of
-release 1.0 (run S11), with the same cell count and the same slack to the
-picosecond. The items that stay open are listed under Open.
+The signed-off release is **1.0.1**, commit b0679ac (tag v1.0.1, run
+S15), which gives `SIGNOFF PASS` with every project check. Its views are
+those of that commit.
 
-Every figure below comes from run S15 (record: "Runs F1, S14 and S15:
-Release 1.0.1"), unless another run is named. Later commits change only
-documents and records.
+The main line holds the **candidate for release 1.1, not signed off**.
+It recovers area without a change of function: radix-4 Booth recoding in
+the five complex multipliers, tie cells shared by up to 8 constant pins,
+and the twiddle registers on their stage's gated clock. The RTL is frozen
+again at commit 715db38, and the outline is derived from it at 52%:
+1,802.40 x 1,126.44 um (2.030 mm2 against 2.155 mm2). Run S19, one
+`make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit f8fe5a9 in an empty build folder, gave
+`SIGNOFF FAIL lkc (not signed off): 27 passed; failed: routing, drc,
+rebuilt`; the views that it built, its recorded figures and its pictures
+were committed after it, and the sign-off run of S19's results at the
+commit that holds them (run S20) gives `@S20VERDICT@`. Two layout faults
+that the detailed router leaves stand open in signoff/pending (see Open);
+every other check of the sign-off run and every project check passes.
+The release run of 1.1 waits for a repair stage that routes such nets
+again.
+
+Every figure below comes from run S19 (record: "Runs S16 to S19:
+Release 1.1 Candidate"), or from run S15 for release 1.0.1, unless
+another run is named.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0.1 (S15) | 1.1 candidate (S19) |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | S15 |
-| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | S15 |
-| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | S15 |
-| Period (bench_period_cycles) | at most 256 cycles | 256 | S15 |
-| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist (bench, gatesim) | S15 |
-| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | S15 |
-| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing without filler; the specification restates the size from these counts | S15 |
-| Starting utilization | 52% (51 to 53%) | 52.2% | S15 |
-| Outline | 1.6:1 rectangle, frozen | 1,857.12 x 1,160.46 um, 1.600:1, every row, rail and cell inside | S15 |
-| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast, extracted, from an ideal edge; the same in the timing models | S15 |
-| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% on VDD (10.10 mV), 0.72% on VSS (8.67 mV), fed at one TopMetal2 strap per rail at the north edge (estimate, assumed feed) | S15 |
-| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets (exit report) | S15 |
-| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside the 554 tracks (exit report) | S15 |
-| Padding on cells with six or more signal pins | one site each side | all 4,497 cells (exit report) | S15 |
-| SRAM clock lead | at least 0.36 ns (derived) | 0.384 to 0.448 ns at slow | S15 |
-| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | S15 |
-| Clock slew at typical | at most 150 ps | 64.7 ps | S15 |
-| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules, 0 router violations | S15 |
-| LVS | clean | passes (11 of 11 items) | S15 |
-| Scan shift through eight chains | every chain | passes on the final netlist; the scan view equals the chains traced in the netlist | S15 |
-| Four-state reset | no unknown control output | passes (Icarus) | S15 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 |
+| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow |
+| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 |
+| Period (bench_period_cycles) | at most 256 cycles | 256 | 256 |
+| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged |
+| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
+| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing |
+| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 |
+| Starting utilization | 52% (51 to 53%) | 52.2% | 52.1% |
+| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,857.12 x 1,160.46 um (2.155 mm2, 8.620 mm2 for four copies) | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) |
+| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast |
+| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) |
+| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets |
+| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,605 Metal5 shapes on or beside 538 tracks |
+| Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells |
+| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 |
+| Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps |
+| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | **3 markers** (M2.a twice, M2.b once), the two router faults under Open |
+| Router check | clean | clean | **3 markers**, the same two faults |
+| LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) |
+| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist |
+| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) |
 
 ## Closed
 
-- Specification with the floorplan, clocking, the frozen outline, the
-  core reset release edge by edge and the IR-drop shares, interface
-  specification, integration notes, design review and release notes
-  (doc/).
+- Specification with the floorplan, clocking, the outline frozen again
+  for the recovered netlist, the instance and area budget by kind and by
+  multiplier, the shared tie cells, the core reset release edge by edge
+  and the IR-drop shares, interface specification, integration notes
+  with the changes for the SoC, design review and release notes (doc/).
 - Bit-exact reference model (model/) with its unit tests.
-- Whole RTL at full size (rtl/), frozen, with the outline of 1,857.12 by
-  1,160.46 um.
-- Testbench (tb/lkc_tb.sv) and the two-port macro's model with its
-  same-word monitor (tb/lkc_sram_2p_model.sv), passing on the RTL, the
-  synthesized and the final netlist. Line and branch coverage 100%. The
-  mutants check catches every drawn mutant; M1 to M3, which release 1.0
-  left as survivors, are caught by runs misplaced_start and reset_core
-  (design review).
+- Whole RTL at full size (rtl/), frozen at commit 715db38, with the
+  Booth multiplier proved equal to a behavioural product at the three
+  width pairs of the design (`make multiplier-proof`).
+- Testbench (tb/lkc_tb.sv) and the two-port macro's model
+  (tb/lkc_sram_2p_model.sv), unchanged since release 1.0.1, passing on the
+  RTL, the synthesized and the final netlist. Line and branch coverage
+  100%; the mutants check catches every drawn mutant.
+- Area recovery measured item by item at synthesis and placement (record
+  "Runs A0 to A4: Area recovery"): 65,928 um2 (10.4%) less cell area at
+  the floorplan, 12,180 fewer instances after placement and
+  42,594 standard cells after routing against 54,610.
 - Constraints by mode (`func`, `shift`) with crossing entries, and the
   flow from synthesis to GDS with a database saved after each stage.
-- Hand-off views (`make handoff`): GDS, LEF abstract with antenna figures,
-  Liberty models of both modes at three corners, resolved constraints of
-  both modes, scan chain DEF, final netlist, SPEF at three corners and
-  the pin order. The text views are committed in views/, and `make
-  handoff-readback` reads every view back on the release database.
-- IR drop at a stated feed: the block's drop with one TopMetal2 strap per
-  rail at the north edge, the worst phase of a TopMetal2 grid at the
-  block's height, which is the largest pitch the block allows; held to
-  the block's share of 1.5% by a goal of the sign-off run (integration
-  notes, section Power).
-- Worst setup and hold paths of each mode at the slow and fast corners on
-  record (`make worst-paths`, record of run S15).
-- The whole sign-off run: SIGNOFF PASS in run S15, 30 checks passed
-  (frozen, levels, faults and record not applicable), with no pending
-  row, and SIGNOFF PASS with `--release`, 31 passed with record. Figures recorded in runs/signoff.csv.
+- Hand-off views (`make handoff`) of the candidate in views/, read back
+  by `make handoff-readback`.
+- IR drop at a stated feed on the new grid: one TopMetal2 strap per rail
+  at the north edge, the worst of three positions for both rails (run
+  F2), held to the block's share of 1.5% by a goal.
+- Worst setup and hold paths of each mode on record (`make worst-paths`).
 
 ## Open
 
-Nothing stands in signoff/pending. The items below are open or are
-known limits of the release, each with its figure:
+The rows of signoff/pending and the known limits, each with its figure:
 
-- IR drop: the figures (0.84% on VDD, 0.72% on VSS) rest on the assumed
-  feed and are estimates, and the SoC's drop down to the feed points is
-  the SoC's, within its 1.5%. VSS drops more with its strap at the south
-  edge (9.57 mV, 0.80%, run F1) than at the north edge that the sign-off
-  run uses, still below the VDD figure and the share.
+- Two faults that the detailed router leaves in the candidate's layout
+  (pending rows `lkc:routing` and `lkc:drc`): a Metal2 notch on
+  `u_canceller.u_table_access.pending_word[1]` at (1072.89, 311.84) um and
+  a Metal2 segment below the minimum width on a tie net at an SRAM pin
+  (run S19). Both are in the router's own database, which its report
+  passes. A repair stage on the routed database, and then the release run
+  of 1.1, are the next work.
+- The recorded figures (runs/signoff.csv) are those of run S19.
+- Instances: 42,594 standard cells after routing against the 33,000
+  planned. The specification (section 1.1) gives what holds the count
+  there: 4,429 flops, the multiplier cones, the fanout limit of 8 on every
+  output, the clock tree and hold repair.
+- IR drop: the figures rest on the assumed feed and are estimates, and
+  the SoC's drop down to the feed points is the SoC's, within its 1.5%.
 - A core reset pulse that no `clk_core` edge sees, with `test_mode` high
   right after an output step, leaves the FFT delays out of step until a
-  reset that an edge sees (design review, case V1). The RTL is frozen, so
-  the specification requires a reset before functional use to span a
-  `clk_core` edge.
-- Instances: the block holds 43,199 instances at the floorplan and
-  54,610 after routing, against the 33,000 planned, at the lowest width of
-  12. The specification restates the size from the measured counts; the
-  five complex multipliers and the tie cells of flops without a reset
-  take most of the difference.
+  reset that an edge sees (design review, case V1). The specification
+  requires a reset before functional use to span a `clk_core` edge.
 - The detailed router does not mend the minimum-area misses of stacked
-  via pads (49,574 pieces on Metal2 to Metal4 in run S15), and why it
-  passes over them was not found. The patch stage and its reroute rounds
-  mend all of them.
+  via pads (40,139 pieces on Metal2 to Metal4 in run S19), and why it
+  passes over them was not found. The patch stage mends all of them.
 - Timing models carry no OCV derates, and the block's share of OCV on
   the boundary paths (about 0.1 ns at slow) is not in their setup and
   hold checks; they cannot carry the growth of the clock latency with
-  the transition at `clk_core`, which was measured on run S6 only
-  (integration notes, sections Views and Clocks and timing).
+  the transition at `clk_core` (integration notes, sections Views and
+  Clocks and timing).
 - The abstract's antenna figures give the gate and diffusion area on each
   port net, but not the metal area of the block's own wires on it.
-- Timing repair runs at global route; a repair stage on the routed
-  database was not used after it failed in run D1 (DRT-1010, since traced
-  to extraction before the database was written).
 
 ## Releases
 
