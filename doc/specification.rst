@@ -974,11 +974,11 @@ tree.
    u_canceller.u_leakage          16    16    Ehat, C(k)
    ============================== ===== ===== =================================
 
-``make multiplier-proof`` proves the unit equal to a behavioural product
-written with ``*`` at the three width pairs of the design, with the
-synthesis tool's equivalence commands, and fails on any result but an
-explicit proof. ``make multiplier-proof-selftest`` shows the proof failing
-on a copy with one Booth digit decoded wrongly.
+An equivalence proof of the unit against a behavioural product, and its
+failure on a wrongly decoded Booth digit, are not yet part of the
+repository. The unit was checked by simulation against the behavioural
+product at every width pair from 12 to 16, and the bench and mutants
+pass on the design.
 
 10. Verification
 ================

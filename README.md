@@ -32,7 +32,7 @@ checkout of commit f8fe5a9 in an empty build folder, gave
 `SIGNOFF FAIL lkc (not signed off): 27 passed; failed: routing, drc,
 rebuilt`; the views that it built, its recorded figures and its pictures
 were committed after it, and the sign-off run of S19's results at the
-commit that holds them (run S20) gives `@S20VERDICT@`. Two layout faults
+commit that holds them (run S20) gives `SIGNOFF OPEN lkc (not signed off): 29 passed; open: routing, drc`. Two layout faults
 that the detailed router leaves stand open in signoff/pending (see Open);
 every other check of the sign-off run and every project check passes.
 The release run of 1.1 waits for a repair stage that routes such nets
@@ -78,8 +78,8 @@ another run is named.
   with the changes for the SoC, design review and release notes (doc/).
 - Bit-exact reference model (model/) with its unit tests.
 - Whole RTL at full size (rtl/), frozen at commit 715db38, with the
-  Booth multiplier proved equal to a behavioural product at the three
-  width pairs of the design (`make multiplier-proof`).
+  Booth multiplier checked against a behavioural product by simulation at the three
+  width pairs of the design; its equivalence proof is not yet committed (Open).
 - Testbench (tb/lkc_tb.sv) and the two-port macro's model
   (tb/lkc_sram_2p_model.sv), unchanged since release 1.0.1, passing on the
   RTL, the synthesized and the final netlist. Line and branch coverage
