@@ -101,6 +101,7 @@ another run is named.
 
 The rows of signoff/pending and the known limits, each with its figure:
 
+- The multiplier equivalence proof (synthesis-tool proof at the three width pairs, and its failure on a wrong Booth digit) is not yet committed; the unit was checked by simulation only.
 - Two faults that the detailed router leaves in the candidate's layout
   (pending rows `lkc:routing` and `lkc:drc`): a Metal2 notch on
   `u_canceller.u_table_access.pending_word[1]` at (1072.89, 311.84) um and
