@@ -17,7 +17,7 @@ include flow/handoff.mk
 # Landing checks
 # ---------------------------------------------------------------------------
 
-check: lock model-test bench mutants place check-floorplan check-tracks early size stitch check-scan scan-sim
+check: lock model-test multiplier-bench bench mutants place check-floorplan check-tracks early size stitch check-scan scan-sim
 
 lock:
 	signoff validate signoff/lkc.limits.toml
@@ -48,7 +48,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest ties-selftest picture
+signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest ties-selftest multiplier-proof multiplier-proof-selftest picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -157,6 +157,22 @@ instance-count: $(COUNT_DB)
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
 
+# ---------------------------------------------------------------------------
+# Multiplier unit
+# ---------------------------------------------------------------------------
+
+.PHONY: multiplier-proof multiplier-proof-selftest multiplier-bench
+
+MULTIPLIER_WORK ?= build/multiplier
+
+multiplier-proof:
+	sh scripts/prove_multiplier.sh -w $(MULTIPLIER_WORK)/proof
+
+multiplier-proof-selftest:
+	sh scripts/prove_multiplier.sh -s -w $(MULTIPLIER_WORK)/selftest
+
+multiplier-bench:
+	sh scripts/multiplier_bench.sh -w $(MULTIPLIER_WORK)/bench
 # ---------------------------------------------------------------------------
 # Generated RTL
 # ---------------------------------------------------------------------------

@@ -319,8 +319,9 @@ not been run on the design at the commit that the README names.
        bench.
      - The port is kept, since the unit's own bench and proof drive it,
        and the registers synthesize without a multiplexer.
-     - The unit bench (tests/cases/multiplier_bench.sv) at the three
-       width pairs of the design.
+     - The unit bench (make multiplier-bench) and the equivalence proof
+       of the unit (make multiplier-proof), both with enable free, at the
+       three width pairs of the design.
    * - A7
      - medium
      - Run S16: neighbouring SRAM pins on one shared tie net were joined

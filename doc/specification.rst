@@ -974,11 +974,23 @@ tree.
    u_canceller.u_leakage          16    16    Ehat, C(k)
    ============================== ===== ===== =================================
 
-An equivalence proof of the unit against a behavioural product, and its
-failure on a wrongly decoded Booth digit, are not yet part of the
-repository. The unit was checked by simulation against the behavioural
-product at every width pair from 12 to 16, and the bench and mutants
-pass on the design.
+The unit is proven equal to the behavioural product at the three width
+pairs of the design (12 x 12, 12 x 16 and 16 x 16) by ``make
+multiplier-proof``. A Booth carry-save tree and a plain product share too
+few internal points for one equivalence check, so the proof is a chain of
+steps from the unit's tree to a shift-and-add form of the product, each
+closed by the ABC ``&cec`` of Yosys with a limit of 600 s, and an
+undecided step fails it. The register stages are checked with Yosys
+``sat``: every register is a rising-edge flop on ``clk`` that holds with
+``enable`` low, the outputs are the product registers, and each stage
+depends only on the one before. The proof fails on a copy of the unit
+that treats the digit 111 as positive (``make
+multiplier-proof-selftest``), and the unit bench (``make
+multiplier-bench``, 301,294 products at each pair) passes on the unit and
+fails on that copy. The record "Multiplier equivalence proof" in runs/
+gives the steps, times and what the proof assumes. The unit is proven on
+its own, and its connections at the five instances are exercised only by the
+top-level bench.
 
 10. Verification
 ================
