@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
-.PHONY: exit-report exit-report-selftest scan-view-selftest ties-selftest instance-count worst-paths
+.PHONY: exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
 
 include flow/flow.mk
 include flow/dft.mk
@@ -48,7 +48,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest ties-selftest multiplier-proof multiplier-proof-selftest picture
+signoff: signoff-run worst-paths final-checks exit-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest multiplier-proof multiplier-proof-selftest picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -147,6 +147,19 @@ ties-selftest: $(LKC_BUILD)/5_place.odb
 	grep '^Error' $(TIES_WORK)/moved.log | grep -F -- "tie cell $$tie," || { echo "FAIL  moved tie cell $$tie not named"; exit 1; }
 	@echo "tie check fails on a tie cell out of reach and names it"
 
+# The fault finder of the route repair stage must find both kinds of fault
+# on a net drawn with them
+FAULTS_WORK = $(LKC_BUILD)/route_faults_selftest
+
+route-faults-selftest: $(LKC_BUILD)/8_antenna.odb
+	@mkdir -p $(FAULTS_WORK)
+	@IN_DB=$< OUT_DB=$(FAULTS_WORK)/added.odb $(OPENROAD) tests/cases/route_faults_added.tcl \
+	    > $(FAULTS_WORK)/added.log 2>&1 || { echo "FAIL  fault finder did not run, see $(FAULTS_WORK)/added.log"; exit 1; }
+	@for kind in turn_back zero_extension; do \
+	    grep -q "^found $$kind " $(FAULTS_WORK)/added.log || { echo "FAIL  fault finder missed a drawn $$kind"; exit 1; }; \
+	done
+	@echo "fault finder finds a drawn turn back and a drawn zero extension"
+
 instance-count: $(COUNT_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl
 
@@ -173,6 +186,7 @@ multiplier-proof-selftest:
 
 multiplier-bench:
 	sh scripts/multiplier_bench.sh -w $(MULTIPLIER_WORK)/bench
+
 # ---------------------------------------------------------------------------
 # Generated RTL
 # ---------------------------------------------------------------------------

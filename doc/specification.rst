@@ -855,6 +855,24 @@ extraction and none in the same window before it, and a route on such a
 database stops on wires it reads as skewed (DRT-1010). Every stage whose
 database is routed again therefore writes it before extraction.
 
+The router also leaves wires that its own checker passes but that break
+the layout rules once the wire is read back as written. In runs S17B and
+S19 a Metal2 jog of 0.045 um that turned back on itself left a notch on
+``u_canceller.u_table_access.pending_word[1]`` (M2.b), and a turn whose
+point carried a zero extension left a corner under the minimum width on
+``const_hi_643`` (M2.a). A stage after the antenna rounds
+(``flow/route_repair.tcl``) lists every wire on Metal2 to Metal5 with a
+jog shorter than the layer's spacing whose neighbours at both ends leave
+on the same side, or with a zero extension at a turn, and routes those
+nets again with the trunks held as fixed wires. Each round is a session
+of its own, and the rounds stop when none is left, when a round leaves as
+many as it found, or after three rounds. A full route leaves about twenty
+such jogs, and most break no rule. Whatever is left stays in the last
+round's report, and the sign-off run judges it. In run S22 the first
+round found 23 in 22 nets and left one, a jog of 0.175 um on ``_13903_``
+at a pin, which the second round left as it was and which breaks no
+rule. Slack did not change.
+
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree
 buffers, inverters or clock gates. They are detail-routed first and alone,

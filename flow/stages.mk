@@ -5,10 +5,11 @@
 # Detailed routing may take 8 threads when it runs alone
 ROUTE_THREADS ?= 4
 
-.PHONY: cts droute route min-area finish gds picture check-clock-tree
+.PHONY: cts droute antenna route min-area finish gds picture check-clock-tree
 
 cts:    $(LKC_BUILD)/6_cts.odb
 route:  $(LKC_BUILD)/8_route.odb
+antenna: $(LKC_BUILD)/8_antenna.odb
 droute: $(LKC_BUILD)/8_0_droute.odb
 min-area: $(LKC_BUILD)/8_1_min_area.odb
 finish: $(LKC_BUILD)/final.odb
@@ -22,6 +23,7 @@ picture: $(LKC_BUILD)/final.png
 $(LKC_STAMPS)/cts.sha256:    $(LKC_BUILD)/5_stitch.odb flow/cts.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_0_droute.odb flow/antenna.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/repair.sha256:  $(LKC_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/finish.sha256: $(LKC_BUILD)/8_1_min_area.odb flow/finish.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/gds.sha256:    $(LKC_BUILD)/final.def flow/gds.py
@@ -46,7 +48,7 @@ $(LKC_BUILD)/7_grt.odb: $(LKC_BUILD)/8_0_droute.odb
 # three rounds
 ANTENNA_ROUNDS ?= 3
 
-$(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/antenna.sha256
+$(LKC_BUILD)/8_antenna.odb: $(LKC_STAMPS)/antenna.sha256
 	@mkdir -p $(LKC_LOGS)
 	@set -e; input=$(LKC_BUILD)/8_0_droute.odb; round=1; \
 	while true; do \
@@ -58,7 +60,29 @@ $(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/antenna.sha256
 	    round=$$((round + 1)); \
 	done; \
 	for suffix in .odb .spef _slow.spef _fast.spef; do \
-	    cp $(LKC_BUILD)/8_route_round_$${round}$$suffix $(LKC_BUILD)/8_route$$suffix; \
+	    cp $(LKC_BUILD)/8_route_round_$${round}$$suffix $(LKC_BUILD)/8_antenna$$suffix; \
+	done
+
+# Nets with router wire faults routed again, each round in a session of its
+# own, until none is left, a round leaves as many as it found, or for three
+# rounds. What is left stays in the last round's report for the sign-off
+# run to judge.
+REPAIR_ROUNDS ?= 3
+
+$(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/repair.sha256
+	@mkdir -p $(LKC_LOGS)
+	@set -e; input=$(LKC_BUILD)/8_antenna.odb; round=1; \
+	while true; do \
+	    output=$(LKC_BUILD)/8_route_repair_$$round.odb; \
+	    IN_DB=$$input OUT_DB=$$output ROUTE_THREADS=$(ROUTE_THREADS) \
+	        $(OPENROAD) -log $(LKC_LOGS)/8_route_repair_$$round.log flow/route_repair.tcl; \
+	    input=$$output; \
+	    read found left < $(LKC_BUILD)/8_route_repair_$${round}_faults.txt; \
+	    if [ $$left = 0 ] || [ $$left -ge $$found ] || [ $$round -ge $(REPAIR_ROUNDS) ]; then break; fi; \
+	    round=$$((round + 1)); \
+	done; \
+	for suffix in .odb .spef _slow.spef _fast.spef; do \
+	    cp $(LKC_BUILD)/8_route_repair_$${round}$$suffix $(LKC_BUILD)/8_route$$suffix; \
 	done
 
 # Patches, then a reroute of the nets whose pieces had no room for one,

@@ -78,8 +78,11 @@ another run is named.
   with the changes for the SoC, design review and release notes (doc/).
 - Bit-exact reference model (model/) with its unit tests.
 - Whole RTL at full size (rtl/), frozen at commit 715db38, with the
-  Booth multiplier checked against a behavioural product by simulation at the three
-  width pairs of the design; its equivalence proof is not yet committed (Open).
+  Booth multiplier proven equal to a behavioural product at the three
+  width pairs of the design (`make multiplier-proof`, 555 of 555 steps
+  equivalent, record "Multiplier equivalence proof"), a proof seen to
+  fail on a wrong Booth digit (`make multiplier-proof-selftest`), and a
+  unit bench (`make multiplier-bench`).
 - Testbench (tb/lkc_tb.sv) and the two-port macro's model
   (tb/lkc_sram_2p_model.sv), unchanged since release 1.0.1, passing on the
   RTL, the synthesized and the final netlist. Line and branch coverage
@@ -101,14 +104,17 @@ another run is named.
 
 The rows of signoff/pending and the known limits, each with its figure:
 
-- The multiplier equivalence proof (synthesis-tool proof at the three width pairs, and its failure on a wrong Booth digit) is not yet committed; the unit was checked by simulation only.
-- Two faults that the detailed router leaves in the candidate's layout
-  (pending rows `lkc:routing` and `lkc:drc`): a Metal2 notch on
-  `u_canceller.u_table_access.pending_word[1]` at (1072.89, 311.84) um and
-  a Metal2 segment below the minimum width on a tie net at an SRAM pin
-  (run S19). Both are in the router's own database, which its report
-  passes. A repair stage on the routed database, and then the release run
-  of 1.1, are the next work.
+- The multiplier proof covers the unit alone, and its reference maps
+  each product to a shift-and-add sum of the project's own (record
+  "Multiplier equivalence proof", section 7).
+- The detailed router leaves wires that its own report passes and the
+  layout rules do not (in run S19 a Metal2 notch on
+  `u_canceller.u_table_access.pending_word[1]` and a corner below the
+  minimum width on `const_hi_643`). The route repair stage routes every
+  such wire again (specification, section 8), and in run S22 the sign-off
+  routing and DRC checks found none. The finder of that stage matches
+  two known patterns, so a fault of another kind would show only at
+  sign-off.
 - The recorded figures (runs/signoff.csv) are those of run S19.
 - Instances: 42,594 standard cells after routing against the 33,000
   planned. The specification (section 1.1) gives what holds the count
@@ -172,9 +178,10 @@ the worst paths from its timing reports (`make worst-paths`, named by
 `RUN_NAME`), and then runs each of the project's own checks on the final
 database (floorplan, reserved tracks, clock tree, scan chains, scan shift
 on the final netlist, four-state reset), the exit report (`make
-exit-report`), the view read-back (`make handoff-readback`) and the scan
-view's self-test (`make scan-view-selftest`). It takes about an hour on 8
-threads. `SIGNOFF_FLAGS=--record` records the run's figures in
+exit-report`), the view read-back (`make handoff-readback`) and the
+self-tests of the scan view, the tie check and the route repair stage's
+fault finder (`make scan-view-selftest`, `make ties-selftest`, `make
+route-faults-selftest`). It takes about 70 minutes on 8 threads. `SIGNOFF_FLAGS=--record` records the run's figures in
 runs/signoff.csv, and `make exit-report-selftest` shows each part of the
 exit report failing on a bad copy of the database. Thread counts are
 fixed (4 for every stage, `ROUTE_THREADS` for detailed routing), since
