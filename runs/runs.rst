@@ -99,6 +99,8 @@ replaces by buffers.
    S17B  f8fe5a9  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
    F2    f8fe5a9  IR of S17B only   --       --       --        --         --        --
    S19   f8fe5a9  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
+   S21   2be5f13  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
+   S22   945433f  repair, sign-off  +0.269   0.000    +0.060    0          0         1,162,384
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -127,3 +129,7 @@ Each run's record is named by its title.
   measured at synthesis and placement: "Runs A0 to A4: Area recovery".
 * Runs S16 to S19 and F2, the release 1.1 candidate on the new outline
   and the IR feed on its grid: "Runs S16 to S19: Release 1.1 Candidate".
+* Runs S21 and S22, the candidate built again and the route repair stage
+  on its route: "Runs S21 and S22: Route Repair".
+* The multiplier's equivalence proof, its self-test and the unit bench:
+  "Multiplier equivalence proof".
