@@ -18,7 +18,7 @@ reset_core catches M2 and M3. The case V1 came up while the checks for M2
 and M3 were written. The area recovery of release 1.1 (Booth recoding,
 shared tie cells, gated twiddle registers and the smaller outline) was
 reviewed the same way, which gave the cases A1 to A6, and its first
-runs gave the cases A7 to A9. The table keeps every case that held,
+runs gave the cases A7 to A10. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -275,9 +275,9 @@ not been run on the design at the commit that the README names.
        largest TopMetal2 pitch still gave 1,857.12 by 1,160.46 um. With a
        pitch of 1,150 um and straps at block y = -12 and 1,138 um, no
        strap of a rail crosses the smaller block.
-     - The views are written again from the candidate's run and compared
-       by the sign-off run. The integration notes give the new outline,
-       pins, straps and the largest pitch of 1,126 um for the candidate.
+     - The views are written again from the release run of 1.1 (S23) and
+       compared by the sign-off run. The integration notes give the new
+       outline, pins, straps and the largest pitch of 1,126 um.
        The locked ceiling on the die area stays.
      - The rebuilt check of the sign-off run; integration notes,
        section 9.
@@ -346,3 +346,14 @@ not been run on the design at the commit that the README names.
      - The scan stitch puts a buffer, on a net named after the port,
        between each chain's last flop and its scan_out port.
      - The electrical check of the sign-off run and the scan read-back.
+   * - A10
+     - medium
+     - Runs S17B and S19: the detailed router left a Metal2 jog that
+       turned back within 0.045 um on pending_word[1] (M2.b) and a zero
+       extension at a turn on const_hi_643 (M2.a), both passed by its
+       own checker and found by the routing and DRC checks.
+     - A route repair stage after the antenna rounds routes every net
+       with either kind of wire again, for up to three rounds.
+     - Routing and DRC checks of the sign-off run (no marker in runs S22
+       and S23) and make route-faults-selftest, which fails when the
+       finder misses a drawn fault.

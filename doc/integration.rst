@@ -9,12 +9,15 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Every figure in these notes comes from run S15, the release run of
-release 1.0.1, built and signed off by one ``make -k signoff`` from a
-clean checkout of commit b0679ac in an empty build folder,
-unless another run is named. Section 9 gives what changes for the SoC
-with the candidate for release 1.1, whose views stand in ``views/`` at
-later commits; the views of release 1.0.1 are those of its commit.
+Every figure in these notes comes from run S23, the release run of
+release 1.1, built and signed off by one ``make -k signoff`` from a
+clean checkout of commit 945433f (tag v1.1) in an empty build folder,
+unless another run is named. Release 1.1 replaces release 1.0.1 as the
+release that the SoC takes, and section 9 gives what the SoC must change
+from 1.0.1. The views of release 1.1 are those in ``views/`` at commit
+945433f, and the views that S23 built from that checkout are the same
+files byte for byte. The views of release 1.0.1 are those of its commit
+(b0679ac, tag v1.0.1).
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
@@ -67,9 +70,10 @@ checks and the clock tree latencies are taken as written. The block's
 internal paths are signed off inside the block with 5% OCV. On the
 boundary paths the block's share of OCV is not in the models' setup and
 hold checks. At 5% of the insertion delay plus the data delay inside the
-block it is about 0.1 ns at slow and 0.05 ns at fast, and the block's
-port budgets were closed with OCV, so an SoC that meets the budgets keeps
-that margin.
+block (2.598 ns from ``clk_core`` to ``bin_valid`` at slow and 1.129 ns
+at fast, as the read-back times the models) it is about 0.13 ns at slow
+and 0.06 ns at fast, and the block's port budgets were closed with OCV,
+so an SoC that meets the budgets keeps that margin.
 
 Each signal pin of the abstract carries the antenna figures of its net
 inside the block: ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``)
@@ -89,27 +93,29 @@ traced in the final netlist (section 8).
 2. Outline and pins
 ===================
 
-The outline is 1,857.12 by 1,160.46 um. The rows start one row (3.78 um)
+The outline is 1,802.40 by 1,126.44 um. The rows start one row (3.78 um)
 inside the north and south edges and one site (0.48 um) inside the west
 and east edges, so every rail, cell and well lies inside the outline and
-the block can abut any edge. Pins on the west and east edges are on Metal3 at a pitch of
-2.1 um, pins on the north and south edges on Metal4 at a pitch of 2.4 um,
-and the sample clock pin is on Metal5.
+the block can abut any edge. Pins on the west and east edges are on
+Metal3 at a pitch of 2.1 um, and pins on the north and south edges on
+Metal4, at a pitch of 2.4 um along the south edge. The sample clock pin
+is on Metal5 at y = 563.22 um, midway between two of the Metal5 supply
+straps of section 5.
 
 Along each edge the pins stand in the order below, from south to north on
 the west and east edges and from west to east on the north and south
 edges. Bus bits run from bit 0 upwards. The centre of every pin is listed
-in ``lkc_pins.txt`` (run S15).
+in ``lkc_pins.txt`` (run S23).
 
 .. table:: Pin order
 
    ======== ===================================================== ====================== ================
    Edge     Pins in order                                         Span (um)              Layer
    ======== ===================================================== ====================== ================
-   west     smp_i, smp_q, smp_valid, clk_smp, smp_start,          y 528.78 to 583.38     Metal3, clk_smp
+   west     smp_i, smp_q, smp_valid, smp_start, clk_smp,          y 509.88 to 564.48     Metal3, clk_smp
             rst_smp_n                                                                    on Metal5
-   east     bin_i, bin_q, bin_valid, bin_first, bin_tick          y 564.48 to 635.88     Metal3
-   north    rst_core_n, clk_core                                  x 923.52 to 928.80     Metal4
+   east     bin_i, bin_q, bin_valid, bin_first, bin_tick          y 553.98 to 625.38     Metal3
+   north    rst_core_n, clk_core                                  x 894.72 to 901.44     Metal4
    south    clk_ring, rst_ring_n, ring_node_id, ring_in_data,     x 945.12 to 1,043.52   Metal4
             ring_in_valid, ring_out_data, ring_out_valid,
             scan_en, test_mode, scan_in, scan_out
@@ -134,37 +140,40 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S15, extracted)
+.. table:: Core clock insertion delay (run S23, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
    ============================== =========== ===========
-   latest register or SRAM pin    1.611 ns    0.768 ns
-   earliest register or SRAM pin  1.065 ns    0.498 ns
+   latest register or SRAM pin    2.015 ns    0.966 ns
+   earliest register or SRAM pin  1.327 ns    0.613 ns
    ============================== =========== ===========
 
 The same figures stand as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` of ``clk_core`` in ``lkc_slow.lib`` and
-``lkc_fast.lib``, and ``make handoff-readback`` of run S15 found the
-models and the database equal to the picosecond.
+``lkc_fast.lib``, and ``make handoff-readback`` of run S23 found the
+models and the database equal to the picosecond. The ``clk_core`` pin
+carries 0.1225 pF in ``lkc_slow.lib`` and 0.1080 pF in ``lkc_fast.lib``.
 
 The model cannot carry how the latency grows with the transition at the
 pin. On run S6 the latest arrival at slow grew from 1.777 ns with an ideal
 edge to 1.830 ns at 0.1 ns of transition and 1.905 ns at 0.3 ns, and at
-fast from 0.880 ns to 0.914 ns and 0.952 ns. The pin net carries 0.131 pF
-at slow from the north pin to the two root buffers. The clock tree check
+fast from 0.880 ns to 0.914 ns and 0.952 ns, with 0.131 pF at slow on the
+pin net from the north pin to the two root buffers. The clock tree check
 of earlier runs read the functional constraints as they are, with the 5%
 late derate and the port's ``sg13g2_buf_4`` driving cell, and gave
-2.119 ns for the same tree of run S6. These growth figures are run S6's
-and were not measured again on runs S11 and S15.
+2.119 ns for the same tree of run S6. These growth figures are run S6's,
+on the outline of release 1.0, and were not measured again on later runs,
+S23 included.
 
 4. Power
 ========
 
 The supply pins are the block's TopMetal1 straps, 5 um wide and running
-the full height of the block, from y = 0 to 1,160.46 um. Each net has 19
-straps at a pitch of 98.4 um, VDD from x = 15.86 um and VSS from
-x = 65.06 um (left edges), so the nets alternate every 49.2 um. TopMetal2 holds nothing of the block.
+the full height of the block, from y = 0 to 1,126.44 um. There are 19
+VDD straps from x = 13.10 um and 18 VSS straps from x = 62.30 um (left
+edges), each net at a pitch of 98.4 um, so the nets alternate every
+49.2 um. TopMetal2 holds nothing of the block.
 The SoC feeds the block by vias from its own TopMetal2 straps onto these
 straps.
 
@@ -174,54 +183,64 @@ the two levels: 1.5% (18 mV) for the block, counted from the feed points
 on its TopMetal1 straps, and 1.5% for the SoC's grid down to those feed
 points. The sign-off run computes the block's drop with feed points only
 at the crossings of one TopMetal2 strap of each rail with that rail's
-TopMetal1 straps, 19 crossings for each rail, at the north edge of the
-block (y = 1,155.46 um). That is the worst phase of a TopMetal2 grid at a
-pitch of 1,160 um, the block's height. The figures rest on that assumed
-feed and are estimates, given below with the power of the sign-off run's
-workload at the typical corner (38.59 mW, 32.2 mA on each rail, or about
-1.7 mA for each crossing).
+TopMetal1 straps, 19 crossings for VDD and 18 for VSS, at the north edge
+of the block (y = 1,121.44 um). That is the worst phase of a TopMetal2
+grid at a pitch of 1,126 um, the block's height. The figures rest on that
+assumed feed and are estimates, given below with the power of the
+sign-off run's workload at the typical corner (35.98 mW, or 30.0 mA on
+each rail at 1.2 V).
 
-.. table:: Static IR drop of the block (run S15, one TopMetal2 strap per rail at the north edge)
+.. table:: Static IR drop of the block (run S23, one TopMetal2 strap per rail at the north edge)
 
-   ====== ============ ========== ============== =================================
+   ====== ============ ========== ============== =========================================
    Rail   Worst drop   Of 1.2 V   Block's share  Worst place
-   ====== ============ ========== ============== =================================
-   VDD    10.10 mV     0.84%      1.5% (18 mV)   C table SRAM, east edge
-   VSS    8.67 mV      0.72%      1.5% (18 mV)   east edge, near the middle
-   ====== ============ ========== ============== =================================
+   ====== ============ ========== ============== =========================================
+   VDD    9.53 mV      0.79%      1.5% (18 mV)   clock buffers 195 um from the east edge,
+                                                 at mid-height (x = 1,607 um, y = 522 um)
+   VSS    10.13 mV     0.84%      1.5% (18 mV)   the same clock buffers (x = 1,607 um,
+                                                 y = 518 um)
+   ====== ============ ========== ============== =========================================
 
-A TopMetal2 grid at a pitch of 1,160 um or less crosses every placement of
+A TopMetal2 grid at a pitch of 1,126 um or less crosses every placement of
 the block with at least one strap of each rail, and the block stays
-within its share there: 1,160 um is the largest pitch that the block
+within its share there: 1,126 um is the largest pitch that the block
 allows. A pitch above the block's height can leave a copy of the block
-with no strap of a rail across it. Of the single-strap positions computed
-on the same database (run F1), the north edge gave the largest drop
-of either rail (VDD 10.10 mV). At the south edge VDD dropped 9.60 mV and
-VSS 9.57 mV, the largest VSS figure, and in the middle 6.77 mV and
-6.13 mV. More feed points can only lower a static drop, so a finer SoC
-grid gives less.
-With every TopMetal1 strap fed along its whole length, the feed assumed
-for release 1.0, the drop was 6.59 mV (0.55%) on VDD and 5.86 mV
-(0.49%) on VSS (run S11). The SoC's vias onto the straps must each carry
-the current of its crossing (about 1.7 mA at this workload).
+with no strap of a rail across it. Other single-strap positions were not
+computed on S23. On run S17B's database, whose outline and TopMetal1
+straps are those of release 1.1, run F2 put one strap of each rail at
+the north edge, the middle (y = 563.22 um) and the south edge
+(y = 5.00 um). The north edge gave the largest drop of both rails (VDD
+9.53 mV, VSS 10.13 mV), the south edge 9.20 mV and 10.05 mV, and the
+middle 6.42 mV and 6.86 mV. More feed points can only lower a static
+drop, so a finer SoC grid gives less. With every TopMetal1 strap fed
+along its whole length, the feed assumed for release 1.0, the drop was
+6.59 mV (0.55%) on VDD and 5.86 mV (0.49%) on VSS (run S11, on the
+outline of release 1.0). That feed was not computed again on S23.
+
+The SoC's vias onto the straps must each carry the current of their
+crossing. At this workload that is 30.0 mA over 19 VDD or 18 VSS
+crossings, about 1.6 mA and 1.7 mA on average, and the largest current in
+any branch of the ir check's VDD and VSS grids is 1.84 mA and 1.86 mA.
 
 5. Reserved Metal5 tracks
 =========================
 
 Metal5 carries the block's horizontal supply straps, 1.64 um wide, VDD and
-VSS alternating every 16.8 um, 68 in all, the lowest (VDD) from
-y = 16.82 um and the highest (VSS) up to y = 1,144.06 um, each from
-x = 0.48 to 1,856.64 um. Every fourth Metal5 track is reserved for the
+VSS alternating every 16.8 um, 66 in all, the lowest (VDD) from
+y = 16.40 um and the highest (VSS) up to y = 1,110.04 um, each from
+x = 0.48 to 1,801.92 um. Every fourth Metal5 track is reserved for the
 SoC's own routes across the block. On the 0.42 um track grid the reserved
-tracks lie at y = 1.68 n um from the lower edge of the outline (n = 1 to
-690), leaving out the positions under a strap or within its spacing.
-There are nine below the lowest strap, eight in each gap between straps
-and nine above the highest strap, 554 in all (run S15).
+tracks lie at y = 1.68 n - 0.42 um from the lower edge of the outline
+(n = 1 to 670), leaving out the positions under a strap or within its
+spacing. There are nine below the lowest strap, eight in each gap between
+straps and nine above the highest strap, 538 in all.
 
 The block has no wire, via, strap, pin or fill on a reserved track, and
 its router is blocked on every one across the full width. The exit report
-of run S15 (``make exit-report``) finds none of the block's 22,656 Metal5
-shapes on or beside a reserved track.
+(``make exit-report``) finds none of the block's 19,602 Metal5 shapes on
+or beside a reserved track. The clock trunks also run on Metal4 and
+Metal5, and the same report finds none of the 384 trunk nets with a wire
+below Metal4.
 
 The abstract leaves every reserved track open. Its Metal5 obstruction is
 cut along each reserved track over 0.62 um (a minimum wire and its
@@ -305,7 +324,7 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S15 passes through every chain of the final netlist.
+simulation of run S23 passes through every chain of the final netlist.
 
 The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
 the design header and a ``SCANCHAINS`` section and nothing else. Each chain gives its ``scan_in`` and
@@ -316,19 +335,19 @@ the clock and edge on which it shifts (``clk_core_rising``), so the six
 core chains share one partition. Instance names are those of ``lkc.v``,
 written as DEF writes them, with the brackets inside a name escaped
 (``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). The chains of the view,
-written from the release database of run S15, are listed below.
+written from the release database of run S23, are listed below.
 
-.. table:: Scan chains (lkc_scan.def, run S15)
+.. table:: Scan chains (lkc_scan.def, run S23)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge
    ======== ============ ============= ======= =========== =======
-   chain_0  scan_in[0]   scan_out[0]   664     clk_core    rising
-   chain_1  scan_in[1]   scan_out[1]   664     clk_core    rising
-   chain_2  scan_in[2]   scan_out[2]   663     clk_core    rising
-   chain_3  scan_in[3]   scan_out[3]   663     clk_core    rising
-   chain_4  scan_in[4]   scan_out[4]   663     clk_core    rising
-   chain_5  scan_in[5]   scan_out[5]   663     clk_core    rising
+   chain_0  scan_in[0]   scan_out[0]   665     clk_core    rising
+   chain_1  scan_in[1]   scan_out[1]   665     clk_core    rising
+   chain_2  scan_in[2]   scan_out[2]   664     clk_core    rising
+   chain_3  scan_in[3]   scan_out[3]   664     clk_core    rising
+   chain_4  scan_in[4]   scan_out[4]   664     clk_core    rising
+   chain_5  scan_in[5]   scan_out[5]   664     clk_core    rising
    chain_6  scan_in[6]   scan_out[6]   247     clk_smp     rising
    chain_7  scan_in[7]   scan_out[7]   196     clk_ring    rising
    ======== ============ ============= ======= =========== =======
@@ -347,22 +366,20 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Release 1.1 candidate
-========================
+9. Changes from release 1.0.1
+=============================
 
-The main line holds a candidate for release 1.1, which recovers area
-without a change of function: radix-4 Booth recoding in the complex
-multipliers, shared tie cells and gated twiddle registers (section 1.1
-of the Gangtok-LKC Block Specification). It is not released and not
-signed off (README, Status), and the figures below are those of run
-S19, one ``make -k signoff`` from a clean checkout of commit f8fe5a9.
-The views in ``views/`` at that commit are the candidate's. What the SoC
-must change to take the candidate is given below.
+Release 1.1 keeps the function of release 1.0.1 and recovers area with
+radix-4 Booth recoding in the complex multipliers, shared tie cells and
+gated twiddle registers (section 1.1 of the Gangtok-LKC Block
+Specification). Its layout is therefore smaller. The table below
+compares the release runs of the two releases in what the SoC must
+change.
 
-.. table:: Changes for the SoC, release 1.0.1 to the 1.1 candidate
+.. table:: Changes for the SoC, release 1.0.1 to release 1.1
 
    ========================== ================================== ==================================
-   Item                       Release 1.0.1 (run S15)            1.1 candidate (run S19)
+   Item                       Release 1.0.1 (run S15)            Release 1.1 (run S23)
    ========================== ================================== ==================================
    outline                    1,857.12 x 1,160.46 um, 2.155 mm2  1,802.40 x 1,126.44 um, 2.030 mm2
    four copies                8.620 mm2                          8.121 mm2
@@ -371,23 +388,28 @@ must change to take the candidate is given below.
    east pins, y span          564.48 to 635.88 um                553.98 to 625.38 um
    north pins, x span         923.52 to 928.80 um                894.72 to 901.44 um
    south pins, x span         945.12 to 1,043.52 um              945.12 to 1,043.52 um
-   clk_smp pin (Metal5)       y = 580.44 um                      y = 563.22 um
-   TopMetal1 straps           19 VDD, 19 VSS                     19 VDD from x = 13.10 um, 18 VSS
-                                                                 from x = 62.30 um (left edges)
+   clk_smp pin (Metal5)       y = 580.44 um, between smp_valid   y = 563.22 um, between smp_start
+                              and smp_start                      and rst_smp_n
+   TopMetal1 straps           19 VDD from x = 15.86 um, 19 VSS   19 VDD from x = 13.10 um, 18 VSS
+                              from x = 65.06 um (left edges)     from x = 62.30 um (left edges)
    largest TopMetal2 pitch    1,160 um                           1,126 um
    insertion delay, slow      1.611 ns                           2.015 ns
    insertion delay, fast      0.768 ns                           0.966 ns
    static IR drop, VDD / VSS  0.84% / 0.72%                      0.79% / 0.84%
    ========================== ================================== ==================================
 
-The pin order along each edge, the pin layers and the pitches are
-unchanged. The abstract, the six timing models, the resolved constraints,
-the pin list and the scan view must all be taken again from ``views/``,
-since the outline, the pin positions and the arcs have changed. The scan
-chains keep their ports, clocks and lengths within one flop, but their
-order follows the new placement. The SoC's TopMetal2 grid must have a
-pitch of at most 1,126 um, so that every copy is crossed by a strap of
-each rail, and the block's drop there is the candidate's figure above,
-computed at the north edge, which gave the largest drop of both rails on
-the new grid (run F2: north VDD 9.53 mV and VSS 10.13 mV, middle 6.42 and
-6.86 mV, south 9.20 and 10.05 mV, on run S17B's database).
+The order of the Metal3 and Metal4 pins along each edge, the pin layers
+and the pitches are unchanged. Only the Metal5 pin ``clk_smp`` has moved
+within the west group, from between ``smp_valid`` and ``smp_start`` to
+between ``smp_start`` and ``rst_smp_n``. The abstract, the six timing
+models, the resolved constraints, the pin list and the scan view must all
+be taken again from ``views/`` at commit 945433f (tag v1.1), since the
+outline, the pin positions and the arcs have changed. The scan chains
+keep their ports and clocks, and each core chain is one flop longer
+(665 or 664 flops), while the order of every chain follows the new
+placement. The insertion delay of the core clock grew by 0.404 ns at slow
+and 0.198 ns at fast, which the SoC's balance of the core clock must take
+up. It stays within the specification's limit of 2.7 ns at both corners.
+The SoC's TopMetal2 grid must have a pitch of at most 1,126 um, so that
+every copy is crossed by a strap of each rail, and the block's drop there
+is the figure of section 4, computed at the north edge.

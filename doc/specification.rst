@@ -47,8 +47,10 @@ places, measured in the record "Runs A0 to A4: Area recovery":
 
 The following table gives the instances and their cell area by kind, from
 ``make instance-count`` on the placed and final databases of run S15
-(release 1.0.1) and run S19 (the release 1.1 candidate). Filler and tap
-cells are not counted, and the SRAMs are counted in the totals.
+(release 1.0.1) and run S19 (the release 1.1 candidate). The release run
+of 1.1 (S23) builds the same netlist and placement and has the same count
+by kind after routing (42,594 standard cells). Filler and tap cells are
+not counted, and the SRAMs are counted in the totals.
 
 .. table:: Instances and cell area by kind, runs S15 and S19
 
@@ -81,7 +83,7 @@ of their registers.
 .. table:: Complex multipliers at the floorplan, runs S15 and S19
 
    ============================== ======= ======= ========== ===== ======= ========== =====
-   Instance                       Widths  S15     S15 area   S15   S19   S19 area S19
+   Instance                       Widths  S15     S15 area   S15   S19     S19 area   S19
                                   A x B   cells   (um2)      depth cells   (um2)      depth
    ============================== ======= ======= ========== ===== ======= ========== =====
    u_fft.u_twiddle1.u_multiplier  12 x 12 4,204   37,711     28    2,809   27,196     27
@@ -748,13 +750,13 @@ area outside the halos.
 
 The architecture planned the cells to fill about 43% of the rows outside
 the halos at the floorplan and about 50% after the clock tree and repair,
-for 502,000 um2 of cells. In the release 1.1 candidate the cells fill 43.7% of the
+for 502,000 um2 of cells. In release 1.1 the cells fill 43.7% of the
 1,295,222 um2 of rows outside the halos at the floorplan (run S19). The
 clock tree, hold buffers, repair and antenna diodes added 20% to the cell
 area in run S6 (from 0.441 to 0.531 of the rows), which is the growth that
 the kit's tree and repairs are known to bring. The density outside the
 halos after routing is therefore held to at most 0.55. Run S11 routed
-without a violation of the router at 0.541, and run S19 at 0.524.
+without a violation of the router at 0.541, and runs S19 and S23 at 0.524.
 
 Every cell with six or more signal pins (every pin but supplies, the clock
 included) gets one placement site of padding on each side. The masters are
@@ -868,10 +870,10 @@ nets again with the trunks held as fixed wires. Each round is a session
 of its own, and the rounds stop when none is left, when a round leaves as
 many as it found, or after three rounds. A full route leaves about twenty
 such jogs, and most break no rule. Whatever is left stays in the last
-round's report, and the sign-off run judges it. In run S22 the first
-round found 23 in 22 nets and left one, a jog of 0.175 um on ``_13903_``
-at a pin, which the second round left as it was and which breaks no
-rule. Slack did not change.
+round's report, and the sign-off run judges it. In runs S22 and S23 the
+first round found 23 in 22 nets and left one, a jog of 0.175 um on
+``_13903_`` at a pin, which the second round left as it was and which
+breaks no rule. Slack did not change.
 
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree

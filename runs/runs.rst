@@ -101,6 +101,7 @@ replaces by buffers.
    S19   f8fe5a9  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
    S21   2be5f13  GDS, sign-off     +0.269   0.000    +0.060    0          3         1,162,384
    S22   945433f  repair, sign-off  +0.269   0.000    +0.060    0          0         1,162,384
+   S23   945433f  GDS, sign-off     +0.269   0.000    +0.060    0          0         1,162,384
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -133,3 +134,5 @@ Each run's record is named by its title.
   on its route: "Runs S21 and S22: Route Repair".
 * The multiplier's equivalence proof, its self-test and the unit bench:
   "Multiplier equivalence proof".
+* Run S23, the release run of 1.1 with its worst paths: "Run S23: Release
+  1.1".

@@ -9,8 +9,8 @@ lkc,exceptions,12
 lkc,hold_slack_ns,0.060377
 lkc,max_delays_ns,7.299
 lkc,period_ns,7.299
-lkc,power_mw,35.9768
+lkc,power_mw,35.9769
 lkc,setup_slack_ns,0.268559
 lkc,synth_cells,44405
 lkc,timed_endpoints,19312
-lkc,wire_length_um,1.78195e+06
+lkc,wire_length_um,1.78193e+06

@@ -8,43 +8,45 @@ the code spectrum and a first-order smoother, and subtracts the estimated
 leakage before the range correlator. It is one flat level with six SRAM
 macros, and the SoC places four copies. `DATA_WIDTH` is 12.
 
-![Routed lkc, run S19](runs/lkc_routed.png)
+![Routed lkc, run S23](runs/lkc_routed.png)
 
-The picture is the routed block of run S19, the release 1.1 candidate:
+The picture is the routed block of run S23, the release run of 1.1:
 FFT delay SRAMs at the west corners, estimate SRAMs at the east corners,
 Cinv above C at the east edge, TopMetal1 supply straps in orange and
 Metal5 signal wires in green.
 
 ## Status
 
-The signed-off release is **1.0.1**, commit b0679ac (tag v1.0.1, run
-S15), which gives `SIGNOFF PASS` with every project check. Its views are
-those of that commit.
-
-The main line holds the **candidate for release 1.1, not signed off**.
-It recovers area without a change of function: radix-4 Booth recoding in
-the five complex multipliers, tie cells shared by up to 8 constant pins,
-and the twiddle registers on their stage's gated clock. The RTL is frozen
-again at commit 715db38, and the outline is derived from it at 52%:
-1,802.40 x 1,126.44 um (2.030 mm2 against 2.155 mm2). Run S19, one
+The signed-off release is **1.1**, commit 945433f (tag v1.1, run S23).
+It keeps the function, the testbench and the reference vectors of
+release 1.0.1 and recovers area: radix-4 Booth recoding in the five
+complex multipliers, tie cells shared by up to 8 constant pins, and the
+twiddle registers on their stage's gated clock. The RTL is frozen again
+at commit 715db38, and the outline is derived from it at 52%:
+1,802.40 x 1,126.44 um (2.030 mm2 against 2.155 mm2). Run S23, one
 `make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit f8fe5a9 in an empty build folder, gave
-`SIGNOFF FAIL lkc (not signed off): 27 passed; failed: routing, drc,
-rebuilt`; the views that it built, its recorded figures and its pictures
-were committed after it, and the sign-off run of S19's results at the
-commit that holds them (run S20) gives `SIGNOFF OPEN lkc (not signed off): 29 passed; open: routing, drc`. Two layout faults
-that the detailed router leaves stand open in signoff/pending (see Open);
-every other check of the sign-off run and every project check passes.
-The release run of 1.1 waits for a repair stage that routes such nets
-again.
+checkout of commit 945433f in an empty build folder, gave
 
-Every figure below comes from run S19 (record: "Runs S16 to S19:
-Release 1.1 Candidate"), or from run S15 for release 1.0.1, unless
-another run is named.
+    SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
+
+with every project check passing, and `signoff run signoff/lkc.toml
+--release` on its results gave
+
+    PASS  drc          3 of 3 items passed, 333 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
+
+The kit's extra DRC rules ran in S23's whole sign-off run with no marker.
+Release 1.0.1 (commit b0679ac, tag v1.0.1, run S15) stays buildable from
+its commit. Nothing stands in signoff/pending. The views in views/ are
+those of S23.
+
+Every figure below comes from run S23 (record: "Run S23: Release 1.1"),
+or from run S15 for release 1.0.1, unless another run is named.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0.1 (S15) | 1.1 candidate (S19) |
+| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) |
 |---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 |
 | Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow |
@@ -59,12 +61,12 @@ another run is named.
 | Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast |
 | Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) |
 | Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets |
-| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,605 Metal5 shapes on or beside 538 tracks |
+| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,602 Metal5 shapes on or beside 538 tracks |
 | Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells |
 | Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 |
 | Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps |
-| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | **3 markers** (M2.a twice, M2.b once), the two router faults under Open |
-| Router check | clean | clean | **3 markers**, the same two faults |
+| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
+| Router check | clean | clean | clean |
 | LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) |
 | Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist |
 | Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) |
@@ -93,7 +95,7 @@ another run is named.
   42,594 standard cells after routing against 54,610.
 - Constraints by mode (`func`, `shift`) with crossing entries, and the
   flow from synthesis to GDS with a database saved after each stage.
-- Hand-off views (`make handoff`) of the candidate in views/, read back
+- Hand-off views (`make handoff`) of release 1.1 in views/, read back
   by `make handoff-readback`.
 - IR drop at a stated feed on the new grid: one TopMetal2 strap per rail
   at the north edge, the worst of three positions for both rails (run
@@ -102,7 +104,8 @@ another run is named.
 
 ## Open
 
-The rows of signoff/pending and the known limits, each with its figure:
+Nothing stands in signoff/pending. The known limits, each with its
+figure:
 
 - The multiplier proof covers the unit alone, and its reference maps
   each product to a shift-and-add sum of the project's own (record
@@ -111,11 +114,13 @@ The rows of signoff/pending and the known limits, each with its figure:
   layout rules do not (in run S19 a Metal2 notch on
   `u_canceller.u_table_access.pending_word[1]` and a corner below the
   minimum width on `const_hi_643`). The route repair stage routes every
-  such wire again (specification, section 8), and in run S22 the sign-off
-  routing and DRC checks found none. The finder of that stage matches
-  two known patterns, so a fault of another kind would show only at
-  sign-off.
-- The recorded figures (runs/signoff.csv) are those of run S19.
+  such wire again (specification, section 8), and in runs S22 and S23
+  the sign-off routing and DRC checks found none. The finder of that
+  stage matches two known patterns, so a fault of another kind would
+  show only at sign-off.
+- The core clock insertion delay grew from 1.611 ns (S15) to 2.015 ns
+  at slow and from 0.768 to 0.966 ns at fast. It stays within 2.7 ns,
+  and why the tree grew on the smaller outline was not analysed.
 - Instances: 42,594 standard cells after routing against the 33,000
   planned. The specification (section 1.1) gives what holds the count
   there: 4,429 flops, the multiplier cones, the fanout limit of 8 on every
@@ -127,7 +132,7 @@ The rows of signoff/pending and the known limits, each with its figure:
   reset that an edge sees (design review, case V1). The specification
   requires a reset before functional use to span a `clk_core` edge.
 - The detailed router does not mend the minimum-area misses of stacked
-  via pads (40,139 pieces on Metal2 to Metal4 in run S19), and why it
+  via pads (40,141 pieces on Metal2 to Metal4 in run S23), and why it
   passes over them was not found. The patch stage mends all of them.
 - Timing models carry no OCV derates, and the block's share of OCV on
   the boundary paths (about 0.1 ns at slow) is not in their setup and
@@ -148,14 +153,10 @@ doc/) keep the history.
 |---|---|---|---|
 | 1.0 | 5f2fd8e (tag v1.0) | S11, S12, S13 | first release |
 | 1.0.1 | b0679ac (tag v1.0.1) | S15 | scan view, IR drop at a stated feed, worst paths, tests for M1 to M3; netlist and layout of 1.0 |
+| 1.1 | 945433f (tag v1.1) | S23 | area recovery: Booth multipliers, shared tie cells, gated twiddle registers, route repair stage; 2.155 to 2.030 mm2 per copy, 8.620 to 8.121 mm2 for four copies; 54,610 to 42,594 standard cells after routing against about 33,000 planned (specification, section 1.1) |
 
-`signoff run signoff/lkc.toml --release` on S15's results gives:
-
-    PASS  drc          3 of 3 items passed, 431 s
-            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
-
-The kit's extra DRC rules ran in S15's whole sign-off run with no marker.
+Release 1.0.1's `--release` run on S15's results also gave `SIGNOFF
+PASS lkc: 31 passed`.
 
 ## Use
 
