@@ -4,43 +4,10 @@
 
 # Called from route.tcl, which has read the SDC and set report_dir
 
+source [file join [file dirname [info script]] wire_query.tcl]
+
 proc clock_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-}
-
-# Wire segments of a net below the lowest clock layer, as "layer x0 y0 x1 y1"
-proc wires_below {net level} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set layer NULL
-    set last  {}
-    set found {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set layer [$decoder getLayer]
-            set last  {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            if {$opcode == $odb::dbWireDecoder_VIA} {
-                set via [$decoder getVia]
-            } else {
-                set via [$decoder getTechVia]
-            }
-            if {$layer eq [$via getBottomLayer]} {
-                set layer [$via getTopLayer]
-            } else {
-                set layer [$via getBottomLayer]
-            }
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $last] && $point ne $last && [$layer getRoutingLevel] < $level} {
-                lappend found [list [$layer getName] {*}$last {*}$point]
-            }
-            set last $point
-        }
-    }
-    return $found
 }
 
 # Wire written again with every path of the given wire type. The decoder's

@@ -21,10 +21,10 @@ picture: $(LKC_BUILD)/final.png
 # ---------------------------------------------------------------------------
 
 $(LKC_STAMPS)/cts.sha256:    $(LKC_BUILD)/5_stitch.odb flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_0_droute.odb flow/antenna.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/repair.sha256:  $(LKC_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/clock_route.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl flow/wire_query.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_0_droute.odb flow/antenna.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/repair.sha256:  $(LKC_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/finish.sha256: $(LKC_BUILD)/8_1_min_area.odb flow/finish.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/gds.sha256:    $(LKC_BUILD)/final.def flow/gds.py
 

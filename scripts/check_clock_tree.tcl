@@ -7,6 +7,7 @@ if {![info exists ::env(CHECK_DB)]} {
 }
 set ::env(OUT_DB) $::env(CHECK_DB)
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
@@ -77,18 +78,6 @@ proc clock_nets_from {port} {
 # ---------------------------------------------------------------------------
 # Insertion delay of the core clock
 # ---------------------------------------------------------------------------
-
-# Late arrival at a pin in ns, at one corner
-proc late_arrival {pin corner} {
-    set latest {}
-    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-        lassign $key clock key_corner
-        if {$clock eq "clk_core" && $key_corner eq $corner} {
-            set latest [expr {$time * 1e9}]
-        }
-    }
-    return $latest
-}
 
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min

@@ -35,6 +35,9 @@ foreach name {REPORT_DB REPORT_OUT} {
 }
 set label [expr {[info exists ::env(REPORT_LABEL)] ? $::env(REPORT_LABEL) : [file tail $::env(REPORT_DB)]}]
 
+source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] .. flow wire_query.tcl]
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -101,18 +104,6 @@ foreach port {clk_core clk_smp clk_ring} {
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Late rising arrival of clk_core at a pin in ns, empty if none
-proc late_arrival {pin corner} {
-    set found {}
-    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-        lassign $key clock key_corner
-        if {$clock eq "clk_core" && $key_corner eq $corner} {
-            set found [expr {$time * 1e9}]
-        }
-    }
-    return $found
-}
-
 proc pin_of {iterm} {
     return [sta::find_pin [$iterm getName]]
 }
@@ -148,39 +139,6 @@ proc loads_of {net} {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     return $loads
-}
-
-# Wire length in um by routing layer of a routed net
-proc wire_by_layer {net} {
-    set lengths {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return $lengths }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer NULL
-    set last  {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set layer [$decoder getLayer]
-            set last  {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-            set last {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $last]} {
-                set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($::dbu)}]
-                set name [$layer getName]
-                set before [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
-                dict set lengths $name [expr {$before + $length}]
-            }
-            set last $point
-        }
-    }
-    return $lengths
 }
 
 # Kind of a tree cell
