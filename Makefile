@@ -7,6 +7,7 @@ SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
 .PHONY: clock-tree-report exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
+.PHONY: stage-slack wire-rc
 
 include flow/flow.mk
 include flow/dft.mk
@@ -48,7 +49,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest multiplier-proof multiplier-proof-selftest picture
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest multiplier-proof multiplier-proof-selftest picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -59,6 +60,44 @@ RUN_NAME ?= local
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --timing build/signoff/lkc/timing --run $(RUN_NAME) \
 	    --out $(LKC_BUILD)/reports/worst_paths.rst
+
+# Setup slack of every endpoint at each stage, as that stage estimated it,
+# against the extracted final database
+STAGE_WORK = $(LKC_BUILD)/stage_timing
+
+stage-slack: $(LKC_BUILD)/final.odb
+	@mkdir -p $(STAGE_WORK)
+	@set -e; pids=; \
+	for stage in "place 5_stitch ideal" "cts 6_cts placement" "grt 7_grt global_routing" \
+	             "droute 8_0_droute extracted" "final final extracted"; do \
+	    set -- $$stage; \
+	    env STAGE_DB=$(LKC_BUILD)/$$2.odb STAGE_PARASITICS=$$3 STAGE_OUT=$(STAGE_WORK)/$$1.tsv \
+	        $$( [ $$3 = extracted ] && echo STAGE_SPEF=$(LKC_BUILD)/$$2.spef ) \
+	        $(OPENROAD) scripts/stage_timing.tcl > $(STAGE_WORK)/$$1.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+	$(PYTHON) scripts/stage_slack_table.py --run $(RUN_NAME) --out $(LKC_BUILD)/reports/stage_slack.rst \
+	    --stage placement=$(STAGE_WORK)/place.tsv --stage "clock tree"=$(STAGE_WORK)/cts.tsv \
+	    --stage "global route"=$(STAGE_WORK)/grt.tsv --stage "detailed route"=$(STAGE_WORK)/droute.tsv \
+	    --stage extracted=$(STAGE_WORK)/final.tsv --worst-list $(STAGE_WORK)/worst50.txt --worst-count 50
+	STAGE_DB=$(LKC_BUILD)/final.odb STAGE_PARASITICS=extracted STAGE_SPEF=$(LKC_BUILD)/final.spef \
+	    STAGE_OUT=$(STAGE_WORK)/worst50.tsv STAGE_PATHS=$(STAGE_WORK)/worst50.txt \
+	    $(OPENROAD) scripts/stage_timing.tcl > $(STAGE_WORK)/worst50.log 2>&1
+	$(PYTHON) scripts/clock_path_ocv.py --paths $(STAGE_WORK)/worst50_paths.rpt --run $(RUN_NAME) \
+	    --out $(LKC_BUILD)/reports/clock_path_ocv.rst
+
+# Wire RC of the estimates fitted to a routed run's extraction. This
+# writes flow/wire_rc.tcl, which every stage reads. The capacitance scale
+# set the mean error of the global route estimate on the 100 worst paths
+# of run T1 to +0.02 ns (specification section 8).
+WIRE_CAP_SCALE ?= 0.90
+
+wire-rc: $(LKC_BUILD)/final.odb
+	RC_DB=$< RC_SPEF=$(LKC_BUILD)/final.spef RC_OUT=$(LKC_BUILD)/reports/wire_rc.csv \
+	    $(OPENROAD) scripts/wire_rc_data.tcl
+	$(PYTHON) scripts/wire_rc_fit.py --data $(LKC_BUILD)/reports/wire_rc.csv --run $(RUN_NAME) \
+	    --cap-scale $(WIRE_CAP_SCALE) --out flow/wire_rc.tcl
 
 final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state
 

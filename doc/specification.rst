@@ -824,11 +824,79 @@ capacitance scaled by 1.12 and the fast corner by 0.88, both in the wire
 estimates of placement, clock tree and global route and in the extracted
 SPEF of the route and finishing stages.
 
-After global routing, the resizer repairs slew, capacitance and wires
-longer than 500 um with 20% margin, and hold with 0.08 ns of margin, on
-the routed estimates. Metal2 and Metal4 end at the SRAMs, so a vertical
-net between logic north and south of a macro runs round its end, and such
-detours only show once the nets are routed.
+The wire estimates are fitted to the extraction of a routed run
+(``flow/wire_rc.tcl``, written by ``make wire-rc`` from run S26). The
+kit's own estimate was fitted to other designs and gives Metal2 and
+Metal3 2.54 and 1.54 ohm/um, against 0.46 ohm/um that the extracted long
+nets of this block show, Metal2 1.76 times the fitted capacitance and
+Metal5 0.57 times, and 2 ohm for a via against the 20 ohm of the
+technology LEF. The layer values are fitted per um of global route over
+every net of S26 (the resistance over nets longer than 200 um, since
+pin-access vias dominate the short ones). Signal wires at placement keep
+the kit's estimate per um of placement length, which read S26's 100
+worst paths within 0.01 ns of their extracted data delay on average.
+Clock wires at placement are fitted to the extracted clock nets, since
+leaf nets route on Metal2 and Metal3 with a via stack at every pin and
+not on the trunk layers.
+
+The flow holds every net to a slew of 0.64 ns at slow and every output
+pin to 60% of its Liberty capacitance limit (0.18 pF for an x1 cell),
+against the Liberty limits of 2.51 ns and 0.3 pF that sign-off checks.
+0.64 ns is the last slew point of the kit's delay tables below 1.26 ns,
+so delays stay inside the densely characterized part of the tables, and
+it is under a tenth of the period. A weak cell on a long net turns a
+small error in the wire estimate into a large one in delay. On run S26's
+worst path a ``sg13g2_nor2_1`` drove 96.6 fF at a slew of 1.23 ns, and
+its delay of 1.04 ns changed by 0.14 ns between the global route
+estimate and extraction.
+
+Setup is repaired at each stage to a margin taken from that stage's
+error against extraction on S26's 100 worst endpoints, so that the
+block keeps 0.25 ns at sign-off. The errors are given in the record
+"Runs T1 and T2: Setup margin".
+
+.. list-table:: Setup margin by stage
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+     - Mean error on S26
+     - Setup margin
+   * - Placement
+     - placement, ideal clocks
+     - +0.15 ns
+     - 0.15 ns
+   * - Clock tree
+     - placement, propagated clocks
+     - +0.05 ns
+     - 0.30 ns
+   * - Global route
+     - global route, fitted layer RC
+     - -0.01 ns
+     - 0.25 ns
+   * - Timing ECO
+     - extracted, changed nets from their global route
+     - none (extracted)
+     - 0.30 ns
+
+After global routing the resizer also repairs slew and capacitance with
+10% margin and wires longer than 500 um, and hold with 0.08 ns of
+margin. Metal2 and Metal4 end at the SRAMs, so a vertical net between
+logic north and south of a macro runs round its end, and such detours
+only show once the nets are routed.
+
+A timing ECO stage (``flow/eco.tcl``) follows the detailed route. It
+reads the extraction that the route session wrote at both corners,
+repairs setup to 0.30 ns and then hold to 0.05 ns, without removing
+buffers, places the changed cells with every other cell locked, routes
+the nets of the changed cells again round the fixed trunks, and extracts
+again. The nets that repair changes are timed from their global route
+with the fitted layer RC, which read the trial of the record 0.13 ns
+better than their extraction, so the stage runs in rounds, each a
+session of its own, until no endpoint is below 0.25 ns and hold is met,
+a round leaves as many as the one before, or for three rounds. Each
+round lists every cell it resized or added and the slack before, after
+repair and after extraction.
 
 The kit's technology LEF gives Metal2 to Metal5 a minimum area of
 0.144 um2, and the detailed router reads it (its constraint report lists

@@ -31,9 +31,8 @@ proc prepare_timing {sdc_file} {
     # The platform also bars sg13g2_slgcp_1, which is the clock gate of the
     # design, so the list is written here without it.
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-    source $::platform_dir/setRC.tcl
+    source $::wire_rc_file
     scale_corner_rc
-
 
     tee -quiet -variable sdc_log [list read_sdc $sdc_file]
     puts -nonewline $sdc_log
@@ -41,6 +40,22 @@ proc prepare_timing {sdc_file} {
     if {[llength $misses]} {
         error "$sdc_file names objects that do not exist:\n[join $misses \n]"
     }
+    hold_data_limits
+}
+
+# The flow holds every net to a slew of 0.64 ns at slow, the last point of
+# the Liberty tables below their 1.26 ns point, since a weak cell on a long
+# net (1.23 ns on the worst path of run S26) turns a small error of the wire
+# estimate into a large one of delay. The sign-off constraints keep the
+# Liberty limits.
+set data_slew_limit 0.64
+
+# Repair keeps each pin at 60% of its Liberty capacitance limit, which for
+# the x1 cells is 0.18 pF, the next-to-last point of their tables.
+set data_cap_margin 40
+
+proc hold_data_limits {} {
+    set_max_transition $::data_slew_limit [current_design]
 }
 
 # ---------------------------------------------------------------------------
@@ -52,8 +67,14 @@ proc prepare_timing {sdc_file} {
 # min RC, so the wire estimates and the extracted SPEF are scaled alike.
 set corner_cap_scale {slow 1.12 fast 0.88}
 
+# Wire RC fitted to the extracted wires of a routed run (flow/wire_rc.tcl)
+set wire_rc_file [file join [file dirname [info script]] wire_rc.tcl]
+if {[info exists ::env(WIRE_RC_FILE)]} {
+    set wire_rc_file $::env(WIRE_RC_FILE)
+}
+
 proc scale_corner_rc {} {
-    set channel [open $::platform_dir/setRC.tcl]
+    set channel [open $::wire_rc_file]
     set lines [split [read $channel] \n]
     close $channel
     dict for {corner scale} $::corner_cap_scale {

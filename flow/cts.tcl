@@ -17,7 +17,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # The global router keeps nets that reach no register or macro clock pin on
 # these layers, which holds every trunk net to Metal4 and Metal5.
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
-set_clock_wire_rc {Metal4 Metal5}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -282,8 +281,11 @@ estimate_parasitics -placement
 # Timing repair at both corners
 # ---------------------------------------------------------------------------
 
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# Setup is repaired to the margin of 0.25 ns that the block keeps at
+# sign-off, plus the mean optimism of this estimate on the worst paths
+# (0.05 ns on run S26). See section 8 of the specification.
+repair_design -cap_margin $data_cap_margin
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.30
 # The extracted SRAM lead comes out up to 0.05 ns longer than the estimate,
 # and the SRAM inputs need 0.9 ns of hold at slow, so hold is repaired with
 # a wider margin than the 50 ps uncertainty alone would need.

@@ -13,7 +13,7 @@ KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     = $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON  = flow/common.tcl $(FLOW_SDC)
+FLOW_COMMON  = flow/common.tcl flow/wire_rc.tcl $(FLOW_SDC)
 
 # The platform list also bars the clock gate that the RTL instantiates
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2

@@ -158,9 +158,12 @@ source flow/ties.tcl
 # no register directly
 buffer_ports
 
+# The placement estimate with ideal clocks read the 100 worst paths of run
+# S26 0.15 ns better on average than extraction, most of it the clock skew
+# still unknown here, so setup is repaired to that margin.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_last_gasp
+repair_design -cap_margin $data_cap_margin
+repair_timing -setup -skip_last_gasp -setup_margin 0.15
 
 detailed_placement
 optimize_mirroring

@@ -48,7 +48,11 @@ global_route -congestion_iterations 50 \
 # Wires over 500 um get buffers, and the margins cover the step from the
 # global route estimate to the extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
+repair_design -slew_margin 10 -cap_margin $data_cap_margin -max_wire_length 500
+
+# The fitted layer RC leaves this estimate about even with extraction on
+# the worst paths, so setup is repaired to the sign-off margin of 0.25 ns.
+repair_timing -setup -skip_last_gasp -setup_margin 0.25 -repair_tns 100
 
 # The SRAM inputs need about 1 ns of hold at slow, and detailed routing
 # moved such a hold slack by 0.05 ns from this estimate (+0.031 to -0.016
@@ -102,4 +106,7 @@ release_clock_trunks
 check_clock_trunks
 set_thread_count 4
 
+# Extracted after the database is written, for the timing ECO that follows
 write_db $::env(OUT_DB)
+extract_corner_parasitics [file rootname $::env(OUT_DB)].spef
+write_summary 8_0_droute

@@ -5,12 +5,13 @@
 # Detailed routing may take 8 threads when it runs alone
 ROUTE_THREADS ?= 4
 
-.PHONY: cts droute antenna route min-area finish gds picture check-clock-tree
+.PHONY: cts droute eco antenna route min-area finish gds picture check-clock-tree
 
 cts:    $(LKC_BUILD)/6_cts.odb
 route:  $(LKC_BUILD)/8_route.odb
 antenna: $(LKC_BUILD)/8_antenna.odb
 droute: $(LKC_BUILD)/8_0_droute.odb
+eco:    $(LKC_BUILD)/8_eco.odb
 min-area: $(LKC_BUILD)/8_1_min_area.odb
 finish: $(LKC_BUILD)/final.odb
 gds:    $(LKC_BUILD)/final.gds
@@ -22,7 +23,8 @@ picture: $(LKC_BUILD)/final.png
 
 $(LKC_STAMPS)/cts.sha256:    $(LKC_BUILD)/5_stitch.odb flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl flow/wire_query.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_0_droute.odb flow/antenna.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/eco.sha256:    $(LKC_BUILD)/8_0_droute.odb flow/eco.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_eco.odb flow/antenna.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/repair.sha256:  $(LKC_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/min_area.sha256: $(LKC_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/finish.sha256: $(LKC_BUILD)/8_1_min_area.odb flow/finish.tcl $(FLOW_COMMON)
@@ -44,13 +46,35 @@ $(LKC_BUILD)/8_0_droute.odb: $(LKC_STAMPS)/route.sha256
 
 $(LKC_BUILD)/7_grt.odb: $(LKC_BUILD)/8_0_droute.odb
 
+# Timing ECO rounds on the routed database, each from the extraction that
+# the session before it wrote, until no endpoint is below the sign-off
+# setup margin and hold is met, a round leaves as many as the one before,
+# or for three rounds
+ECO_ROUNDS ?= 3
+
+$(LKC_BUILD)/8_eco.odb: $(LKC_STAMPS)/eco.sha256
+	@mkdir -p $(LKC_LOGS)
+	@set -e; input=$(LKC_BUILD)/8_0_droute.odb; round=1; before=-1; \
+	while true; do \
+	    output=$(LKC_BUILD)/8_eco_round_$$round.odb; \
+	    IN_DB=$$input OUT_DB=$$output ROUTE_THREADS=$(ROUTE_THREADS) \
+	        $(OPENROAD) -log $(LKC_LOGS)/8_eco_round_$$round.log flow/eco.tcl; \
+	    input=$$output; \
+	    left=$$(cat $(LKC_BUILD)/8_eco_round_$${round}_left.txt); \
+	    if [ $$left = 0 ] || { [ $$before -ge 0 ] && [ $$left -ge $$before ]; } || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	    before=$$left; round=$$((round + 1)); \
+	done; \
+	for suffix in .odb .spef _slow.spef _fast.spef; do \
+	    cp $(LKC_BUILD)/8_eco_round_$${round}$$suffix $(LKC_BUILD)/8_eco$$suffix; \
+	done
+
 # Antenna rounds, each in a session of its own, until none is left or for
 # three rounds
 ANTENNA_ROUNDS ?= 3
 
 $(LKC_BUILD)/8_antenna.odb: $(LKC_STAMPS)/antenna.sha256
 	@mkdir -p $(LKC_LOGS)
-	@set -e; input=$(LKC_BUILD)/8_0_droute.odb; round=1; \
+	@set -e; input=$(LKC_BUILD)/8_eco.odb; round=1; \
 	while true; do \
 	    output=$(LKC_BUILD)/8_route_round_$$round.odb; \
 	    IN_DB=$$input OUT_DB=$$output ROUTE_THREADS=$(ROUTE_THREADS) \

@@ -3,11 +3,8 @@
 # ===========================================================================
 
 # Straight wire segments of a net as "layer x0 y0 x1 y1" in database units.
-# A path carries on from a via on the via's other layer. With after_vias 0
-# the segment leaving each via is left out, which is how the clock tree
-# report has measured its lengths so far; on S26 that misses about 60% of
-# the core clock wire.
-proc wire_segments {net {after_vias 1}} {
+# A path carries on from a via on the via's other layer.
+proc wire_segments {net} {
     set segments {}
     set wire [$net getWire]
     if {$wire eq "NULL"} { return $segments }
@@ -31,9 +28,6 @@ proc wire_segments {net {after_vias 1}} {
                 set layer [$via getTopLayer]
             } else {
                 set layer [$via getBottomLayer]
-            }
-            if {!$after_vias} {
-                set last {}
             }
         } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
             set point [lrange [$decoder getPoint] 0 1]
@@ -62,7 +56,7 @@ proc wires_below {net level} {
 proc wire_by_layer {net} {
     set dbu     [[$net getBlock] getDbUnitsPerMicron]
     set lengths {}
-    foreach segment [wire_segments $net 0] {
+    foreach segment [wire_segments $net] {
         lassign $segment layer x0 y0 x1 y1
         if {![dict exists $lengths $layer]} {
             dict set lengths $layer 0.0
@@ -70,35 +64,4 @@ proc wire_by_layer {net} {
         dict set lengths $layer [expr {[dict get $lengths $layer] + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     }
     return $lengths
-}
-
-# Via count by cut layer
-proc vias_by_layer {net} {
-    set counts {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return $counts }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode == $odb::dbWireDecoder_VIA} {
-            dict incr counts [via_cut_layer [$decoder getVia]]
-        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-            dict incr counts [via_cut_layer [$decoder getTechVia]]
-        }
-    }
-    return $counts
-}
-
-# Cut layer of a block or tech via, from its boxes or else the layer
-# above its bottom layer
-proc via_cut_layer {via} {
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-            return [$layer getName]
-        }
-    }
-    return [[[$via getBottomLayer] getUpperLayer] getName]
 }

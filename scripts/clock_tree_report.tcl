@@ -63,10 +63,10 @@ read_db $::env(REPORT_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Wire estimates as the flow makes them: the kit's RC, with capacitance at
-# 1.12 of nominal at slow and 0.88 at fast, clock wires on Metal4 and Metal5
+# Wire estimates as the flow makes them: the fitted RC, with capacitance at
+# 1.12 of nominal at slow and 0.88 at fast
 set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
-set channel [open $platform_dir/setRC.tcl]
+set channel [open [file join [file dirname [info script]] .. flow wire_rc.tcl]]
 set rc_lines [split [read $channel] \n]
 close $channel
 dict for {corner scale} $corner_cap_scale {
@@ -75,7 +75,6 @@ dict for {corner scale} $corner_cap_scale {
         regsub -- {-capacitance \S+} $line "-capacitance [expr {$cap * $scale}] -corner $corner" line
         eval $line
     }
-    set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
 }
 
 set ::clock_tree_built 1
@@ -212,7 +211,8 @@ set lines {}
 proc out {text} { lappend ::lines $text }
 
 proc fmt_ns {value} {
-    return [expr {$value eq "" ? "-" : [format %.3f $value]}]
+    if {$value eq ""} { return "-" }
+    return [format %.3f $value]
 }
 
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
