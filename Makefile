@@ -90,7 +90,7 @@ stage-slack: $(LKC_BUILD)/final.odb
 # Wire RC of the estimates fitted to a routed run's extraction. This
 # writes flow/wire_rc.tcl, which every stage reads. The capacitance scale
 # set the mean error of the global route estimate on the 100 worst paths
-# of run T1 to +0.02 ns (specification section 8).
+# of run G1 to +0.02 ns (specification section 8).
 WIRE_CAP_SCALE ?= 0.90
 
 wire-rc: $(LKC_BUILD)/final.odb

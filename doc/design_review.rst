@@ -19,7 +19,8 @@ and M3 were written. The area recovery of release 1.1 (Booth recoding,
 shared tie cells, gated twiddle registers and the smaller outline) was
 reviewed the same way, which gave the cases A1 to A6, and its first
 runs gave the cases A7 to A10. The clock tree trials of release 1.2 gave
-the cases A11 to A13. The table keeps every case that held,
+the cases A11 to A13, and the setup margin work of release 1.3 the cases
+A14 to A16. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -281,7 +282,7 @@ not been run on the design at the commit that the README names.
        outline, pins, straps and the largest pitch of 1,126 um.
        The locked ceiling on the die area stays.
      - The rebuilt check of the sign-off run; integration notes,
-       section 9.
+       section 11.
    * - A2
      - medium
      - Hold repair at the clock tree moved tie cells by up to 44 um after
@@ -390,3 +391,43 @@ not been run on the design at the commit that the README names.
        better.
      - The SRAM lead check of make check-clock-tree (at least 0.36 ns at
        slow on every macro) in make signoff.
+   * - A14
+     - high
+     - Run S26: every estimate of the flow gave the worst path more than
+       0.28 ns (placement +0.401, clock tree +0.342, global route +0.281
+       ns) and the extraction +0.016 ns, so repair, which had no margin
+       and ran only up to the clock tree, left a ``sg13g2_nor2_1``
+       driving 96.6 fF at 1.23 ns of slew on it. The global route read
+       the 100 worst paths 0.52 ns slow on average with the kit's layer
+       RC, whose Metal2 resistance is 8.7 times the value fitted to this
+       block's extraction.
+     - Wire RC fitted to extraction, clock wires at placement fitted to
+       the extracted clock nets, a slew limit of 0.64 ns and 60% of the
+       Liberty capacitance on every net, setup margins at every stage and
+       a timing ECO on the extraction of the routed database
+       (specification, section 8).
+     - make stage-slack in make signoff (slack of the 100 worst endpoints
+       at every stage against extraction), and the slack checks of the
+       sign-off run.
+   * - A15
+     - high
+     - Trial X1, first version of the ECO stage: setup repair swapped
+       input pins on five cells a round, whose masters stayed, so their
+       nets kept the old wires on the old pins, and the third round
+       stopped.
+     - The ECO repairs by sizing and buffering only (no pin swap, gate
+       clone or buffer removal), and every net of a resized or added cell
+       is routed again.
+     - The routing, antenna, LVS and equivalence checks of the sign-off
+       run on every release run, which reads the ECO's result.
+   * - A16
+     - low
+     - The wire length by layer of make clock-tree-report left out every
+       segment that leaves a via: on run S26's final database 45,122 um of
+       the core tree's wire against 109,597 um.
+     - The wire is read by one decoder (flow/wire_query.tcl) that counts
+       the segment after each via, for the report and the trunk checks
+       alike.
+     - The trunk layer check of make check-clock-tree, seen to fail on a
+       Metal3 piece of a trunk (tests/cases/exit_bad_trunks.tcl), reads
+       the same decoder.

@@ -832,9 +832,15 @@ nets of this block show, Metal2 1.76 times the fitted capacitance and
 Metal5 0.57 times, and 2 ohm for a via against the 20 ohm of the
 technology LEF. The layer values are fitted per um of global route over
 every net of S26 (the resistance over nets longer than 200 um, since
-pin-access vias dominate the short ones). Signal wires at placement keep
-the kit's estimate per um of placement length, which read S26's 100
-worst paths within 0.01 ns of their extracted data delay on average.
+pin-access vias dominate the short ones), and the fitted capacitance is
+taken at 0.90. The fit weighs every net alike, while the global route
+still gives nets under 100 um 1.1 to 1.4 times their extracted
+capacitance, and with the limits below the worst paths are made of such
+nets. Without the scale the global route read the 100 worst paths of
+run G1 0.16 ns slow on average, and with it 0.02 ns fast. Signal wires
+at placement keep the kit's estimate per um of placement length, which
+read S26's 100 worst paths within 0.01 ns of their extracted data delay
+on average.
 Clock wires at placement are fitted to the extracted clock nets, since
 leaf nets route on Metal2 and Metal3 with a via stack at every pin and
 not on the trunk layers.
@@ -851,28 +857,28 @@ its delay of 1.04 ns changed by 0.14 ns between the global route
 estimate and extraction.
 
 Setup is repaired at each stage to a margin taken from that stage's
-error against extraction on S26's 100 worst endpoints, so that the
-block keeps 0.25 ns at sign-off. The errors are given in the record
-"Runs T1 and T2: Setup margin".
+error against extraction on the 100 worst endpoints, so that the block
+keeps 0.25 ns at sign-off. The errors are given in the record "Runs G1,
+X1, S27 and S28: Setup Margin".
 
 .. list-table:: Setup margin by stage
    :header-rows: 1
 
    * - Stage
      - Estimate
-     - Mean error on S26
+     - Mean error on the worst paths
      - Setup margin
    * - Placement
      - placement, ideal clocks
-     - +0.15 ns
+     - +0.15 ns (run S26)
      - 0.15 ns
    * - Clock tree
      - placement, propagated clocks
-     - +0.05 ns
+     - +0.05 ns (run S26)
      - 0.30 ns
    * - Global route
      - global route, fitted layer RC
-     - -0.01 ns
+     - +0.02 ns (run G1)
      - 0.25 ns
    * - Timing ECO
      - extracted, changed nets from their global route
@@ -887,12 +893,12 @@ only show once the nets are routed.
 
 A timing ECO stage (``flow/eco.tcl``) follows the detailed route. It
 reads the extraction that the route session wrote at both corners,
-repairs setup to 0.30 ns and then hold to 0.05 ns, without removing
-buffers, places the changed cells with every other cell locked, routes
+repairs setup to 0.30 ns and then hold to 0.05 ns by sizing and
+buffering only, places the changed cells with every other cell locked, routes
 the nets of the changed cells again round the fixed trunks, and extracts
 again. The nets that repair changes are timed from their global route
-with the fitted layer RC, which read the trial of the record 0.13 ns
-better than their extraction, so the stage runs in rounds, each a
+with the fitted layer RC, which read the trial X1 of the record up to
+0.13 ns better than their extraction, so the stage runs in rounds, each a
 session of its own, until no endpoint is below 0.25 ns and hold is met,
 a round leaves as many as the one before, or for three rounds. Each
 round lists every cell it resized or added and the slack before, after
@@ -951,6 +957,20 @@ first round found 23 in 22 nets and left one, a jog of 0.175 um on
 ``_13903_`` at a pin, which the second round left as it was and which
 breaks no rule. Slack did not change. In run S26 the first round found
 25 and left none.
+
+In run S27 two jogs came back in every round, one of them on
+``clkbuf_core_g9_1_2_net``, a Metal2 jog of 0.005 um (one manufacturing
+grid step) beside the clock pin of ``u_fft.u_stage2.out_im[2]``. There
+the router ran 0.325 um of Metal2 on a line 0.005 um off the track of
+the two vias that it joins, and the sign-off routing check found three
+Metal2 spacing markers on it. Routing the net again, alone or with the
+3, 33 or 92 nets within 1, 5 or 10 um, gave the same wire. After its
+reroute, each round therefore moves the points of such a one-step jog
+that lie on the off-track line onto the track (``close_grid_jogs`` in
+``flow/route_wires.tcl``), when every point on that line lies within
+twice the layer's spacing and a width of the jog. The shapes then keep
+inside the outline that the wire had, and the jog is gone. A longer jog
+is left to the sign-off run as before.
 
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree

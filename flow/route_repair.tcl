@@ -64,6 +64,9 @@ if {[llength $found]} {
 # ---------------------------------------------------------------------------
 
 set left [router_fault_nets]
+if {[close_grid_jogs $left]} {
+    set left [router_fault_nets]
+}
 write_faults $report_dir/${stage}_left.rpt $left
 set channel [open [file rootname $::env(OUT_DB)]_faults.txt w]
 puts $channel "[llength $found] [llength $left]"
