@@ -20,7 +20,7 @@ shared tie cells, gated twiddle registers and the smaller outline) was
 reviewed the same way, which gave the cases A1 to A6, and its first
 runs gave the cases A7 to A10. The clock tree trials of release 1.2 gave
 the cases A11 to A13, and the setup margin work of release 1.3 the cases
-A14 to A16. The table keeps every case that held,
+A14 to A17. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -431,3 +431,17 @@ not been run on the design at the commit that the README names.
      - The trunk layer check of make check-clock-tree, seen to fail on a
        Metal3 piece of a trunk (tests/cases/exit_bad_trunks.tcl), reads
        the same decoder.
+   * - A17
+     - high
+     - Candidate S27: a Metal2 jog of 0.005 um on
+       ``clkbuf_core_g9_1_2_net`` beside the clock pin of
+       ``u_fft.u_stage2.out_im[2]`` came back from every reroute of the
+       route repair stage, alone or with up to 92 neighbouring nets, and
+       failed the sign-off routing check (three Metal2 spacing markers)
+       and DRC (M2.b).
+     - The route repair stage moves the off-track points of a turn-back
+       jog of one grid step onto the track after its reroute, when every
+       point on that line lies next to the jog (specification, section
+       8).
+     - The routing and DRC checks of the release run S28, and the route
+       repair stage's report of the faults it found and left.

@@ -9,19 +9,22 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Every figure in these notes comes from run S26, the release run of
-release 1.2, built and signed off by one ``make -k signoff`` from a
-clean checkout of commit df72e8b (tag v1.2) in an empty build folder,
-unless another run is named. Release 1.2 replaces release 1.1 as the
+Every figure in these notes comes from run S28, the release run of
+release 1.3, built and signed off by one ``make -k signoff`` from a
+clean checkout of commit b3a2302 (tag v1.3) in an empty build folder,
+unless another run is named. Release 1.3 replaces release 1.2 as the
 release that the SoC takes. It keeps the RTL, the synthesized netlist,
-the outline, the pins, the placement and the power grid of release 1.1
-and builds the three clock trees again (section 8 of the Gangtok-LKC
-Block Specification). Section 9 gives what the SoC must change from
-release 1.1, and section 10 what release 1.1 changed from release 1.0.1.
-The views of release 1.2 are those in ``views/`` at commit df72e8b, and
-the views that S26 built from that checkout are the same files byte for
-byte. The views of release 1.1 are those of its commit (945433f, tag
-v1.1), and those of release 1.0.1 are those of b0679ac (tag v1.0.1).
+the outline, the pins and the power grid of release 1.1 and the clock
+tree builder of release 1.2, and places, repairs and routes the block
+again with wire estimates fitted to extraction, setup margins and a
+timing ECO (section 8 of the Gangtok-LKC Block Specification). Section 9
+gives what the SoC must change from release 1.2, section 10 what release
+1.2 changed from release 1.1, and section 11 what release 1.1 changed
+from release 1.0.1. The views of release 1.3 are those in ``views/`` at
+commit b3a2302, written by the candidate run S27, and the views that S28
+built from that checkout are the same files byte for byte. The views of
+release 1.2 are those of df72e8b (tag v1.2), those of release 1.1 of
+945433f (tag v1.1), and those of release 1.0.1 of b0679ac (tag v1.0.1).
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
@@ -109,7 +112,7 @@ straps of section 5.
 Along each edge the pins stand in the order below, from south to north on
 the west and east edges and from west to east on the north and south
 edges. Bus bits run from bit 0 upwards. The centre of every pin is listed
-in ``lkc_pins.txt``, which S26 writes equal to that of release 1.1 byte
+in ``lkc_pins.txt``, which S28 writes equal to that of release 1.1 byte
 for byte.
 
 .. table:: Pin order
@@ -148,22 +151,22 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S26, extracted)
+.. table:: Core clock insertion delay (run S28, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
    ============================== =========== ===========
-   latest register or SRAM pin    1.522 ns    0.727 ns
-   earliest register or SRAM pin  0.629 ns    0.289 ns
-   earliest register pin          1.049 ns    0.465 ns
+   latest register or SRAM pin    1.414 ns    0.686 ns
+   earliest register or SRAM pin  0.640 ns    0.296 ns
+   earliest register pin          1.052 ns    0.477 ns
    ============================== =========== ===========
 
 The earliest pins are the clock pins of the FFT delay SRAM
 ``u_delay_bf2i``, because the SRAM clock pins lead the register mean by
-0.515 to 0.603 ns at slow. The same figures stand as
+0.556 to 0.587 ns at slow. The same figures stand as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``clk_core`` in
 ``lkc_slow.lib`` and ``lkc_fast.lib``, and ``make handoff-readback`` of
-run S26 found the models and the database equal to the picosecond. The ``clk_core`` pin
+run S28 found the models and the database equal to the picosecond. The ``clk_core`` pin
 carries 0.0178 pF in ``lkc_slow.lib`` and 0.0198 pF in ``lkc_fast.lib``.
 
 The model cannot carry how the latency grows with the transition at the
@@ -176,7 +179,7 @@ late derate and the port's ``sg13g2_buf_4`` driving cell, and gave
 2.119 ns for the same tree of run S6. These growth figures are run S6's,
 on the outline of release 1.0 and with the tool's tree builder, whose pin
 net carried 0.131 pF against the 0.0178 pF of release 1.2. They were not
-measured again on later runs, S26 included.
+measured again on later runs, S28 included.
 
 4. Power
 ========
@@ -199,19 +202,19 @@ TopMetal1 straps, 19 crossings for VDD and 18 for VSS, at the north edge
 of the block (y = 1,121.44 um). That is the worst phase of a TopMetal2
 grid at a pitch of 1,126 um, the block's height. The figures rest on that
 assumed feed and are estimates, given below with the power of the
-sign-off run's workload at the typical corner (24.35 mW, or 20.3 mA on
+sign-off run's workload at the typical corner (24.32 mW, or 20.3 mA on
 each rail at 1.2 V).
 
-.. table:: Static IR drop of the block (run S26, one TopMetal2 strap per rail at the north edge)
+.. table:: Static IR drop of the block (run S28, one TopMetal2 strap per rail at the north edge)
 
    ====== ============ ========== ============== ===================================================
    Rail   Worst drop   Of 1.2 V   Block's share  Worst place
    ====== ============ ========== ============== ===================================================
-   VDD    6.31 mV      0.53%      1.5% (18 mV)   core clock buffer ``clkbuf_core_2_20``
-                                                 (x = 1,341 um, y = 665 um)
-   VSS    6.48 mV      0.54%      1.5% (18 mV)   table-access register
-                                                 ``u_canceller.u_table_access.waiting_im[0][18]``
-                                                 (x = 1,697 um, y = 201 um)
+   VDD    6.36 mV      0.53%      1.5% (18 mV)   table-access register
+                                                 ``u_canceller.u_table_access.inverse_waiting[3][20]``
+                                                 (x = 1,667 um, y = 604 um)
+   VSS    6.94 mV      0.58%      1.5% (18 mV)   core clock buffer ``clkbuf_core_1_190``
+                                                 (x = 1,682 um, y = 609 um)
    ====== ============ ========== ============== ===================================================
 
 A TopMetal2 grid at a pitch of 1,126 um or less crosses every placement of
@@ -219,7 +222,7 @@ the block with at least one strap of each rail, and the block stays
 within its share there: 1,126 um is the largest pitch that the block
 allows. A pitch above the block's height can leave a copy of the block
 with no strap of a rail across it. Other single-strap positions were not
-computed on S26. On run S17B's database, whose outline and TopMetal1
+computed on S28. On run S17B's database, whose outline and TopMetal1
 straps are those of releases 1.1 and 1.2 and whose clock tree is the
 tool's, run F2 put one strap of each rail at the north edge, the middle
 (y = 563.22 um) and the south edge (y = 5.00 um). The north edge gave the largest drop of both rails (VDD
@@ -228,7 +231,7 @@ middle 6.42 mV and 6.86 mV. More feed points can only lower a static
 drop, so a finer SoC grid gives less. With every TopMetal1 strap fed
 along its whole length, the feed assumed for release 1.0, the drop was
 6.59 mV (0.55%) on VDD and 5.86 mV (0.49%) on VSS (run S11, on the
-outline of release 1.0). That feed was not computed again on S26.
+outline of release 1.0). That feed was not computed again on S28.
 
 The SoC's vias onto the straps must each carry the current of their
 crossing. At this workload that is 20.3 mA over 19 VDD or 18 VSS
@@ -250,7 +253,7 @@ straps and nine above the highest strap, 538 in all.
 
 The block has no wire, via, strap, pin or fill on a reserved track, and
 its router is blocked on every one across the full width. The exit report
-(``make exit-report``) of run S26 finds none of the block's 18,297 Metal5
+(``make exit-report``) of run S28 finds none of the block's 18,358 Metal5
 shapes on or beside a reserved track. The clock trunks also run on Metal4
 and Metal5, and the same report finds none of the 120 trunk nets with a
 wire below Metal4.
@@ -337,7 +340,7 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S26 passes through every chain of the final netlist.
+simulation of run S28 passes through every chain of the final netlist.
 
 The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
 the design header and a ``SCANCHAINS`` section and nothing else. Each chain gives its ``scan_in`` and
@@ -347,12 +350,11 @@ shift order from ``scan_in`` as ``ORDERED`` entries with their pins
 the clock and edge on which it shifts (``clk_core_rising``), so the six
 core chains share one partition. Instance names are those of ``lkc.v``,
 written as DEF writes them, with the brackets inside a name escaped
-(``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). Release 1.2 keeps the
-placement of release 1.1, so S26 traces the same chains as S23 and writes
-a view equal to that of release 1.1 byte for byte. The chains of the view
-are listed below.
+(``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). Release 1.3 places the
+block again, so S28 traces the chains in a new order, with the same
+lengths as before. The chains of the view are listed below.
 
-.. table:: Scan chains (lkc_scan.def, runs S23 and S26)
+.. table:: Scan chains (lkc_scan.def, run S28)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge
@@ -381,8 +383,84 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes from release 1.1
+9. Changes from release 1.2
 ===========================
+
+Release 1.3 keeps the function, the synthesized netlist, the outline,
+the pins, the power grid and the clock tree builder of release 1.2. The
+flow now estimates wires with RC fitted to this block's extraction,
+holds every net to a slew of 0.64 ns at slow, repairs setup with a
+margin at every stage and ends with a timing ECO on the routed database
+(section 8 of the Gangtok-LKC Block Specification). Placement, the
+trees and the repair cells therefore differ from release 1.2. The table
+below compares the release runs of the two releases in what the SoC
+must change. Each latency runs from ``min_clock_tree_path`` to
+``max_clock_tree_path`` of the rising edge in ``lkc_slow.lib`` and
+``lkc_fast.lib``.
+
+.. table:: Changes for the SoC, release 1.2 to release 1.3
+
+   ================================ ============================ ============================
+   Item                             Release 1.2 (run S26)        Release 1.3 (run S28)
+   ================================ ============================ ============================
+   clk_core latency, slow           0.629 to 1.522 ns            0.640 to 1.414 ns
+   clk_core latency, fast           0.289 to 0.727 ns            0.296 to 0.686 ns
+   clk_smp latency, slow            0.400 to 0.453 ns            0.384 to 0.475 ns
+   clk_smp latency, fast            0.186 to 0.209 ns            0.171 to 0.214 ns
+   clk_ring latency, slow           0.433 to 0.522 ns            0.441 to 0.518 ns
+   clk_ring latency, fast           0.195 to 0.247 ns            0.197 to 0.244 ns
+   clk_core pin, slow / fast        0.0178 / 0.0198 pF           0.0178 / 0.0198 pF
+   clk_smp pin, slow / fast         0.0174 / 0.0196 pF           0.0181 / 0.0201 pF
+   clk_ring pin, slow / fast        0.0184 / 0.0203 pF           0.0200 / 0.0216 pF
+   power of the workload, typical   24.35 mW                     24.32 mW mW
+   static IR drop, VDD / VSS        0.53% / 0.54%                0.53% / 0.58%
+   ================================ ============================ ============================
+
+The SoC's balance of the core clock must take up a latest register
+0.108 ns earlier at slow and 0.041 ns earlier at fast. The input pin
+capacitances of the data, reset and test ports change with the new
+placement of the port buffers, on 69 of the 116 pins of each model. Most
+move by less than 1 fF. The largest changes at slow are ``rst_core_n``
+(0.0153 to 0.0477 pF), ``scan_in[5]`` (0.0252 to 0.0653 pF),
+``scan_in[3]`` (0.0221 to 0.0469 pF), ``test_mode`` (0.1971 to
+0.1511 pF) and ``smp_valid`` (0.0018 to 0.0042 pF), and the fast model
+moves alike. The timing models, the resolved constraints, the scan view
+and the abstract must be taken again from ``views/`` at commit
+b3a2302 (tag v1.3). The abstract differs from that of release 1.2
+only in the antenna figures of the ten pins below, which the SoC's
+router must read again. ``lkc_scan.def`` lists the same eight chains in
+a new order of flops, since the placement moved.
+
+.. table:: Antenna figures changed in lkc.lef (um2)
+
+   =============== =============== =========== ===========
+   Pin             Figure          Release 1.2 Release 1.3
+   =============== =============== =========== ===========
+   ring_in_data[2] ANTENNAGATEAREA 0.1092      0.1807
+   ring_in_valid   ANTENNAGATEAREA 0.1092      0.1807
+   rst_core_n      ANTENNAGATEAREA 0.7254      0.3146
+   rst_core_n      ANTENNADIFFAREA --          2.0154
+   scan_en         ANTENNAGATEAREA 0.3614      0.6292
+   scan_in[0]      ANTENNAGATEAREA 0.7254      0.1092
+   scan_in[1]      ANTENNADIFFAREA 2.0154      --
+   scan_in[3]      ANTENNAGATEAREA 0.7254      0.3146
+   scan_in[4]      ANTENNAGATEAREA 0.7254      0.3146
+   smp_valid       ANTENNAGATEAREA 0.1092      0.1807
+   test_mode       ANTENNADIFFAREA 22.1694     14.1078
+   =============== =============== =========== ===========
+
+Nothing else changes for the SoC. The outline, the pin order, layers,
+pitches and positions, the TopMetal1 straps, the largest TopMetal2 pitch
+of 1,126 um, the reserved Metal5 tracks and the port budgets are those
+of release 1.2, and ``lkc_pins.txt`` is the file of release 1.2 byte
+for byte. The insertion delay stays within the specification's limit of
+2.7 ns at both corners.
+
+10. Changes from release 1.1
+============================
+
+An SoC that still takes release 1.1 applies the changes below and then
+those of section 9.
 
 Release 1.2 keeps the function, the synthesized netlist, the outline,
 the pins and the placement of release 1.1. Its clock trees are built by
@@ -444,11 +522,11 @@ release 1.1, and ``lkc_pins.txt`` and ``lkc_scan.def`` are the files of
 release 1.1 byte for byte. The insertion delay stays within the
 specification's limit of 2.7 ns at both corners.
 
-10. Changes from release 1.0.1
+11. Changes from release 1.0.1
 ==============================
 
 An SoC that still takes release 1.0.1 applies the changes below and then
-those of section 9.
+those of sections 10 and 9.
 
 Release 1.1 keeps the function of release 1.0.1 and recovers area with
 radix-4 Booth recoding in the complex multipliers, shared tie cells and

@@ -6,20 +6,20 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.2 of ``lkc`` keeps the RTL, the synthesized netlist, the
-outline, the pins, the placement and the power grid of release 1.1 and
-builds the clock trees again. The flow's own tree builder
-(``flow/clock_tree.tcl``) replaces the tool's for all three clocks, and
-the core clock reaches its latest register at 1.522 ns at slow against
-2.015 ns, with 664 tree cells against 1,406 and 6.27 mW of clock network
-power against 17.75 mW. The minimum-area reroute also routes again the
-signal nets that run close to a piece it cannot patch. Release 1.2 is
-commit df72e8b, tagged ``v1.2``. A release is named by its commit, and
-the commit is tagged as well. Every figure below is from run S26, one
-``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S26``
-from a clean checkout of commit df72e8b in an empty build folder, unless
-another run is named. Its sign-off verdict, with the figures recorded
-rather than compared, is:
+Release 1.3 of ``lkc`` keeps the RTL, the synthesized netlist, the
+outline, the pins, the power grid and the clock tree builder of release
+1.2, and brings the setup margin back. The flow now estimates wires with
+RC fitted to this block's extraction, holds every net to 0.64 ns of slew
+and 60% of its Liberty capacitance at slow, repairs setup with a margin
+at every stage and ends with a timing ECO on the routed database. Setup
+slack at slow is +0.487 ns against +0.016 ns, and the core clock reaches
+its latest register at 1.414 ns at slow against 1.522 ns. Release 1.3
+is commit b3a2302, tagged ``v1.3``. A release is named by its commit,
+and the commit is tagged as well. Every figure below is from run S28,
+one ``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record
+RUN_NAME=S28`` from a clean checkout of commit b3a2302 in an empty build
+folder, unless another run is named. Its sign-off verdict, with the
+figures recorded rather than compared, is:
 
 ::
 
@@ -30,14 +30,13 @@ compares the recorded figures too, gives:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 304 s
+   PASS  drc          3 of 3 items passed, 383 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The trials that led to the tree are recorded in "Runs S24 and K1 to K19:
-Core Clock Tree" in runs/, and run S26 with its comparison against
-release 1.1 in section 7 of that record. The worst paths of S26 are in
-"Worst paths, run S26".
+The analysis, the trials and the release run are recorded in "Runs G1,
+X1, S27 and S28: Setup Margin" in runs/, and the worst paths of S28 in
+"Worst paths, run S28".
 
 1. Release history
 ==================
@@ -69,17 +68,256 @@ off each.
                                  loads); tree cells 1,406 to 664, latest core register
                                  2.015 to 1.522 ns at slow, workload power 35.98 to
                                  24.35 mW; RTL, outline, pins and placement of 1.1
+   1.3     b3a2302  S27, S28     setup margin back: wire RC fitted to extraction, data
+                                 slew and capacitance limits, setup margins by stage,
+                                 timing ECO on the routed database; setup at slow
+                                 +0.016 to +0.487 ns, latest core register 1.522 to
+                                 1.414 ns at slow; RTL, netlist, outline and pins of 1.1
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.2 holds 41,639 standard cells after routing, about 26% more
+Release 1.3 holds 42,425 standard cells after routing, about 29% more
 than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.2
+2. Changes in release 1.3
 =========================
+
+The RTL (frozen at commit 715db38), the testbench, the reference vectors,
+the synthesized netlist, the outline, the pins, the power grid and the
+clock tree builder are those of release 1.2, and every bench run passes
+against the same vectors. The flow changes in how it estimates wires,
+which limits it holds on data nets and where it repairs setup, so the
+placement, the trees and the repair cells differ from release 1.2.
+
+Release 1.2 was signed off with +0.016 ns of setup slack at slow. Every
+estimate of its flow gave the worst path more than 0.28 ns, and repair
+ran without margin and only up to the clock tree, so it left a
+``sg13g2_nor2_1`` driving 96.6 fF at 1.23 ns of slew on that path. The
+record "Runs G1, X1, S27 and S28: Setup Margin" gives the slack of S26's
+100 worst endpoints at every stage and where each estimate departed from
+extraction. The changes, with their reasons in section 8 of the
+specification:
+
+* Wire RC fitted to extraction. The global route's layer RC is fitted to
+  the extracted nets of run S26 (``flow/wire_rc.tcl``, ``make
+  wire-rc``), in place of the kit's values, whose Metal2 resistance is
+  8.7 times the fitted value and whose vias have 2 ohm against the
+  LEF's 20 ohm. The clock wires at placement are fitted to the extracted
+  clock nets, where release 1.2 took the RC of the trunk layers for the
+  leaf nets too.
+* Data slew and capacitance. The flow holds every net to 0.64 ns of
+  slew at slow and every output pin to 60% of its Liberty capacitance
+  limit, against the Liberty limits of 2.51 ns and 0.3 pF.
+* Setup margins. Setup is repaired to 0.15 ns at placement, 0.30 ns at
+  the clock tree and 0.25 ns at global route, where release 1.2 repaired
+  to zero and not at global route.
+* Timing ECO. ``flow/eco.tcl`` runs on the routed database in rounds,
+  each on the extraction that the session before wrote: setup to
+  0.30 ns and hold to 0.05 ns by sizing and buffering, the changed cells
+  placed with every other cell locked and their nets routed again with
+  the trunks fixed, and extraction again. Trial X1 showed it on S26's
+  routed database at a period of 6.999 ns: from -0.297 ns and 62
+  endpoints under 0.25 ns to +0.306 ns and none in two rounds.
+* Route repair closes a turn-back jog of one manufacturing grid step by
+  moving its off-track points onto the track. In candidate S27 such a
+  jog of 0.005 um on ``clkbuf_core_g9_1_2_net`` came back from every
+  reroute and broke the Metal2 spacing rule.
+* ``make stage-slack`` (in ``make signoff``) times the 100 worst
+  endpoints at every stage against extraction, and times the clock
+  branches of the 50 worst paths. The clock tree report and the clock
+  checks share one wire decoder, and the report's wire by layer now
+  counts the segment after each via, which it left out before.
+
+The following table compares the two release runs. The tree figures
+come from ``make clock-tree-report`` on the extracted database, and the
+power is that of the workload at typical.
+
+.. table:: Setup margin and the figures it moves, release 1.2 and release 1.3
+
+   ======================================= ======================== ========================
+   Figure                                  1.2 (run S26)            1.3 (run S28)
+   ======================================= ======================== ========================
+   setup WNS at slow                       +0.016 ns                +0.487 ns
+   setup endpoints within 0.25 ns          8                        0
+   global route against extracted WNS,     -0.489 against +0.016    +0.367 against +0.487 ns
+   worst 100 within 0.15 ns                ns, 14 of 100            ns, 87 of 100
+   hold WNS at fast, typical, slow         +0.060, +0.158,          +0.092, +0.210,
+                                           +0.160 ns                +0.215 ns
+   latest register or SRAM pin, slow       1.522 ns                 1.414 ns
+   latest register or SRAM pin, fast       0.727 ns                 0.686 ns
+   earliest register pin, slow / fast      1.049 / 0.465 ns         1.052 / 0.477 ns
+   register skew, slow / fast              0.473 / 0.261 ns         0.362 / 0.209 ns
+   SRAM leads at slow                      0.515 to 0.603 ns        0.556 to 0.587 ns
+   tree cells of the three clocks, area    664, 13,222 um2          664, 13,229 um2
+   hold buffers, area                      543, 8,867 um2           586, 9,576 um2
+   standard cells after routing            41,639                   42,425
+   standard-cell area after routing        633,639 um2              641,726 um2
+   clock network power                     6.27 mW                  6.17 mW
+   registers, combinational, macros        14.47, 2.80, 0.80 mW     14.42, 2.92, 0.80 mW
+   total power                             24.35 mW                 24.32 mW
+   clock slew at typical                   108.4 ps                 95.2 ps
+   static IR drop, VDD / VSS               0.53% / 0.54%            0.53% / 0.58%
+   ======================================= ======================== ========================
+
+The route repair stage found 31 wires in its first round, routed them
+again and closed the grid jog on ``clkbuf_core_g9_1_2_net``, and left
+one, a jog of 0.055 um on ``_18615_``, which its second round left as it
+was and which the sign-off routing and DRC checks pass. The minimum-area
+stage patched 39,205 of 39,206 pieces on Metal2 to Metal4, and the
+reroute of four nets round the one without room (``_03849_``) left
+none. The timing ECO found nothing under its margins in S28 (+0.471 ns
+after the detailed route) and changed no cell.
+
+What the SoC must change to take release 1.3 (the clock latencies, pin
+capacitances, the timing models, the resolved constraints, the scan view
+and the abstract) is given in section 9 of the Gangtok-LKC Integration
+Notes.
+
+3. Views delivered
+==================
+
+``make handoff`` writes every view from the release run's routed
+database into ``build/lkc/handoff/``. The text views are committed in
+``views/``, written by the candidate run S27, and the sign-off run's
+``rebuilt`` check found them equal to the views that run S28 built. The
+views are listed below with how each differs from release 1.2.
+
+.. table:: Views of release 1.3
+
+   ===================== ========================================================= ============ ==============================
+   View                  Contents                                                  Committed    Against release 1.2
+   ===================== ========================================================= ============ ==============================
+   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   new placement, repair and
+                         the run's DRC and LVS checked it                                       trees
+   lkc.lef               abstract: outline, pins on their layers with antenna      views/       antenna figures of ten pins
+                         figures, obstructions inside the outline, 538 reserved
+                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,
+                         18 VSS)
+   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       new clock latencies, clock pin
+   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    capacitances and arcs
+   lkc_fast.lib
+   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
+   lkc_shift_typ.lib,
+   lkc_shift_fast.lib
+   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       budgets unchanged, new
+   lkc_shift.sdc                                                                                reference registers
+   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       new order, same chains
+                         pins, shift clock and edge of each chain
+   lkc.v                 final netlist                                             no (built)   new placement, repair and
+                                                                                                trees
+   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   new placement, repair and
+   lkc_slow.spef,                                                                               trees
+   lkc_fast.spef
+   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
+   ===================== ========================================================= ============ ==============================
+
+``make handoff-readback`` read every view back on the release database:
+the abstract and each of the six models in OpenROAD, against the
+database's outline, pins, reserved tracks and clock latency, the GDS in
+KLayout against the abstract's outline and pins, and the scan view
+against the chains traced in the final netlist (4,429 flops on eight
+chains). Every part passed on S28.
+
+4. Exit criteria
+================
+
+The exit criteria of the specification hold on run S28, as listed below.
+
+.. table:: Exit criteria on run S28
+
+   ================================================ =================================================
+   Criterion                                        Result
+   ================================================ =================================================
+   No clock-trunk wire below Metal4                 0 of 120 trunk nets (exit report)
+   No shape on a reserved Metal5 track              0 of 18,358 Metal5 shapes on or beside 538 tracks,
+                                                    every track blocked for the router (exit report)
+   Padding on every cell with six or more signal    all 4,540 cells have one free site on each side
+   pins                                             (exit report)
+   Core clock insertion delay, slow and fast, at    1.414 ns slow, 0.686 ns fast (clock tree check),
+   most 2.7 ns                                      the same in the timing models
+   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
+   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
+   ================================================ =================================================
+
+5. Known limits
+===============
+
+Nothing stands in the pending list. These limits stay:
+
+* Release 1.3 aimed at a global route estimate within 0.1 ns of the
+  extracted setup WNS, and at the 100 worst extracted endpoints within
+  0.15 ns of their global route slack. S28 reads +0.367 ns at global
+  route against +0.487 ns extracted, and 87 of the 100 within 0.15 ns,
+  after three attempts (the kit's RC, the fitted RC, the fit at 0.90).
+  The paths off by more are long nets that the detailed route makes
+  longer than the global route (record "Runs G1, X1, S27 and S28: Setup
+  Margin", sections 5 and 6).
+* The capacitance scale of 0.90 in ``flow/wire_rc.tcl`` was chosen on
+  run G1's worst paths and reads S26's netlist 0.21 ns fast. It holds
+  for the kind of path that the slew and capacitance limits leave.
+* The timing ECO changed no cell in S28, whose detailed route already
+  gave +0.471 ns. It ran with changes only in trial X1, whose databases
+  went through no later stage or sign-off check.
+* The register skew of the core clock is 0.362 ns at slow (0.473 ns in
+  release 1.2). The builder places no delay buffers and leaves the skew
+  to the timing repair, and every one of S28's 50 worst setup paths
+  loses 0.028 to 0.353 ns to the tree.
+* The block holds 42,425 standard cells after routing, filler not
+  counted, against the 33,000 instances planned, at the lowest
+  ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives what holds
+  the count there.
+* The IR drop figures are estimates that rest on the assumed feed of one
+  TopMetal2 strap per rail at the north edge, which gave the largest drop
+  of both rails on the release 1.1 grid and tree (run F2). S28 gives
+  6.36 mV (0.53%) on VDD and 6.94 mV (0.58%) on VSS. Run F2 was not
+  repeated on a later placement. The SoC's own drop down to the
+  feed points is the SoC's to compute within its 1.5%.
+* A core reset pulse that no ``clk_core`` edge sees, with ``test_mode``
+  high and right after an output step, leaves the FFT delays' read-ahead
+  slots out of step until a reset that an edge sees (case V1 of the
+  design review). The specification requires a reset before functional
+  use to span a ``clk_core`` edge.
+* The multiplier proof covers ``lkc_complex_multiplier`` alone. The
+  connections of its five instances (enable tied high, the gated clock of
+  the twiddle multipliers) are outside it, and only the testbench of
+  the whole block exercises them.
+* The route repair stage finds only the two wire patterns that the
+  router has left so far, a jog that turns back within the layer's
+  spacing and a zero extension at a turn, and it closes by geometry only
+  a jog of one grid step. Another kind of router fault, or a longer jog
+  that the reroute brings back, would reach the sign-off routing and
+  DRC checks unrepaired.
+* The timing models are nominal at their corner, without OCV derates, and
+  carry no growth of the clock latency with the transition at
+  ``clk_core`` (measured on run S6 only, on the tool's tree: +0.053 ns at
+  slow for 0.1 ns of transition). The SoC applies its own OCV and its own
+  driver.
+* The abstract's antenna figures give the gate and diffusion area on each
+  port net inside the block, not the metal area of the block's wires on
+  it.
+* The router leaves 39,206 pieces on Metal2 to Metal4 under the minimum
+  area (34,283, 3,840 and 1,083 in S28), and why it passes over them was
+  not found. The patch stage mended all but one in its first round, and
+  the reroute of four nets mended that one.
+* The release check leaves the kit's extra DRC rules out for a block of
+  over 10,000 cells. They ran in the whole sign-off run of S28 with no
+  marker.
+* The ECO times the nets it changes from their global route, which read
+  trial X1 up to 0.13 ns better than their extraction, so it needs
+  rounds to settle.
+
+6. Release 1.2
+==============
+
+Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
+synthesized netlist, the outline, the pins, the placement and the power
+grid of release 1.1 and built the clock trees again with the flow's own
+builder. S26 gave SIGNOFF PASS with the figures recorded (30 checks
+passed) and with ``--release`` (31 passed). The trials are recorded in
+"Runs S24 and K1 to K19: Core Clock Tree". Its changes were as follows.
 
 The RTL (frozen at commit 715db38), the testbench, the reference vectors,
 the synthesized netlist, the outline, the pins and the placement are
@@ -151,8 +389,8 @@ and the power is that of the workload at typical.
 
 Tree cells are buffers and SRAM lead buffers, clock gates apart. The
 clock network power fell to about a third and is now a quarter of the
-total. Setup slack at slow fell to +0.016 ns, and section 5 gives the
-path.
+total. Setup slack at slow fell to +0.016 ns ("Worst paths, run
+S26").
 
 The minimum-area reroute (``flow/min_area_reroute.tcl``) now also routes
 again the signal nets with a wire on the piece's layer within 1 um of
@@ -163,135 +401,9 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 9 of the Gangtok-LKC Integration Notes.
+section 10 of the Gangtok-LKC Integration Notes.
 
-3. Views delivered
-==================
-
-``make handoff`` writes every view from the release run's routed
-database into ``build/lkc/handoff/``. The text views are committed in
-``views/``, and the sign-off run's ``rebuilt`` check found them equal to
-the views that run S26 built. The views are listed below with how each
-differs from release 1.1.
-
-.. table:: Views of release 1.2
-
-   ===================== ========================================================= ============ ==============================
-   View                  Contents                                                  Committed    Against release 1.1
-   ===================== ========================================================= ============ ==============================
-   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   new clock trees and hold
-                         the run's DRC and LVS checked it                                       buffers
-   lkc.lef               abstract: outline, pins on their layers with antenna      views/       antenna figures of five pins
-                         figures, obstructions inside the outline, 538 reserved
-                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,
-                         18 VSS)
-   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       new clock latencies, clock pin
-   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    capacitances and arcs
-   lkc_fast.lib
-   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
-   lkc_shift_typ.lib,
-   lkc_shift_fast.lib
-   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       budgets unchanged, new
-   lkc_shift.sdc                                                                                reference registers
-   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       unchanged
-                         pins, shift clock and edge of each chain
-   lkc.v                 final netlist                                             no (built)   new clock trees and hold
-                                                                                                buffers
-   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   new clock trees and hold
-   lkc_slow.spef,                                                                               buffers
-   lkc_fast.spef
-   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
-   ===================== ========================================================= ============ ==============================
-
-``make handoff-readback`` read every view back on the release database:
-the abstract and each of the six models in OpenROAD, against the
-database's outline, pins, reserved tracks and clock latency, the GDS in
-KLayout against the abstract's outline and pins, and the scan view
-against the chains traced in the final netlist (4,429 flops on eight
-chains). Every part passed on S26.
-
-4. Exit criteria
-================
-
-The exit criteria of the specification hold on run S26, as listed below.
-
-.. table:: Exit criteria on run S26
-
-   ================================================ =================================================
-   Criterion                                        Result
-   ================================================ =================================================
-   No clock-trunk wire below Metal4                 0 of 120 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 18,297 Metal5 shapes on or beside 538 tracks,
-                                                    every track blocked for the router (exit report)
-   Padding on every cell with six or more signal    all 4,540 cells have one free site on each side
-   pins                                             (exit report)
-   Core clock insertion delay, slow and fast, at    1.522 ns slow, 0.727 ns fast (clock tree check),
-   most 2.7 ns                                      the same in the timing models
-   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
-   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
-   ================================================ =================================================
-
-5. Known limits
-===============
-
-Nothing stands in the pending list. These limits stay:
-
-* Release 1.2 aimed at a latest core register of at most 1.5 ns at slow
-  and reaches 1.522 ns. The clock tree stage estimated 1.406 ns for the
-  same tree on the same placement (run K18), with the clock wires at the
-  RC of Metal4 and Metal5. The leaf nets route mostly on Metal2 and
-  Metal3 (27,344 of their 28,851 um in S26), so the extracted tree comes
-  out 0.116 ns later.
-* Setup slack at slow is +0.016 ns against +0.269 ns in release 1.1. The
-  worst path runs from ``u_canceller.u_table_access.code_word[27]`` to
-  ``u_canceller.u_leakage.re_saved[21]``, and its launch clock arrives
-  at 1.574 ns against 1.431 ns at the capture register ("Worst paths,
-  run S26").
-* The register skew of the core clock is 0.473 ns at slow against
-  0.382 ns in release 1.1. The builder places no delay buffers and
-  leaves the skew to the timing repair.
-* The block holds 41,639 standard cells after routing, filler not
-  counted, against the 33,000 instances planned, at the lowest
-  ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives what holds
-  the count there.
-* The IR drop figures are estimates that rest on the assumed feed of one
-  TopMetal2 strap per rail at the north edge, which gave the largest drop
-  of both rails on the release 1.1 grid and tree (run F2). S26 gives
-  6.31 mV (0.53%) on VDD and 6.48 mV (0.54%) on VSS. Run F2 was not
-  repeated with the tree of release 1.2. The SoC's own drop down to the
-  feed points is the SoC's to compute within its 1.5%.
-* A core reset pulse that no ``clk_core`` edge sees, with ``test_mode``
-  high and right after an output step, leaves the FFT delays' read-ahead
-  slots out of step until a reset that an edge sees (case V1 of the
-  design review). The specification requires a reset before functional
-  use to span a ``clk_core`` edge.
-* The multiplier proof covers ``lkc_complex_multiplier`` alone. The
-  connections of its five instances (enable tied high, the gated clock of
-  the twiddle multipliers) are outside it, and only the testbench of
-  the whole block exercises them.
-* The route repair stage finds only the two wire patterns that the
-  router has left so far, a jog that turns back within the layer's
-  spacing and a zero extension at a turn. Another kind of router fault
-  would reach the sign-off routing and DRC checks unrepaired.
-* The timing models are nominal at their corner, without OCV derates, and
-  carry no growth of the clock latency with the transition at
-  ``clk_core`` (measured on run S6 only, on the tool's tree: +0.053 ns at
-  slow for 0.1 ns of transition). The SoC applies its own OCV and its own
-  driver.
-* The abstract's antenna figures give the gate and diffusion area on each
-  port net inside the block, not the metal area of the block's wires on
-  it.
-* The router leaves 38,352 pieces on Metal2 to Metal4 under the minimum
-  area (33,651, 3,680 and 1,021), and why it passes over them was not
-  found. The patch stage mended all but one in its first round, and the
-  reroute of six nets mended that one.
-* The release check leaves the kit's extra DRC rules out for a block of
-  over 10,000 cells. They ran in the whole sign-off run of S26 with no
-  marker.
-* Timing repair runs at global route. The route repair stage on the
-  routed database routes nets again and repairs no timing.
-
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
@@ -376,7 +488,7 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 10 of the Gangtok-LKC Integration Notes. The views were those
+section 11 of the Gangtok-LKC Integration Notes. The views were those
 listed in section 3, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or
@@ -396,7 +508,7 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the

@@ -106,7 +106,10 @@ resets need 2,143 buffers at placement, against a least count of
 (752 cells) come after placement. Release 1.2 keeps this netlist and
 placement and builds the clock trees again (section 8), with 664 tree
 cells and 543 hold buffers, which gives 41,639 standard cells after
-routing (run S26).
+routing (run S26). Release 1.3 holds every net to a slew of 0.64 ns at
+slow and repairs setup with margins (section 8), which places 40,156
+instances against 39,279, and gives 42,425 standard cells after routing
+with 664 tree cells and 586 hold buffers (run S28).
 
 2. Clocks, resets and modes
 ===========================
@@ -760,7 +763,8 @@ area in run S6 (from 0.441 to 0.531 of the rows), which is the growth that
 the kit's tree and repairs are known to bring. The density outside the
 halos after routing is therefore held to at most 0.55. Run S11 routed
 without a violation of the router at 0.541, runs S19 and S23 at 0.524,
-and run S26, with the smaller clock tree of release 1.2, at 0.489.
+run S26, with the smaller clock tree of release 1.2, at 0.489, and run
+S28 at 0.495.
 
 Every cell with six or more signal pins (every pin but supplies, the clock
 included) gets one placement site of padding on each side. The masters are

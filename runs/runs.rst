@@ -49,7 +49,15 @@ report, and the other trials are in their record. S25 ran from a clean
 checkout of a commit that became 1a50144, from which it differs only in
 a comment of the clock tree stage, with S23's databases up to the
 placement, and its minimum-area stage and sign-off ran again with the
-change of commit d7c98b9. S26 is the release run of 1.2.
+change of commit d7c98b9. S26 is the release run of 1.2. G1 ran the
+flow of commit 7f9d81a with the layer capacitance unscaled, from S26's
+synthesized netlist up to its first ECO round, and its slack is that
+round's extracted report. X1 is the ECO trial on S26's routed database
+with clk_core at 6.999 ns, and its slack is that of its second round's
+extraction against that period; its DRC count is the markers of its
+reroutes. S27 is the release 1.3 candidate, whose sign-off run failed
+on one Metal2 jog (one DRC marker, three router markers), and S28 is the
+release run of 1.3.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -68,6 +76,7 @@ per constant pin.
    S17   930         5,245         SRAM pins alternating between groups
    S17B  1,902       5,245         SRAM pins one each
    S19   1,902       5,245         SRAM pins one each
+   S28   1,904       5,237         SRAM pins one each
    ===== =========== ============= ====================================
 
 Placed tie cells include the 8 of the scan outputs, which the scan stitch
@@ -119,6 +128,10 @@ replaces by buffers.
    K18   1a50144  global route      -0.489   -21.708  +0.086    0          --        --
    S25   1a50144  GDS, sign-off     +0.016   0.000    +0.060    0          0         1,117,683
    S26   df72e8b  GDS, sign-off     +0.016   0.000    +0.060    0          0         1,117,683
+   G1    7f9d81a  first ECO round   +0.390   0.000    +0.089    0          --        1,126,069
+   X1    7f9d81a  ECO, 6.999 ns     +0.306   0.000    +0.061    --         0         --
+   S27   7f9d81a  GDS, sign-off     +0.487   0.000    +0.092    0          1         1,125,770
+   S28   b3a2302  GDS, sign-off     +0.487   0.000    +0.092    0          0         1,125,770
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -157,3 +170,9 @@ Each run's record is named by its title.
   level by level, the trials of the new tree, the candidate S25 and the
   release run S26 of 1.2: "Runs S24 and K1 to K19: Core Clock Tree".
 * The worst paths of S26: "Worst paths, run S26".
+* Runs G1, X1, S27 and S28, the slack by stage, the fitted wire RC, the
+  timing ECO and its trial, and the release run of 1.3: "Runs G1, X1,
+  S27 and S28: Setup Margin".
+* The worst paths of S28: "Worst paths, run S28", and its slack by
+  stage and clock branches of the 50 worst paths: "Setup slack by stage,
+  run S28" and "Clock branches of the worst paths, run S28".

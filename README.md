@@ -8,84 +8,88 @@ the code spectrum and a first-order smoother, and subtracts the estimated
 leakage before the range correlator. It is one flat level with six SRAM
 macros, and the SoC places four copies. `DATA_WIDTH` is 12.
 
-![Routed lkc, run S26](runs/lkc_routed.png)
+![Routed lkc, run S28](runs/lkc_routed.png)
 
-The picture is the routed block of run S26, the release run of 1.2:
+The picture is the routed block of run S28, the release run of 1.3:
 FFT delay SRAMs at the west corners, estimate SRAMs at the east corners,
 Cinv above C at the east edge, TopMetal1 supply straps in orange and
 Metal5 signal wires in green.
 
 ## Status
 
-The signed-off release is **1.2**, commit df72e8b (tag v1.2, run S26).
+The signed-off release is **1.3**, commit b3a2302 (tag v1.3, run S28).
 It keeps the RTL (frozen at commit 715db38), the netlist, the outline
-(1,802.40 x 1,126.44 um), the pins, the placement and the power grid of
-release 1.1, and builds the clock trees again with the flow's own
-builder (`flow/clock_tree.tcl`, specification section 8): fanout 8 at
-every level from the placement, strength by slew, each clock gate by
-its flops behind a buffer, the SRAM leads inside the tree, and no delay
-buffers or dummy loads. The three trees have 664 buffers (13,222 um2)
-against 1,406 (54,474 um2), the core clock reaches its latest register at
-1.522 ns at slow against 2.015 ns, and the clock network takes 6.27 mW
-of the workload's 24.35 mW at typical against 17.75 of 35.98. Run S26,
-one `make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` from a
-clean checkout of commit df72e8b in an empty build folder, gave
+(1,802.40 x 1,126.44 um), the pins, the power grid and the clock tree
+builder of release 1.2. The flow now estimates wires with RC fitted to
+this block's extraction, holds every net to 0.64 ns of slew and 60% of
+its Liberty capacitance at slow, repairs setup with a margin at every
+stage and ends with a timing ECO on the routed database (specification
+section 8). Setup slack at slow is back from +0.016 ns to +0.487 ns
+with no endpoint within 0.25 ns of zero, the core clock reaches its
+latest register at 1.414 ns at slow against 1.522 ns, and the workload
+takes 24.32 mW at typical against 24.35 mW. Run S28, one `make -k
+signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S28` from a
+clean checkout of commit b3a2302 in an empty build folder, gave
 
     SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
 
 with every project check passing, and `signoff run signoff/lkc.toml
 --release` on its results gave
 
-    PASS  drc          3 of 3 items passed, 304 s
+    PASS  drc          3 of 3 items passed, 383 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The kit's extra DRC rules ran in S26's whole sign-off run (862 rules)
+The kit's extra DRC rules ran in S28's whole sign-off run (862 rules)
 with no marker.
 
-Release 1.1 (commit 945433f, tag v1.1, run S23) and release 1.0.1
-(commit b0679ac, tag v1.0.1, run S15) stay buildable from their commits.
-Nothing stands in signoff/pending. The views in views/ are those of S26.
+Releases 1.2 (commit df72e8b, tag v1.2, run S26), 1.1 (commit 945433f,
+tag v1.1, run S23) and 1.0.1 (commit b0679ac, tag v1.0.1, run S15) stay
+buildable from their commits. Nothing stands in signoff/pending. The
+views in views/ are those of the candidate S27, which S28 built again
+byte for byte.
 
-Every figure below comes from run S26 (record: "Runs S24 and K1 to K19:
-Core Clock Tree", section 7), from run S23 for release 1.1 or from run
-S15 for release 1.0.1, unless another run is named.
+Every figure below comes from run S28 (record: "Runs G1, X1, S27 and
+S28: Setup Margin", section 5), from run S26 for release 1.2, S23 for
+release 1.1 or S15 for release 1.0.1, unless another run is named.
 
 ## Targets and results
 
 Figures that a release does not change (function, outline, pins,
 grid) are given once for the release that last changed them.
 
-| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) |
-|---|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 | +0.016 ns WNS, TNS 0 |
-| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow | +0.060 ns at fast, +0.158 ns at typical, +0.160 ns at slow |
-| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 | 7 |
-| Period (bench_period_cycles) | at most 256 cycles | 256 | 256 | 256 |
-| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same |
-| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
-| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing | placement of 1.1, 41,639 after routing |
-| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 | as 1.1 |
-| Standard-cell area after routing | -- | 767,992 um2 | 678,341 um2 | 633,639 um2 |
-| Starting utilization | 52% (51 to 53%) | 52.2% | 52.1% | as 1.1 |
-| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,857.12 x 1,160.46 um (2.155 mm2, 8.620 mm2 for four copies) | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.1 |
-| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast | 1.522 ns slow, 0.727 ns fast |
-| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.271 ns, 0.146 ns | 0.382 ns, 0.211 ns | 0.473 ns, 0.261 ns |
-| SRAM clock lead at slow | at least 0.36 ns | 0.386 to 0.447 ns | 0.385 to 0.467 ns | 0.515 to 0.603 ns |
-| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 1,219 cells, 48,573 um2 | 1,406 cells, 54,474 um2 | 664 cells, 13,222 um2 |
-| Hold buffers | -- | 698, 11,398 um2 | 752, 12,280 um2 | 543, 8,867 um2 |
-| Power of the workload at typical, clock network and total | -- | 18.20 mW of 38.59 mW (run S24, which builds 1.0.1 again with S15's figures) | 17.75 mW of 35.98 mW | 6.27 mW of 24.35 mW |
-| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) | 0.53% VDD (6.31 mV), 0.54% VSS (6.48 mV), the same feed (estimate) |
-| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets | 0 of 120 trunk nets |
-| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,602 Metal5 shapes on or beside 538 tracks | 0 of 18,297 Metal5 shapes on or beside 538 tracks |
-| Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells | all 4,540 cells |
-| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 | 0.489 |
-| Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps | 108.4 ps |
-| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
-| Router check | clean | clean | clean | clean |
-| LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) |
-| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 |
-| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) |
+| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) | Release 1.3 (S28) |
+|---|---|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 | +0.016 ns WNS, TNS 0 | +0.487 ns WNS, TNS 0 |
+| Setup endpoints within 0.25 ns of zero, slow | -- | not counted | not counted | 8 | 0 |
+| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | not measured | not measured | -0.489 against +0.016 ns; 14 of 100 | +0.367 against +0.487 ns; 87 of 100 |
+| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow | +0.060 ns at fast, +0.158 ns at typical, +0.160 ns at slow | +0.092 ns at fast, +0.210 ns at typical, +0.215 ns at slow (both modes) |
+| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 | 7 | 7 |
+| Period (bench_period_cycles) | at most 256 cycles | 256 | 256 | 256 | 256 |
+| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same | the same |
+| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
+| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing | placement of 1.1, 41,639 after routing | new placement, 40,156 placed, 42,425 after routing |
+| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 | as 1.1 | as 1.1 |
+| Standard-cell area after routing | -- | 767,992 um2 | 678,341 um2 | 633,639 um2 | 641,726 um2 |
+| Starting utilization | 52% (51 to 53%) | 52.2% | 52.1% | as 1.1 | as 1.1 |
+| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,857.12 x 1,160.46 um (2.155 mm2, 8.620 mm2 for four copies) | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.1 | as 1.1 |
+| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast | 1.522 ns slow, 0.727 ns fast | 1.414 ns slow, 0.686 ns fast |
+| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.271 ns, 0.146 ns | 0.382 ns, 0.211 ns | 0.473 ns, 0.261 ns | 0.362 ns, 0.209 ns |
+| SRAM clock lead at slow | at least 0.36 ns | 0.386 to 0.447 ns | 0.385 to 0.467 ns | 0.515 to 0.603 ns | 0.556 to 0.588 ns |
+| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 1,219 cells, 48,573 um2 | 1,406 cells, 54,474 um2 | 664 cells, 13,222 um2 | 664 cells, 13,229 um2 |
+| Hold buffers | -- | 698, 11,398 um2 | 752, 12,280 um2 | 543, 8,867 um2 | 586, 9,576 um2 |
+| Power of the workload at typical, clock network and total | -- | 18.20 mW of 38.59 mW (run S24, which builds 1.0.1 again with S15's figures) | 17.75 mW of 35.98 mW | 6.27 mW of 24.35 mW | 6.17 mW of 24.32 mW |
+| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) | 0.53% VDD (6.31 mV), 0.54% VSS (6.48 mV), the same feed (estimate) | 0.53% VDD (6.36 mV), 0.58% VSS (6.94 mV), the same feed (estimate) |
+| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets | 0 of 120 trunk nets | 0 of 120 trunk nets |
+| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,602 Metal5 shapes on or beside 538 tracks | 0 of 18,297 Metal5 shapes on or beside 538 tracks | 0 of 18,358 Metal5 shapes on or beside 538 tracks |
+| Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells | all 4,540 cells | all 4,540 cells |
+| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 | 0.489 | 0.495 |
+| Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps | 108.4 ps | 95.2 ps |
+| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
+| Router check | clean | clean | clean | clean | clean |
+| LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) |
+| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 | passes; the scan view equals the chains in the netlist |
+| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) |
 
 ## Closed
 
@@ -119,7 +123,18 @@ grid) are given once for the release that last changed them.
   area (13,222 um2), 65% less clock network power at the typical
   workload (6.27 mW) and 28% less hold repair (543 buffers), and its
   latest register is 0.493 ns earlier at slow.
-- Hand-off views (`make handoff`) of release 1.2 in views/, read back
+- Setup margin back (record "Runs G1, X1, S27 and S28: Setup Margin"):
+  the slack of S26's 100 worst endpoints at every stage against
+  extraction (`make stage-slack`, in `make signoff`), wire RC fitted to
+  extraction (`make wire-rc`), a slew limit of 0.64 ns and 60% of the
+  Liberty capacitance on every net, setup margins of 0.15, 0.30 and
+  0.25 ns at placement, clock tree and global route, and a timing ECO
+  stage on the routed database (`flow/eco.tcl`), shown on S26 at a
+  period 0.3 ns short (trial X1: -0.297 to +0.306 ns in two rounds).
+  S28 reaches +0.487 ns at slow with no endpoint within 0.25 ns, and
+  the latest core register 1.414 ns at slow, under the 1.5 ns that
+  release 1.2 aimed at.
+- Hand-off views (`make handoff`) of release 1.3 in views/, read back
   by `make handoff-readback`.
 - IR drop at a stated feed on the new grid: one TopMetal2 strap per rail
   at the north edge, the worst of three positions for both rails (run
@@ -138,26 +153,31 @@ figure:
   layout rules do not (in run S19 a Metal2 notch on
   `u_canceller.u_table_access.pending_word[1]` and a corner below the
   minimum width on `const_hi_643`). The route repair stage routes every
-  such wire again (specification, section 8), and in runs S22, S23 and
-  S26 the sign-off routing and DRC checks found none. The finder of that
-  stage matches two known patterns, so a fault of another kind would
-  show only at sign-off.
-- The latest core register is at 1.522 ns at slow (0.727 ns at fast),
-  over the 1.5 ns that the clock tree work aimed at, after three
-  attempts (record "Runs S24 and K1 to K19: Core Clock Tree"). The tree
-  stage estimated 1.406 ns with clock wires at the Metal4 and Metal5 RC,
-  while the leaf nets route on Metal2 and Metal3 (27 mm of them), so the
-  extracted tree came out 0.116 ns later. The six SRAM lead buffers on
-  the two buffers below the root cost a further 0.07 ns (run K17 against
-  K15); a lead branch of its own from the root was not tried.
-- Setup slack at slow is +0.016 ns against +0.269 ns in release 1.1.
-  The worst path runs 6.662 ns of data from
-  `u_canceller.u_table_access.code_word[27]` into
-  `u_canceller.u_leakage.re_saved[21]`, launched at 1.574 ns and
-  captured at 1.431 ns with the 5% OCV derates on the unshared part of
-  the tree. The register skew is 0.473 ns at slow against 0.382 ns, and
-  its effect on this margin was not analysed path by path.
-- Instances: 41,639 standard cells after routing against the 33,000
+  such wire again (specification, section 8). In candidate S27 a jog of
+  one grid step (0.005 um) on `clkbuf_core_g9_1_2_net` came back from
+  every reroute and failed the sign-off routing and DRC checks, so the
+  stage now moves the off-track points of such a jog onto the track.
+  In S28 the stage closed that jog and left one of 0.055 um on
+  `_18615_`, which the sign-off routing and DRC checks passed. The finder of that stage matches two known patterns, so a
+  fault of another kind would show only at sign-off.
+- The global route estimate misses the agreement that release 1.3
+  aimed at: S28's global route read a setup WNS of +0.367 ns against
+  +0.487 ns extracted (0.1 ns aimed at), and 87 of the 100 worst
+  extracted endpoints were within 0.15 ns of their global route slack
+  (all aimed at), after three attempts (the kit's RC in S26, the fitted
+  RC in G1, the fit at 0.90 in S27 and S28). The paths still off are
+  those from `u_canceller.u_table_access.code_word[*]` into
+  `u_canceller.u_leakage.re_saved[*]`, whose long nets the detailed
+  route makes longer than the global route, up to 0.43 ns of slack.
+  The scale of 0.90 on the layer capacitance was set on G1's worst
+  paths and reads S26's netlist 0.21 ns fast, so it holds only with the
+  slew and capacitance limits.
+- Every one of the 50 worst setup paths of S28 loses slack to the clock
+  tree (the skew of the unshared branches plus their OCV, +0.028 to
+  +0.353 ns). The worst paths launch from the `code_word` registers,
+  which are among the latest of the tree (1.50 ns with the late derate),
+  and capture at registers 0.15 ns earlier (record, section 5).
+- Instances: 42,425 standard cells after routing against the 33,000
   planned. The specification (section 1.1) gives what holds the count
   there: 4,429 flops, the multiplier cones, the fanout limit of 8 on every
   output, the clock tree and hold repair.
@@ -168,10 +188,9 @@ figure:
   reset that an edge sees (design review, case V1). The specification
   requires a reset before functional use to span a `clk_core` edge.
 - The detailed router does not mend the minimum-area misses of stacked
-  via pads (38,352 pieces on Metal2 to Metal4 in run S26), and why
+  via pads (39,206 pieces on Metal2 to Metal4 in run S28), and why
   it passes over them was not found. The patch stage mends all of them,
-  with a reroute of the nets round a piece that has no room (one in run
-  S26).
+  with a reroute of the nets round a piece that has no room (one in run S28).
 - Timing models carry no OCV derates, and the block's share of OCV on
   the boundary paths (about 0.1 ns at slow) is not in their setup and
   hold checks; they cannot carry the growth of the clock latency with
@@ -193,6 +212,7 @@ doc/) keep the history.
 | 1.0.1 | b0679ac (tag v1.0.1) | S15 | scan view, IR drop at a stated feed, worst paths, tests for M1 to M3; netlist and layout of 1.0 |
 | 1.1 | 945433f (tag v1.1) | S23 | area recovery: Booth multipliers, shared tie cells, gated twiddle registers, route repair stage; 2.155 to 2.030 mm2 per copy, 8.620 to 8.121 mm2 for four copies; 54,610 to 42,594 standard cells after routing against about 33,000 planned (specification, section 1.1) |
 | 1.2 | df72e8b (tag v1.2) | S26 | core clock tree built from the floorplan: 1,406 to 664 tree cells, 54,474 to 13,222 um2, clock power 17.75 to 6.27 mW of 35.98 to 24.35 mW, latest register 2.015 to 1.522 ns at slow; netlist, outline and pins of 1.1 |
+| 1.3 | b3a2302 (tag v1.3) | S28 | setup margin back: wire RC fitted to extraction, slew 0.64 ns and 60% of the Liberty capacitance on every net, setup margins by stage, timing ECO on the routed database; setup at slow +0.016 to +0.487 ns, latest core register 1.522 to 1.414 ns at slow; netlist, outline and pins of 1.1 |
 
 Release 1.0.1's `--release` run on S15's results also gave `SIGNOFF
 PASS lkc: 31 passed`.
