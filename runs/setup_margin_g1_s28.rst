@@ -399,3 +399,12 @@ analysed level by level.
   varied. S28's global route had no endpoint within 0.25 ns of zero, and
   the cells that the margins cost were not counted apart from those of
   the slew limit.
+* The wire decoder is written once for the clock route, the clock tree
+  check's insertion helper and the report (``flow/wire_query.tcl`` and
+  ``scripts/clock_arrival.tcl``), but three copies of a decoder walk
+  remain: the step capture of ``set_wire_type`` in
+  ``flow/clock_route.tcl`` repeats ``wire_steps`` of
+  ``flow/route_wires.tcl``, the trunk layer test of
+  ``scripts/check_clock_tree.tcl`` repeats ``wire_segments``, and
+  ``flow/min_area.tcl`` walks the wires on its own. They give the same
+  results and were left as they are in this release.
