@@ -7,7 +7,7 @@ SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
 .PHONY: clock-tree-report exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
-.PHONY: stage-slack wire-rc
+.PHONY: stage-slack wire-rc check-spares check-spares-selftest
 
 include flow/flow.mk
 include flow/dft.mk
@@ -49,7 +49,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest multiplier-proof multiplier-proof-selftest picture
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest multiplier-proof multiplier-proof-selftest picture
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -99,7 +99,7 @@ wire-rc: $(LKC_BUILD)/final.odb
 	$(PYTHON) scripts/wire_rc_fit.py --data $(LKC_BUILD)/reports/wire_rc.csv --run $(RUN_NAME) \
 	    --cap-scale $(WIRE_CAP_SCALE) --out flow/wire_rc.tcl
 
-final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state
+final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state check-spares
 
 final-floorplan: $(LKC_BUILD)/final.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -215,6 +215,26 @@ route-faults-selftest: $(LKC_BUILD)/8_antenna.odb
 
 instance-count: $(COUNT_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+
+SPARES_WORK = $(LKC_BUILD)/spares_selftest
+
+check-spares: $(LKC_BUILD)/final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_spares.tcl
+
+# The check must fail on a group with one cell taken out, and name both
+# the group and the cells that lost their reach
+check-spares-selftest: $(LKC_BUILD)/final.odb
+	@mkdir -p $(SPARES_WORK)
+	IN_DB=$< OUT_DB=$(SPARES_WORK)/removed.odb $(OPENROAD) tests/cases/spares_removed.tcl > $(SPARES_WORK)/removed.log 2>&1
+	@if CHECK_DB=$(SPARES_WORK)/removed.odb $(OPENROAD) scripts/check_spares.tcl > $(SPARES_WORK)/check.log 2>&1; then \
+	    echo "FAIL  spare check passed a group with its mux removed"; exit 1; fi
+	@grep -q "^FAIL  spare_g[0-9]* lacks mux" $(SPARES_WORK)/check.log || { echo "FAIL  spare check did not name the incomplete group"; exit 1; }
+	@grep -q "have no complete group within" $(SPARES_WORK)/check.log || { echo "FAIL  spare check did not find the cells out of reach"; exit 1; }
+	@echo "spare check fails on an incomplete group: $$(grep '^FAIL' $(SPARES_WORK)/check.log | head -2 | tr '\n' ' ')"
 
 # ---------------------------------------------------------------------------
 # Reference model

@@ -44,7 +44,7 @@ $(LKC_STAMPS)/synth.sha256:     $(FLOW_RTL) flow/config.mk
 $(LKC_STAMPS)/floorplan.sha256: $(LKC_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/scan.sha256:      $(LKC_BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/pdn.sha256:       $(LKC_BUILD)/3_scan.odb flow/pdn.tcl $(wildcard flow/pdn_*.tcl)
-$(LKC_STAMPS)/place.sha256:     $(LKC_BUILD)/4_pdn.odb flow/place.tcl flow/ties.tcl flow/layout_image.py $(FLOW_COMMON)
+$(LKC_STAMPS)/place.sha256:     $(LKC_BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/ties.tcl flow/layout_image.py $(FLOW_COMMON)
 
 # ---------------------------------------------------------------------------
 # Stages

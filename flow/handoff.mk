@@ -10,7 +10,7 @@ HANDOFF_SHIFT_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lkc_shift_%.lib)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,                 \
                     lkc.gds lkc.lef lkc.v lkc_pins.txt        \
-                    lkc_scan.def                              \
+                    lkc_scan.def lkc_spares.txt               \
                     lkc.spef lkc_slow.spef lkc_fast.spef      \
                     lkc_func.sdc lkc_shift.sdc)               \
                 $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
@@ -34,6 +34,7 @@ $(LKC_BUILD)/final_slow.spef $(LKC_BUILD)/final_fast.spef: $(LKC_BUILD)/final.od
 $(LKC_STAMPS)/handoff_lef.sha256:  $(LKC_BUILD)/final.odb flow/handoff.tcl flow/pdn_tracks.tcl
 $(LKC_STAMPS)/handoff_pins.sha256: $(LKC_BUILD)/final.odb flow/handoff.tcl
 $(LKC_STAMPS)/handoff_scan.sha256: $(LKC_BUILD)/final.odb flow/handoff.tcl
+$(LKC_STAMPS)/handoff_spares.sha256: $(LKC_BUILD)/final.odb flow/handoff.tcl flow/spares.tcl
 $(LKC_STAMPS)/handoff_slow.sha256: $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_slow) flow/handoff.tcl $(FLOW_SDC)
 $(LKC_STAMPS)/handoff_typ.sha256:  $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_typ)  flow/handoff.tcl $(FLOW_SDC)
 $(LKC_STAMPS)/handoff_fast.sha256: $(LKC_BUILD)/final.odb $(HANDOFF_SPEF_fast) flow/handoff.tcl $(FLOW_SDC)
@@ -60,6 +61,11 @@ $(HANDOFF_DIR)/lkc_scan.def: $(LKC_STAMPS)/handoff_scan.sha256
 	@mkdir -p $(@D) $(LKC_LOGS)
 	HANDOFF_VIEW=scan IN_DB=$(LKC_BUILD)/final.odb OUT_FILE=$@ \
 	    $(OPENROAD) -log $(LKC_LOGS)/handoff_scan.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/lkc_spares.txt: $(LKC_STAMPS)/handoff_spares.sha256
+	@mkdir -p $(@D) $(LKC_LOGS)
+	HANDOFF_VIEW=spares IN_DB=$(LKC_BUILD)/final.odb OUT_FILE=$@ \
+	    $(OPENROAD) -log $(LKC_LOGS)/handoff_spares.log flow/handoff.tcl
 
 # One session for each mode and corner
 $(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/lkc_%.lib: $(LKC_STAMPS)/handoff_%.sha256

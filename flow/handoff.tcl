@@ -45,8 +45,8 @@ proc mark_generated {file opening closing} {
     close $channel
 }
 
-if {$view ni {lib sdc lef pins scan}} {
-    error "HANDOFF_VIEW must be lib, sdc, lef, pins or scan, not $view"
+if {$view ni {lib sdc lef pins scan spares}} {
+    error "HANDOFF_VIEW must be lib, sdc, lef, pins, scan or spares, not $view"
 }
 
 # ---------------------------------------------------------------------------
@@ -395,8 +395,10 @@ if {$view eq "scan"} {
         error "the clock of [$inst getName] reaches no clock port"
     }
 
+    # Spare flops are in no chain
     set scan_flops 0
     foreach inst [$block getInsts] {
+        if {[string match spare_g* [$inst getName]]} continue
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             incr scan_flops
         }
@@ -501,4 +503,50 @@ if {$view eq "scan"} {
 
     mark_generated $out_file "#" ""
     puts "[llength $chains] chains of [dict size $on_chain] flops written to $out_file"
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Every spare with its place and the net on each input, for later ECOs.
+# An incomplete group stops the view.
+if {$view eq "spares"} {
+    source flow/spares.tcl
+    read_db $::env(IN_DB)
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set rows  {}
+    set roles [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role
+        dict lappend roles $group $role
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+            set net [$iterm getNet]
+            lappend inputs "[$mterm getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+        }
+        lassign [$inst getLocation] x y
+        lappend rows [list [$inst getName] [[$inst getMaster] getName]             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs { }]]
+    }
+    dict for {group members} $roles {
+        if {[llength $members] != [llength $spare_roles] / 2} {
+            error "$group has [llength $members] of [expr {[llength $spare_roles] / 2}] spare cells"
+        }
+    }
+
+    set channel [open $out_file w]
+    puts $channel "# Outputs are open. Inputs are on the nets named, tie nets except the flop's clock."
+    puts $channel [format "# %-20s %-18s %10s %10s %-6s %s" spare master x_um y_um orient inputs]
+    foreach row [lsort -dictionary -index 0 $rows] {
+        lassign $row name master x y orient inputs
+        puts $channel [format "  %-20s %-18s %10.3f %10.3f %-6s %s" $name $master $x $y $orient $inputs]
+    }
+    close $channel
+    mark_generated $out_file "#" ""
+    puts "[llength $rows] spare cells in [dict size $roles] groups written to $out_file"
 }

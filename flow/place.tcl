@@ -151,6 +151,10 @@ write_db [file join [file dirname $::env(OUT_DB)] 5_1_gpl.odb]
 # Repair and detailed placement
 # ---------------------------------------------------------------------------
 
+# Spare groups, placed on the global placement and tied with the logic
+source flow/spares.tcl
+insert_spares
+
 # Shared tie cells
 source flow/ties.tcl
 
@@ -177,6 +181,7 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
 }
 report_ties $report_dir/5_place_ties.rpt
+hold_spares
 
 # Later legalization would carry tie cells out of reach again, so they stay
 # where they were checked

@@ -16,11 +16,15 @@ set scan_en    [$block findNet scan_en]
 # Scan flops and clock gates
 # ---------------------------------------------------------------------------
 
+# Spare flops are in no chain (specification section 8)
 set flops {}
 set gates {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_g* [$inst getName]]} {
+        incr spares [[$inst getMaster] isSequential]
+    } elseif {[string match sg13g2_sdf* $master]} {
         lappend flops $inst
     } elseif {[string match sg13g2_slgcp* $master]} {
         lappend gates $inst
@@ -30,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "%-24s %6d" "scan flops" [llength $flops]]
 puts [format "%-24s %6d" "clock gates" [llength $gates]]
+puts [format "%-24s %6d" "spare flops, unchained" $spares]
 
 # ---------------------------------------------------------------------------
 # Clock domains

@@ -81,6 +81,7 @@ set flops {}
 set open_enables 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_g* [$inst getName]]} continue
     if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} continue
     if {[string match sg13g2_sdf* $master]} {
         lappend flops $inst

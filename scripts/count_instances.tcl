@@ -48,6 +48,21 @@ proc tie_load {inst} {
     return "at other pins"
 }
 
+proc ties_only_spares {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            if {![string match spare_g* [[$load getInst] getName]]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
 proc kind_of {inst} {
     set master [$inst getMaster]
     set cell   [$master getName]
@@ -56,6 +71,9 @@ proc kind_of {inst} {
 
     if {[$master isBlock]} {
         return [list macros $cell]
+    }
+    if {[string match spare_g* $name]} {
+        return [list spares $cell]
     }
     if {$type eq "CORE_SPACER"} {
         return [list "fill and tap" fill]
@@ -76,6 +94,9 @@ proc kind_of {inst} {
         return [list "clock gates" $cell]
     }
     if {[string match sg13g2_tie* $cell]} {
+        if {[ties_only_spares $inst]} {
+            return [list spares "tie cells of spares only"]
+        }
         return [list "tie cells" [tie_load $inst]]
     }
     if {[regexp {^hold\d+$} $name]} {
@@ -104,7 +125,7 @@ proc kind_of {inst} {
 }
 
 set order {flops "clock gates" "tie cells" "buffers and inverters" "hold repair"
-           "antenna diodes" macros "other logic" "fill and tap"}
+           "antenna diodes" macros "other logic" spares "fill and tap"}
 foreach kind $order {
     set count($kind) 0
     set cell_area($kind) 0.0

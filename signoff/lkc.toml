@@ -191,6 +191,10 @@ built     = "build/$build/handoff/lkc_pins.txt"
 committed = "views/lkc_scan.def"
 built     = "build/$build/handoff/lkc_scan.def"
 
+[[rebuilt]]
+committed = "views/lkc_spares.txt"
+built     = "build/$build/handoff/lkc_spares.txt"
+
 # Power feed
 # The SoC feeds the block from TopMetal2 straps that cross its TopMetal1
 # straps. The feed analysed is one strap of each rail at the north edge,

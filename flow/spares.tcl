@@ -1,0 +1,233 @@
+# ===========================================================================
+# spares.tcl  spare cell groups of lkc
+# ===========================================================================
+
+# Group contents by role (specification section 8)
+set spare_roles {
+    flop   sg13g2_sdfrbpq_1
+    mux    sg13g2_mux2_1
+    buf    sg13g2_buf_4
+    xor    sg13g2_xor2_1
+    aoi    sg13g2_a21oi_1
+    oai    sg13g2_o21ai_1
+    nand_a sg13g2_nand2_1
+    nand_b sg13g2_nand2_1
+    nor_a  sg13g2_nor2_1
+    nor_b  sg13g2_nor2_1
+    inv_a  sg13g2_inv_1
+    inv_b  sg13g2_inv_1
+}
+
+# Groups stand on a checkerboard lattice whose diamonds of this radius
+# (Manhattan) cover the rows. The 30 um left to the 150 um reach cover the
+# group's own width and legalization. The pitch is a little under the
+# radius, because every group stands on a row's lower edge, and with the
+# full radius the diamonds left slivers between them that took 40 more
+# groups.
+set spare_radius 120.0
+set spare_pitch  114.0
+
+proc is_spare {inst} {
+    string match spare_g* [$inst getName]
+}
+
+# ---------------------------------------------------------------------------
+# Group places
+# ---------------------------------------------------------------------------
+
+# Row area as boxes in um, and sample points along the middle of each row
+proc spare_row_boxes {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+    return $boxes
+}
+
+proc spare_samples {boxes step} {
+    set samples {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2}]
+        for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {set x [expr {$x + $step}]} {
+            lappend samples [list $x $y]
+        }
+    }
+    return $samples
+}
+
+# Nearest point of the row area, at least 15 um inside its row's ends so
+# that a whole group fits beside it
+proc spare_nearest_row_point {boxes x y} {
+    set best ""
+    set best_distance 1e12
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < 60} continue
+        set px [expr {min(max($x, $x0 + 15), $x1 - 45)}]
+        set py $y0
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $px $py]
+        }
+    }
+    return $best
+}
+
+proc spare_uncovered {samples anchors radius} {
+    set left {}
+    foreach sample $samples {
+        lassign $sample x y
+        set covered 0
+        foreach anchor $anchors {
+            lassign $anchor ax ay
+            if {abs($x - $ax) + abs($y - $ay) <= $radius} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $sample
+        }
+    }
+    return $left
+}
+
+proc spare_anchors {radius pitch} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set x0 [expr {double([$core xMin]) / $dbu}]
+    set y0 [expr {double([$core yMin]) / $dbu}]
+    set x1 [expr {double([$core xMax]) / $dbu}]
+    set y1 [expr {double([$core yMax]) / $dbu}]
+
+    set boxes   [spare_row_boxes]
+    set samples [spare_samples $boxes 10.0]
+
+    # Lattice, each point moved onto the nearest row, and dropped where
+    # its diamond holds no row
+    set anchors {}
+    for {set i 0} {$x0 + $i * $pitch < $x1 + $pitch} {incr i} {
+        for {set j 0} {$y0 + ($j + 0.5) * $pitch < $y1 + $pitch} {incr j} {
+            if {($i + $j) % 2} continue
+            set x [expr {min($x1, $x0 + $i * $pitch)}]
+            set y [expr {min($y1, $y0 + ($j + 0.5) * $pitch)}]
+            set reach 0
+            foreach sample $samples {
+                lassign $sample sx sy
+                if {abs($sx - $x) + abs($sy - $y) <= $radius} {
+                    set reach 1
+                    break
+                }
+            }
+            if {!$reach} continue
+            lappend anchors [spare_nearest_row_point $boxes $x $y]
+        }
+    }
+
+    # Moved points can leave gaps, which get groups of their own, half a
+    # radius into the gap where a row allows
+    while {[llength [set left [spare_uncovered $samples $anchors $radius]]]} {
+        lassign [lindex $left 0] x y
+        set anchor [spare_nearest_row_point $boxes [expr {$x + $radius / 2}] [expr {$y + $radius / 2}]]
+        lassign $anchor ax ay
+        if {abs($ax - $x) + abs($ay - $y) > $radius} {
+            set anchor [spare_nearest_row_point $boxes $x $y]
+        }
+        lappend anchors $anchor
+    }
+    return $anchors
+}
+
+# ---------------------------------------------------------------------------
+# Insertion
+# ---------------------------------------------------------------------------
+
+# Every input goes to the net of the synthesized tie-low cell, which the
+# tie step then shares out under the tie rule. Outputs stay open. The
+# flop's clock pin joins the core clock, so that it is a sink of the tree
+# like any register, since a register with a constant clock would be an
+# unclocked pin in every mode.
+proc insert_spares {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set site  [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set core  [$block getCoreArea]
+
+    set tie_net ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tielo"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set tie_net [$iterm getNet]
+            }
+        }
+    }
+    if {$tie_net eq ""} {
+        error "no tie-low net to tie the spare inputs to"
+    }
+    set clock_net [[$block findBTerm clk_core] getNet]
+
+    set anchors [spare_anchors $::spare_radius $::spare_pitch]
+    set group 0
+    foreach anchor $anchors {
+        lassign $anchor ax ay
+        set name [format spare_g%02d $group]
+        set x [expr {round($ax * $dbu)}]
+        set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+        set y [expr {round($ay * $dbu)}]
+        set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+
+        # Two rows centred on the place: flop, mux and buffer, then the gates
+        set first_row {flop mux buf}
+        set column(0) [expr {max([$core xMin], $x - 13 * $dbu)}]
+        set column(1) [expr {max([$core xMin], $x - 10 * $dbu)}]
+        set column(0) [expr {$column(0) - ($column(0) - [$core xMin]) % $site_width}]
+        set column(1) [expr {$column(1) - ($column(1) - [$core xMin]) % $site_width}]
+        foreach {role master_name} $::spare_roles {
+            set master [[ord::get_db] findMaster $master_name]
+            set inst [odb::dbInst_create $block $master ${name}_$role]
+            set line [expr {$role in $first_row ? 0 : 1}]
+            set left [expr {$column($line) + ($role eq "flop" ? $site_width : 0)}]
+            $inst setLocation $left [expr {$y + $line * $row_height}]
+            $inst setPlacementStatus PLACED
+            set column($line) [expr {$left + [$master getWidth] + ($role eq "flop" ? $site_width : 0)}]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getName] eq "CLK"} {
+                    $iterm connect $clock_net
+                } elseif {[$mterm getIoType] eq "INPUT"} {
+                    $iterm connect $tie_net
+                }
+            }
+        }
+        incr group
+    }
+    global_connect
+    puts "spare groups inserted: $group"
+    return $group
+}
+
+# Repair and the later stages keep every spare as it is. The flops stay
+# free, because the tree builder stops on a sink that it may not touch;
+# they lie on no data path, so repair has no reason to change them.
+proc hold_spares {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst] && ![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "spare cells held: $held"
+    return $held
+}
