@@ -5,81 +5,23 @@
 # Called from route.tcl, which has read the SDC and set report_dir
 
 source [file join [file dirname [info script]] wire_query.tcl]
+source [file join [file dirname [info script]] route_wires.tcl]
 
 proc clock_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
-# Wire written again with every path of the given wire type. The decoder's
-# getRect takes reference arguments that Tcl cannot pass, so the patch
-# offsets are read from the wire data that follows the rectangle opcode.
+# Wire written again with every path of the given wire type
 proc set_wire_type {net type} {
-    set wire    [$net getWire]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
     set steps {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        set id [$decoder getJunctionId]
-        switch -- $opcode \
-            $odb::dbWireDecoder_PATH {
-                lappend steps [list path [$decoder getLayer]]
-            } \
-            $odb::dbWireDecoder_JUNCTION {
-                lappend steps [list junction [$decoder getJunctionValue]]
-            } \
-            $odb::dbWireDecoder_SHORT {
-                lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer]]
-            } \
-            $odb::dbWireDecoder_POINT {
-                lappend steps [list point $id {*}[$decoder getPoint]]
-            } \
-            $odb::dbWireDecoder_POINT_EXT {
-                lappend steps [list point $id {*}[$decoder getPoint_ext]]
-            } \
-            $odb::dbWireDecoder_VIA {
-                lappend steps [list via $id [$decoder getVia]]
-            } \
-            $odb::dbWireDecoder_TECH_VIA {
-                lappend steps [list tech_via $id [$decoder getTechVia]]
-            } \
-            $odb::dbWireDecoder_RECT {
-                set offsets {}
-                for {set index $id} {$index < $id + 4} {incr index} {
-                    lappend offsets [$wire getData $index]
-                }
-                lappend steps [list rect {*}$offsets]
-            } \
-            $odb::dbWireDecoder_ITERM {
-                lappend steps [list iterm [$decoder getITerm]]
-            } \
-            $odb::dbWireDecoder_BTERM {
-                lappend steps [list bterm [$decoder getBTerm]]
-            } \
-            default {
-                error "[$net getName] has wire opcode $opcode, which is not copied"
-            }
-    }
-
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set ids {}
-    foreach step $steps {
-        set values [lassign $step kind]
-        switch -- $kind {
-            path     { $encoder newPath [lindex $values 0] $type }
-            junction { $encoder newPath [dict get $ids [lindex $values 0]] $type }
-            short    { $encoder newPathShort [dict get $ids [lindex $values 0]] [lindex $values 1] $type }
-            point    { dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]] }
-            via      { dict set ids [lindex $values 0] [$encoder addVia [lindex $values 1]] }
-            tech_via { dict set ids [lindex $values 0] [$encoder addTechVia [lindex $values 1]] }
-            rect     { $encoder addRect {*}$values }
-            iterm    { $encoder addITerm [lindex $values 0] }
-            bterm    { $encoder addBTerm [lindex $values 0] }
+    foreach step [wire_steps [$net getWire] 0] {
+        switch -- [lindex $step 0] {
+            path - junction { lset step 2 $type }
+            short           { lset step 3 $type }
         }
+        lappend steps $step
     }
-    $encoder end
+    write_wire_steps [$net getWire] $steps
     $net setWireType $type
 }
 

@@ -8,6 +8,8 @@
 # stage finds every such piece on Metal2 to Metal5 and adds a patch along
 # the preferred direction of its layer, on the side that keeps spacing.
 
+source [file join [file dirname [info script]] wire_query.tcl]
+
 read_db $::env(IN_DB)
 
 # The path iterator below reads only wires that extraction has ordered. The
@@ -89,46 +91,15 @@ foreach net [$block getNets] {
 }
 
 # Patches of an earlier round are rectangles of the wire, which the path
-# iterator above does not return, so they are decoded here.
-set decoder [odb::dbWireDecoder]
+# iterator above does not return
 foreach net $wired_nets {
-    set wire  [$net getWire]
-    set id    [$net getId]
-    set layer NULL
-    set point {}
-    $decoder begin $wire
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set layer [$decoder getLayer]
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            if {$opcode == $odb::dbWireDecoder_VIA} {
-                set via [$decoder getVia]
-            } else {
-                set via [$decoder getTechVia]
-            }
-            if {$layer eq [$via getBottomLayer]} {
-                set layer [$via getTopLayer]
-            } else {
-                set layer [$via getBottomLayer]
-            }
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            set name [$layer getName]
-            if {$name ni $layer_names} continue
-            set offsets {}
-            set first [$decoder getJunctionId]
-            for {set position $first} {$position < $first + 4} {incr position} {
-                lappend offsets [$wire getData $position]
-            }
-            lassign $point x y
-            lassign $offsets dx0 dy0 dx1 dy1
-            set rect [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-            lappend wires($id,$name) [concat patch $rect]
-            index_shape $name $id {*}$rect
-        }
+    set id [$net getId]
+    foreach rect [wire_rects $net] {
+        set name [lindex $rect 0]
+        if {$name ni $layer_names} continue
+        set box [lrange $rect 1 end]
+        lappend wires($id,$name) [concat patch $box]
+        index_shape $name $id {*}$box
     }
 }
 

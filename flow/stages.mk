@@ -22,7 +22,7 @@ picture: $(LKC_BUILD)/final.png
 # ---------------------------------------------------------------------------
 
 $(LKC_STAMPS)/cts.sha256:    $(LKC_BUILD)/5_stitch.odb flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON)
-$(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl flow/wire_query.tcl $(FLOW_COMMON)
+$(LKC_STAMPS)/route.sha256:  $(LKC_BUILD)/6_cts.odb flow/route.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/eco.sha256:    $(LKC_BUILD)/8_0_droute.odb flow/eco.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/antenna.sha256: $(LKC_BUILD)/8_eco.odb flow/antenna.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)
 $(LKC_STAMPS)/repair.sha256:  $(LKC_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/clock_route.tcl flow/wire_query.tcl flow/route_wires.tcl $(FLOW_COMMON)

@@ -65,3 +65,48 @@ proc wire_by_layer {net} {
     }
     return $lengths
 }
+
+# Rectangles of a net's wire, such as minimum-area patches, as "layer x0 y0
+# x1 y1" in database units. The decoder's getRect takes reference arguments
+# that Tcl cannot pass, so the offsets from the point before are read from
+# the wire data that follows the rectangle opcode.
+proc wire_rects {net} {
+    set rects {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $rects }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set point {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            if {$opcode == $odb::dbWireDecoder_VIA} {
+                set via [$decoder getVia]
+            } else {
+                set via [$decoder getTechVia]
+            }
+            if {$layer eq [$via getBottomLayer]} {
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$via getBottomLayer]
+            }
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set first [$decoder getJunctionId]
+            set offsets {}
+            for {set position $first} {$position < $first + 4} {incr position} {
+                lappend offsets [$wire getData $position]
+            }
+            lassign $point x y
+            lassign $offsets dx0 dy0 dx1 dy1
+            lappend rects [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                                                 [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    return $rects
+}

@@ -8,6 +8,7 @@ if {![info exists ::env(CHECK_DB)]} {
 set ::env(OUT_DB) $::env(CHECK_DB)
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] .. flow wire_query.tcl]
 
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
@@ -169,7 +170,7 @@ foreach corner {slow fast} {
 # Every wire segment of one must lie on Metal4 or Metal5, and vias down to
 # the buffer pins are allowed, with the patches that give their pads the
 # minimum area.
-set decoder [odb::dbWireDecoder]
+set metal4_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
 foreach port {clk_core clk_smp clk_ring} {
     set trunks 0
     set low    {}
@@ -187,40 +188,13 @@ foreach port {clk_core clk_smp clk_ring} {
         if {$leaf || $loads == 0} continue
         incr trunks
 
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
+        if {[$net getWire] eq "NULL"} {
             lappend low "[$net getName] (unrouted)"
             continue
         }
-        $decoder begin $wire
-        set layer ""
-        set last  {}
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-                set layer [$decoder getLayer]
-                set last  {}
-            } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-                if {$opcode == $odb::dbWireDecoder_VIA} {
-                    set via [$decoder getVia]
-                } else {
-                    set via [$decoder getTechVia]
-                }
-                if {$layer eq [$via getBottomLayer]} {
-                    set layer [$via getTopLayer]
-                } else {
-                    set layer [$via getBottomLayer]
-                }
-            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[llength $last] && $layer ne "" && $point ne $last
-                    && [$layer getRoutingLevel] < 4} {
-                    lappend low "[$net getName] on [$layer getName]"
-                    break
-                }
-                set last $point
-            }
+        set below [wires_below $net $metal4_level]
+        if {[llength $below]} {
+            lappend low "[$net getName] on [lindex $below 0 0]"
         }
     }
     set low [lsort -unique $low]
