@@ -136,6 +136,13 @@ foreach macro [$block getInsts] {
 puts "registers held at SRAM outputs: [dict size $held]"
 
 # ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+source flow/spares.tcl
+insert_spares
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
@@ -144,16 +151,13 @@ global_placement -timing_driven -routability_driven -density $density
 dict for {inst unused} $held {
     $inst setPlacementStatus PLACED
 }
+release_spares
 
 write_db [file join [file dirname $::env(OUT_DB)] 5_1_gpl.odb]
 
 # ---------------------------------------------------------------------------
 # Repair and detailed placement
 # ---------------------------------------------------------------------------
-
-# Spare groups, placed on the global placement and tied with the logic
-source flow/spares.tcl
-insert_spares
 
 # Shared tie cells
 source flow/ties.tcl

@@ -19,13 +19,13 @@ set spare_roles {
 }
 
 # Groups stand on a checkerboard lattice whose diamonds of this radius
-# (Manhattan) cover the rows. The 30 um left to the 150 um reach cover the
+# (Manhattan) cover the rows. The 35 um left to the 150 um reach cover the
 # group's own width and legalization. The pitch is a little under the
 # radius, because every group stands on a row's lower edge, and with the
 # full radius the diamonds left slivers between them that took 40 more
 # groups.
-set spare_radius 120.0
-set spare_pitch  114.0
+set spare_radius 115.0
+set spare_pitch  110.0
 
 proc is_spare {inst} {
     string match spare_g* [$inst getName]
@@ -60,20 +60,31 @@ proc spare_samples {boxes step} {
     return $samples
 }
 
-# Nearest point of the row area, at least 15 um inside its row's ends so
-# that a whole group fits beside it
+# Nearest point of a row whose row above also exists, at least 15 um
+# inside both rows' ends, so that a whole group fits there
 proc spare_nearest_row_point {boxes x y} {
+    set above {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        dict lappend above [format %.3f $y0] [list $x0 $x1]
+    }
     set best ""
     set best_distance 1e12
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {$x1 - $x0 < 60} continue
-        set px [expr {min(max($x, $x0 + 15), $x1 - 45)}]
-        set py $y0
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $px $py]
+        set key [format %.3f $y1]
+        if {![dict exists $above $key]} continue
+        foreach span [dict get $above $key] {
+            lassign $span upper_x0 upper_x1
+            set left  [expr {max($x0, $upper_x0) + 15}]
+            set right [expr {min($x1, $upper_x1) - 15}]
+            if {$right < $left} continue
+            set px [expr {min(max($x, $left), $right)}]
+            set distance [expr {abs($px - $x) + abs($y0 - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $px $y0]
+            }
         }
     }
     return $best
@@ -149,7 +160,10 @@ proc spare_anchors {radius pitch} {
 # Insertion
 # ---------------------------------------------------------------------------
 
-# Every input goes to the net of the synthesized tie-low cell, which the
+# Groups are inserted before global placement and held there, so that the
+# logic is placed around them. Inserted after it, legalization spread a
+# group over up to 93 um, and 12 cells lost their reach. Every input goes
+# to the net of the synthesized tie-low cell, which the
 # tie step then shares out under the tie rule. Outputs stay open. The
 # flop's clock pin joins the core clock, so that it is a sink of the tree
 # like any register, since a register with a constant clock would be an
@@ -198,7 +212,7 @@ proc insert_spares {} {
             set line [expr {$role in $first_row ? 0 : 1}]
             set left [expr {$column($line) + ($role eq "flop" ? $site_width : 0)}]
             $inst setLocation $left [expr {$y + $line * $row_height}]
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
             set column($line) [expr {$left + [$master getWidth] + ($role eq "flop" ? $site_width : 0)}]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
@@ -215,6 +229,14 @@ proc insert_spares {} {
     global_connect
     puts "spare groups inserted: $group"
     return $group
+}
+
+proc release_spares {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # Repair and the later stages keep every spare as it is. The flops stay
