@@ -70,6 +70,13 @@ set density [expr {min(0.90, $fill + 0.12)}]
 puts [format "fill outside halos %.3f, target density %.3f" $fill $density]
 
 # ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+source flow/spares.tcl
+insert_spares
+
+# ---------------------------------------------------------------------------
 # SRAM output registers
 # ---------------------------------------------------------------------------
 
@@ -136,13 +143,6 @@ foreach macro [$block getInsts] {
 puts "registers held at SRAM outputs: [dict size $held]"
 
 # ---------------------------------------------------------------------------
-# Spare groups
-# ---------------------------------------------------------------------------
-
-source flow/spares.tcl
-insert_spares
-
-# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
@@ -151,7 +151,6 @@ global_placement -timing_driven -routability_driven -density $density
 dict for {inst unused} $held {
     $inst setPlacementStatus PLACED
 }
-release_spares
 
 write_db [file join [file dirname $::env(OUT_DB)] 5_1_gpl.odb]
 

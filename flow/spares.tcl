@@ -160,9 +160,11 @@ proc spare_anchors {radius pitch} {
 # Insertion
 # ---------------------------------------------------------------------------
 
-# Groups are inserted before global placement and held there, so that the
-# logic is placed around them. Inserted after it, legalization spread a
-# group over up to 93 um, and 12 cells lost their reach. Every input goes
+# Groups are inserted before global placement and stay fixed (FIRM) from
+# then on, so that the logic, the port and repair buffers are placed around
+# them. Inserted after global placement, legalization spread a group over
+# up to 93 um and 12 cells lost their reach, and held only through global
+# placement, a group at the east edge still spread over 45 um. Every input goes
 # to the net of the synthesized tie-low cell, which the
 # tie step then shares out under the tie rule. Outputs stay open. The
 # flop's clock pin joins the core clock, so that it is a sink of the tree
@@ -229,14 +231,6 @@ proc insert_spares {} {
     global_connect
     puts "spare groups inserted: $group"
     return $group
-}
-
-proc release_spares {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_spare $inst]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
 }
 
 # Repair and the later stages keep every spare as it is. The flops stay
