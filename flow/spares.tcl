@@ -164,9 +164,11 @@ proc spare_anchors {radius pitch} {
 # then on, so that the logic, the port and repair buffers are placed around
 # them. Inserted after global placement, legalization spread a group over
 # up to 93 um and 12 cells lost their reach, and held only through global
-# placement, a group at the east edge still spread over 45 um. Every input goes
-# to the net of the synthesized tie-low cell, which the
-# tie step then shares out under the tie rule. Outputs stay open. The
+# placement, a group at the east edge still spread over 45 um. A fixed
+# cell may not stand on the grid's upright Metal2 and Metal3 pieces, which
+# the legalizer keeps free of cells, so each cell steps past them. Every
+# input goes to the net of the synthesized tie-low cell, which the tie
+# step then shares out under the tie rule. Outputs stay open. The
 # flop's clock pin joins the core clock, so that it is a sink of the tree
 # like any register, since a register with a constant clock would be an
 # unclocked pin in every mode.
@@ -192,6 +194,25 @@ proc insert_spares {} {
     }
     set clock_net [[$block findBTerm clk_core] getNet]
 
+    set orients {}
+    foreach row [$block getRows] {
+        dict set orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set blocked {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[[$box getTechLayer] getName] ni {Metal2 Metal3} || [$box getDY] <= [$box getDX]} continue
+                for {set row_y [expr {[$box yMin] - ([$box yMin] - [$core yMin]) % $row_height}]} \
+                    {$row_y < [$box yMax]} {incr row_y $row_height} {
+                    dict lappend blocked $row_y [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
     set anchors [spare_anchors $::spare_radius $::spare_pitch]
     set group 0
     foreach anchor $anchors {
@@ -212,8 +233,22 @@ proc insert_spares {} {
             set master [[ord::get_db] findMaster $master_name]
             set inst [odb::dbInst_create $block $master ${name}_$role]
             set line [expr {$role in $first_row ? 0 : 1}]
-            set left [expr {$column($line) + ($role eq "flop" ? $site_width : 0)}]
-            $inst setLocation $left [expr {$y + $line * $row_height}]
+            set row_y [expr {$y + $line * $row_height}]
+            set pad [expr {$role eq "flop" ? $site_width : 0}]
+            set left [expr {$column($line) + $pad}]
+            set moved 1
+            while {$moved} {
+                set moved 0
+                foreach span [expr {[dict exists $blocked $row_y] ? [dict get $blocked $row_y] : {}}] {
+                    lassign $span x0 x1
+                    if {$x0 < $left + [$master getWidth] + $pad && $x1 > $left - $pad} {
+                        set left [expr {$x1 + $pad + ($site_width - ($x1 + $pad - [$core xMin]) % $site_width) % $site_width}]
+                        set moved 1
+                    }
+                }
+            }
+            $inst setOrient [dict get $orients $row_y]
+            $inst setLocation $left $row_y
             $inst setPlacementStatus FIRM
             set column($line) [expr {$left + [$master getWidth] + ($role eq "flop" ? $site_width : 0)}]
             foreach iterm [$inst getITerms] {
