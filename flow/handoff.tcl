@@ -95,24 +95,52 @@ if {$view eq "lib"} {
     # Propagated clocks, so every arc carries the insertion delay
     set_propagated_clock [all_clocks]
 
-    # The model counts an input's driving cell into its arcs, and the
-    # clock port's into every arc, while the top level times its own
-    # driver into the model's pin capacitance. OpenSTA has no command that
+    # Boundary margins and arrivals with the sign-off derates. A model arc
+    # is one value for every input transition, so every input takes the
+    # transition that the budget's driving cell gives, without the cell's
+    # delay, which the top level times into the model's pin. The clock
+    # ports take it too, since it moves the tree's latency by about 30 ps
+    # at slow. The outputs keep the budget's load, at which the
+    # clock-to-output arcs are anchored. OpenSTA has no command that
     # removes a driving cell, so the cell is cleared through the call that
     # set_driving_cell makes.
+    source flow/model_ocv.tcl
     foreach port [all_inputs] {
+        set pin  [sta::find_pin [get_full_name $port]]
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
         sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+        set_input_transition -rise $rise $port
+        set_input_transition -fall $fall $port
     }
-
-    # The model is nominal at its corner. write_timing_model sets the OCV
-    # derates aside anyway, and the top level derates the model's delay arcs
-    # with its own factors, so they are removed here as well and the
-    # latency printed below is the one that the model carries.
+    set derated_inputs  [model_ocv::input_margins]
+    set derated_outputs [model_ocv::output_arrivals]
     unset_timing_derate
+    set budget_outputs  [model_ocv::output_arrivals]
+
+    # Nominal figures with an ideal transition at every input, as the model
+    # is written, which the written checks must reproduce
+    set_input_transition 0 [all_inputs]
+    set nominal_inputs  [model_ocv::input_margins]
+
+    # The clock tree latency stays nominal, as the insertion delay is
+    # defined, and the latency printed below is the one that the model
+    # carries.
     report_clock_latency -clocks [all_clocks] -digits 3
 
     set library [expr {$mode eq "func" ? "lkc_$corner" : "lkc_${mode}_$corner"}]
     write_timing_model -library_name $library -cell_name lkc $out_file
+
+    # write_timing_model sets every derate aside, so its model is nominal.
+    # The checks are rewritten with the block's own OCV. A Liberty arc holds
+    # one delay for setup and hold, so the clock-to-output arcs stay nominal,
+    # anchored at the budget's load and transition, and the SoC derates them
+    # on every lkc instance by the block's factors, which are checked here.
+    # HANDOFF_NOMINAL=1 leaves the model as written, for the comparison's
+    # self-test.
+    if {![info exists ::env(HANDOFF_NOMINAL)] || $::env(HANDOFF_NOMINAL) ne "1"} {
+        model_ocv::correct $out_file $nominal_inputs $derated_inputs $budget_outputs $derated_outputs
+    }
 
     # The supply ports come out as plain inputs. They are turned into pg_pin
     # groups on the corner's voltage, as the abstract has them, so that the
@@ -150,6 +178,7 @@ if {$view eq "lib"} {
 # pins stay on their own layers at the edge.
 if {$view eq "lef"} {
     source flow/pdn_tracks.tcl
+    source flow/lef_antenna.tcl
     read_db $::env(IN_DB)
     write_abstract_lef -bloat_occupied_layers $out_file
 
@@ -204,13 +233,15 @@ if {$view eq "lef"} {
     # repair its own wires into the block: the gate area of every cell
     # input on the pin's net inside the block, and the diffusion area of
     # every cell output and diode on it, summed from the kit's cell
-    # abstracts. The block's own wires were repaired inside the block, and
-    # their metal area is not given.
+    # abstracts, and the metal and cut area of the net's own wires by layer
+    # (pin_partial_areas says what is counted)
     set cell_areas [lef_antenna_areas $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
+    set cell_partials [lef_partial_areas $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
     set channel [open $out_file]
     set text [read $channel]
     close $channel
     set annotated 0
+    set tech [ord::get_db_tech]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
@@ -229,6 +260,10 @@ if {$view eq "lef"} {
             error "pin $name reaches neither a gate nor a diffusion inside the block"
         }
         set lines ""
+        dict for {layer area} [pin_partial_areas $bterm $cell_partials] {
+            set kind [expr {[[$tech findLayer $layer] getType] eq "CUT" ? "CUT" : "METAL"}]
+            append lines [format "    ANTENNAPARTIAL%sAREA %.4f LAYER %s ;\n" $kind $area $layer]
+        }
         if {$diff > 0.0} {
             append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diff]
         }
