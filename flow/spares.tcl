@@ -160,6 +160,35 @@ proc spare_anchors {radius pitch} {
 # Insertion
 # ---------------------------------------------------------------------------
 
+# Left edges of a line of cells from start, each stepped past the blocked
+# spans of its row, and the line's right end; the flop keeps a padding site
+# on each side
+proc spare_line_places {roles start row_y blocked site_width origin} {
+    set spans [expr {[dict exists $blocked $row_y] ? [dict get $blocked $row_y] : {}}]
+    set column $start
+    set places {}
+    foreach {role master_name} $roles {
+        set width [[[ord::get_db] findMaster $master_name] getWidth]
+        set pad   [expr {$role eq "flop" ? $site_width : 0}]
+        set left  [expr {$column + $pad}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span $spans {
+                lassign $span x0 x1
+                if {$x0 < $left + $width + $pad && $x1 > $left - $pad} {
+                    set left [expr {$x1 + $pad + ($site_width - ($x1 + $pad - $origin) % $site_width) % $site_width}]
+                    set moved 1
+                }
+            }
+        }
+        lappend places $left
+        set column [expr {$left + $width + $pad}]
+    }
+    lappend places $column
+    return $places
+}
+
 # Groups are inserted before global placement and stay fixed (FIRM) from
 # then on, so that the logic, the port and repair buffers are placed around
 # them. Inserted after global placement, legalization spread a group over
@@ -194,9 +223,12 @@ proc insert_spares {} {
     }
     set clock_net [[$block findBTerm clk_core] getNet]
 
-    set orients {}
+    set orients   {}
+    set row_spans {}
     foreach row [$block getRows] {
-        dict set orients [[$row getBBox] yMin] [$row getOrient]
+        set box [$row getBBox]
+        dict set orients [$box yMin] [$row getOrient]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
     set blocked {}
     foreach net [$block getNets] {
@@ -223,41 +255,44 @@ proc insert_spares {} {
         set y [expr {round($ay * $dbu)}]
         set y [expr {$y - ($y - [$core yMin]) % $row_height}]
 
-        # Two rows centred on the place: flop, mux and buffer, then the gates
-        set first_row {flop mux buf}
-        set column(0) [expr {max([$core xMin], $x - 13 * $dbu)}]
-        set column(1) [expr {max([$core xMin], $x - 10 * $dbu)}]
-        set column(0) [expr {$column(0) - ($column(0) - [$core xMin]) % $site_width}]
-        set column(1) [expr {$column(1) - ($column(1) - [$core xMin]) % $site_width}]
-        foreach {role master_name} $::spare_roles {
-            set master [[ord::get_db] findMaster $master_name]
-            set inst [odb::dbInst_create $block $master ${name}_$role]
-            set line [expr {$role in $first_row ? 0 : 1}]
+        # Two rows centred on the place: flop, mux and buffer, then the gates.
+        # A line that runs past its row's end after the steps starts further
+        # left.
+        set lines [list [lrange $::spare_roles 0 5] [lrange $::spare_roles 6 end]]
+        foreach line {0 1} start [list [expr {$x - 13 * $dbu}] [expr {$x - 10 * $dbu}]] {
             set row_y [expr {$y + $line * $row_height}]
-            set pad [expr {$role eq "flop" ? $site_width : 0}]
-            set left [expr {$column($line) + $pad}]
-            set moved 1
-            while {$moved} {
-                set moved 0
-                foreach span [expr {[dict exists $blocked $row_y] ? [dict get $blocked $row_y] : {}}] {
-                    lassign $span x0 x1
-                    if {$x0 < $left + [$master getWidth] + $pad && $x1 > $left - $pad} {
-                        set left [expr {$x1 + $pad + ($site_width - ($x1 + $pad - [$core xMin]) % $site_width) % $site_width}]
-                        set moved 1
-                    }
+            set row_end [$core xMax]
+            foreach span [dict get $row_spans $row_y] {
+                lassign $span x0 x1
+                if {$x0 <= $x && $x < $x1} {
+                    set row_end $x1
+                    set start [expr {max($start, $x0)}]
                 }
             }
-            $inst setOrient [dict get $orients $row_y]
-            $inst setLocation $left $row_y
-            $inst setPlacementStatus FIRM
-            set column($line) [expr {$left + [$master getWidth] + ($role eq "flop" ? $site_width : 0)}]
-            foreach iterm [$inst getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] in {POWER GROUND}} continue
-                if {[$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
-                } elseif {[$mterm getIoType] eq "INPUT"} {
-                    $iterm connect $tie_net
+            for {set attempt 0} {$attempt < 8} {incr attempt} {
+                set start [expr {$start - ($start - [$core xMin]) % $site_width}]
+                set places [spare_line_places [lindex $lines $line] $start $row_y $blocked $site_width [$core xMin]]
+                set over [expr {[lindex $places end] - $row_end}]
+                if {$over <= 0} break
+                set start [expr {$start - $over - $site_width}]
+            }
+            if {$over > 0} {
+                error "$name line $line runs [expr {double($over) / $dbu}] um past its row"
+            }
+            foreach {role master_name} [lindex $lines $line] left [lrange $places 0 end-1] {
+                set master [[ord::get_db] findMaster $master_name]
+                set inst [odb::dbInst_create $block $master ${name}_$role]
+                $inst setOrient [dict get $orients $row_y]
+                $inst setLocation $left $row_y
+                $inst setPlacementStatus FIRM
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    if {[$mterm getName] eq "CLK"} {
+                        $iterm connect $clock_net
+                    } elseif {[$mterm getIoType] eq "INPUT"} {
+                        $iterm connect $tie_net
+                    }
                 }
             }
         }
