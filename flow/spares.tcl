@@ -257,7 +257,7 @@ proc insert_spares {} {
 
         # Two rows centred on the place: flop, mux and buffer, then the gates.
         # A line that runs past its row's end after the steps starts further
-        # left.
+        # left, and the cells of earlier groups are stepped past too.
         set lines [list [lrange $::spare_roles 0 5] [lrange $::spare_roles 6 end]]
         foreach line {0 1} start [list [expr {$x - 13 * $dbu}] [expr {$x - 10 * $dbu}]] {
             set row_y [expr {$y + $line * $row_height}]
@@ -281,6 +281,8 @@ proc insert_spares {} {
             }
             foreach {role master_name} [lindex $lines $line] left [lrange $places 0 end-1] {
                 set master [[ord::get_db] findMaster $master_name]
+                set pad [expr {$role eq "flop" ? $site_width : 0}]
+                dict lappend blocked $row_y [list [expr {$left - $pad}] [expr {$left + [$master getWidth] + $pad}]]
                 set inst [odb::dbInst_create $block $master ${name}_$role]
                 $inst setOrient [dict get $orients $row_y]
                 $inst setLocation $left $row_y
