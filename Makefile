@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/dft.mk
 include flow/stages.mk
 include flow/handoff.mk
+include flow/spare_eco.mk
 
 # ---------------------------------------------------------------------------
 # Landing checks
