@@ -27,5 +27,6 @@ if {$chosen eq ""} {
     error "the database has no spare mux"
 }
 puts "removed [$chosen getName]"
+$chosen setDoNotTouch 0
 odb::dbInst_destroy $chosen
 write_db $::env(OUT_DB)
