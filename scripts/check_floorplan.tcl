@@ -35,8 +35,9 @@ proc microns {value} {
 # Utilization and density
 # ---------------------------------------------------------------------------
 
-# Cells that the resizer added are left out, so that the figure is the one
-# taken at the floorplan after synthesis and scan replacement.
+# Cells that the resizer added and the spares are left out, so that the
+# figure is the one taken at the floorplan after synthesis and scan
+# replacement.
 set cell_area  0.0
 set added_area 0.0
 set macro_area 0.0
@@ -62,7 +63,7 @@ foreach inst [$block getInsts] {
         dict set padded_masters [$master getName] 1
         set padded_area [expr {$padded_area + 2.0 * $step_x * [$master getHeight]}]
     }
-    if {[$inst getSourceType] eq "TIMING"} {
+    if {[$inst getSourceType] eq "TIMING" || [string match spare_g* [$inst getName]]} {
         set added_area [expr {$added_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
