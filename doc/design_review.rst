@@ -282,7 +282,7 @@ not been run on the design at the commit that the README names.
        outline, pins, straps and the largest pitch of 1,126 um.
        The locked ceiling on the die area stays.
      - The rebuilt check of the sign-off run; integration notes,
-       section 11.
+       section 13.
    * - A2
      - medium
      - Hold repair at the clock tree moved tie cells by up to 44 um after
@@ -445,3 +445,70 @@ not been run on the design at the commit that the README names.
        8).
      - The routing and DRC checks of the release run S28, and the route
        repair stage's report of the faults it found and left.
+   * - A18
+     - high
+     - Candidate S29: the spare groups, inserted after global placement
+       and legalized with the rest, were spread over up to 93 um, and 12
+       cells had no complete group within 150 um (worst 158.2 um).
+     - The groups are inserted before global placement and fixed there,
+       each cell in its row's orientation and stepped past the grid's
+       upright Metal2 and Metal3 pieces and the cells of earlier groups
+       (specification, section 7.1).
+     - make check-spares on the final database (S30: every cell within
+       139.0 um), seen to fail on a group with one cell taken out (make
+       check-spares-selftest).
+   * - A19
+     - high
+     - Candidate S30: a 0.04 um Metal2 bump on ``const_lo_325`` and a
+       0.005 um step on ``net6626``, which the router's check passes,
+       fail the sign-off routing check (5 markers) and M2.b.
+     - Open. Run W1 moved every short off-track run back onto its
+       track in the finish stage, which closed the two shapes and made
+       four new markers, and was not kept.
+     - The routing and DRC checks of the sign-off run; listed in
+       signoff/pending.
+   * - A20
+     - high
+     - Candidate S30: on the tie nets ``const_lo_268`` and ``const_lo_9``
+       of spare groups a path crosses another of the net without a
+       junction, and the extraction reads each net as two parts.
+     - Open.
+     - The parasitics check of the sign-off run; listed in
+       signoff/pending.
+   * - A21
+     - medium
+     - The first model comparison timed the flat block with the block's
+       own constraints, whose mean register arrival at fast picked other
+       registers than the hand-off constraints resolved at slow, and 12
+       ports read 10.2 to 13.2 ps optimistic at fast.
+     - Both sides read the hand-off constraints, and the flat side adds
+       the block's derates from its own constraints.
+     - make model-compare (S28 and S30 within the band), seen to fail on
+       the nominal models (make model-compare-selftest).
+   * - A22
+     - medium
+     - The installed OpenROAD's check_antennas reads no partial metal or
+       cut area of a macro pin, so an SoC checked with it passes a top
+       wire that fails once the block is flattened.
+     - The integration notes give the margin or diode that such an SoC
+       needs at each input (section 1).
+     - make lef-antenna-harness, which fails while the tool ignores the
+       areas; listed in signoff/pending.
+   * - A23
+     - medium
+     - ECO trial E14: the router's checker misread the extracted final
+       database (2,186 markers in one 100 um window), and the
+       minimum-area stage, started from a patched database, patched every
+       piece again (39,633 duplicate rectangles).
+     - The ECO stage writes every wire again as separate paths before it
+       routes. The duplicate patches are open.
+     - The sign-off run of the trial (frozen 13 of 13, routing and DRC
+       passed).
+   * - A24
+     - low
+     - The floorplan check counted the spares into the starting
+       utilization (0.536 on S30's final database against 0.51 to 0.53).
+     - The spares are left out of that figure, as the repair cells are,
+       and counted in the density.
+     - make final-floorplan and the placement check of make check (0.529
+       on S30).

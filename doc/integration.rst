@@ -12,19 +12,25 @@ Gangtok-LKC Integration Notes
 Every figure in these notes comes from run S28, the release run of
 release 1.3, built and signed off by one ``make -k signoff`` from a
 clean checkout of commit b3a2302 (tag v1.3) in an empty build folder,
-unless another run is named. Release 1.3 replaces release 1.2 as the
-release that the SoC takes. It keeps the RTL, the synthesized netlist,
-the outline, the pins and the power grid of release 1.1 and the clock
-tree builder of release 1.2, and places, repairs and routes the block
-again with wire estimates fitted to extraction, setup margins and a
-timing ECO (section 8 of the Gangtok-LKC Block Specification). Section 9
-gives what the SoC must change from release 1.2, section 10 what release
-1.2 changed from release 1.1, and section 11 what release 1.1 changed
-from release 1.0.1. The views of release 1.3 are those in ``views/`` at
-commit b3a2302, written by the candidate run S27, and the views that S28
-built from that checkout are the same files byte for byte. The views of
-release 1.2 are those of df72e8b (tag v1.2), those of release 1.1 of
-945433f (tag v1.1), and those of release 1.0.1 of b0679ac (tag v1.0.1).
+unless another run is named. Release 1.3 is the release that the SoC
+takes, with the views in ``views/`` at commit b3a2302. It keeps the RTL,
+the synthesized netlist, the outline, the pins and the power grid of
+release 1.1 and the clock tree builder of release 1.2, and places,
+repairs and routes the block again with wire estimates fitted to
+extraction, setup margins and a timing ECO (section 8 of the
+Gangtok-LKC Block Specification).
+
+Release 1.4 is in work and not signed off. Its candidate S30 failed its
+sign-off run, and ``views/`` at later commits holds that candidate's
+views, which are not a release. The descriptions of the timing models'
+OCV and of the antenna areas below, section 9 and section 10 describe
+release 1.4 as its candidate S30 has it, and the SoC must not use them
+with the views of release 1.3. Section 11 gives what the SoC had to
+change from release 1.2, section 12 what release 1.2 changed from
+release 1.1, and section 13 what release 1.1 changed from release
+1.0.1. The views of release 1.2 are those of df72e8b (tag v1.2), those
+of release 1.1 of 945433f (tag v1.1), and those of release 1.0.1 of
+b0679ac (tag v1.0.1).
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
@@ -38,7 +44,8 @@ has just built.
    File                  Contents
    ===================== =========================================================================
    lkc.gds               layout, cells and SRAMs merged, filler included
-   lkc.lef               abstract: outline, pins on their layers with antenna figures,
+   lkc.lef               abstract: outline, pins on their layers with antenna figures
+                         (gate, diffusion, and the block's metal and cut area by layer),
                          obstructions inside the outline, reserved Metal5 tracks open,
                          TopMetal1 supply pins
    lkc_slow.lib          functional timing model at slow 1.08 V 125 C, max RC
@@ -51,6 +58,7 @@ has just built.
    lkc_shift.sdc         constraints of the scan shift mode, port budgets resolved
    lkc_pins.txt          pin order: name, direction, edge, layer and centre of every signal pin
    lkc_scan.def          scan chains: ports, flop order with scan pins, shift clock and edge
+   lkc_spares.txt        spare cells: name, master, place, orientation and the net on each input
    lkc.v                 final netlist
    lkc.spef              nominal parasitics; lkc_slow.spef and lkc_fast.spef scale capacitance
    ===================== =========================================================================
@@ -69,27 +77,69 @@ ground pins of the models at the corner's voltage.
 The models carry the clock tree in their arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock), with the insertion delay of
 section 3. They are written without driving cells on the inputs, so the
-SoC's own drivers time into the model's pin capacitance, and without OCV
-derates, so every arc is the nominal delay at its corner with extracted
-parasitics. The SoC applies its own OCV once. Its derates act on the
-models' clock-to-output arcs as on any cell arc, while the setup and hold
-checks and the clock tree latencies are taken as written. The block's
-internal paths are signed off inside the block with 5% OCV. On the
-boundary paths the block's share of OCV is not in the models' setup and
-hold checks. At 5% of the insertion delay plus the data delay inside the
-block (2.289 ns from ``clk_core`` to ``bin_valid`` at slow and 0.992 ns
-at fast, as the read-back times the models) it is about 0.11 ns at slow
-and 0.05 ns at fast, and the block's port budgets were closed with OCV,
-so an SoC that meets the budgets keeps that margin.
+SoC's own drivers time into the model's pin capacitance.
+
+The models of release 1.3 are nominal at their corner. The SoC applies
+its own OCV derates to their arcs as to any cell arc and takes the setup
+and hold checks as written, so the block's share of OCV on the boundary
+paths (about 0.11 ns at slow and 0.05 ns at fast) is not in their checks.
+The block's port budgets were closed with OCV, so an SoC that meets the
+budgets keeps that margin.
+
+The models of release 1.4 carry the block's own OCV of 5%, as the block
+is signed off with it. ``write_timing_model`` sets every derate aside while it times
+the block, so each model is written nominal and then corrected in the
+same session (``flow/model_ocv.tcl``). The setup and hold checks of every
+input are replaced by the margins timed with the block's derates (late
+1.05 on the data path and early 0.95 on the capture clock for setup, the
+reverse for hold), taken at the transition of the budget's driver. A
+Liberty arc holds one delay, so the clock-to-output arcs stay nominal, at
+the budget's load, and the SoC applies the block's derates to them. The
+reset inputs are budgeted without the clock latency, and their checks
+leave it out too. The clock tree latencies stay nominal, as section 3
+defines the insertion delay.
+
+With those models the SoC follows one rule for each ``lkc`` instance. Its own OCV derates
+must not act on the instance, and in their place it sets the block's:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay  -early 0.95 [get_cells u_lkc*]
+   set_timing_derate -cell_delay  -late  1.05 [get_cells u_lkc*]
+   set_timing_derate -cell_check  -early 1.0  [get_cells u_lkc*]
+   set_timing_derate -cell_check  -late  1.0  [get_cells u_lkc*]
+
+The SoC's derates then act on its own cells and nets up to the block's
+pins, the block's derates on the model's clock-to-output arcs, and none
+on the model's setup and hold checks, which already hold the block's
+share. ``make model-compare`` times every signal port's worst boundary
+path at slow (setup) and at fast (hold), in both modes, once through the
+model in a top level that follows this rule with the hand-off
+constraints, and once through the flat block with its extraction and
+OCV. The model may be at most 10 ps optimistic and at most 50 ps
+pessimistic at every port. The comparison fails on the nominal models
+of release 1.3's kind (``make model-compare-selftest``).
 
 Each signal pin of the abstract carries the antenna figures of its net
-inside the block: ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``)
-sums the gate area of every cell input on the net, and
-``ANTENNADIFFAREA`` the diffusion area of every cell output and diode on
-it, from the kit's cell abstracts. The SoC's router can then judge and
-repair its own wires into each pin. The metal area of the block's own
-wires on the net is not given; those wires were repaired inside the
-block.
+inside the block. Release 1.3 gives ``ANTENNAGATEAREA``
+and ``ANTENNADIFFAREA`` only. In release 1.4 ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``)
+sums the gate area of every cell input on the net, ``ANTENNADIFFAREA``
+the diffusion area of every cell output and diode on it, and
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the
+block's own metal and cuts on the net by layer, measured on the routed
+database (``flow/lef_antenna.tcl``). The kit rules the metal layers by
+cumulative area ratio and the cut layers by area ratio, with no
+side-area rule, so the metal figure is the drawn top area of the net's
+wires, via enclosures, patches and cell pin shapes without the pin shape
+itself, and the cut figure is the area of every cut. Every piece of the
+net on a layer is counted, also one that joins the rest only through a
+higher layer, so the figures are upper bounds. The SoC's antenna check
+must add them to its own wire at the pin. The ``check_antennas`` of the
+OpenROAD installed with the flow reads only the gate and diffusion areas
+of a macro pin (``make lef-antenna-harness`` shows the ratio unchanged
+with and without the partial areas), so with that tool a top wire into
+an ``lkc`` input needs a margin of the pin's partial area over its gate
+area, or an antenna diode beside the pin.
 
 ``make handoff-readback`` reads every view back on the database that it
 came from: the LEF and each model in OpenROAD, against the database's
@@ -383,8 +433,132 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes from release 1.2
-===========================
+9. Changes planned for release 1.4
+==================================
+
+Release 1.4 keeps the function, the synthesized netlist, the outline,
+the pins, the power grid, the clock tree builder and the wire estimates
+of release 1.3, and adds 88 groups of spare cells to the base layers
+(section 7.1 of the Gangtok-LKC Block Specification, and section 10
+below). The spares are placed before the logic, so placement, the trees
+and the repair cells differ from release 1.3. The table below compares
+the release run of release 1.3 with candidate S30 of release 1.4 in what
+the SoC will have to change. The figures will change with the release
+run of 1.4. Each
+latency runs from ``min_clock_tree_path`` to ``max_clock_tree_path`` of
+the rising edge in ``lkc_slow.lib`` and ``lkc_fast.lib``.
+
+.. table:: Changes for the SoC, release 1.3 to release 1.4
+
+   ================================ ============================ ============================
+   Item                             Release 1.3 (run S28)        Candidate S30 of release 1.4
+   ================================ ============================ ============================
+   clk_core latency, slow           0.640 to 1.414 ns            0.640 to 1.512 ns
+   clk_core latency, fast           0.296 to 0.686 ns            0.297 to 0.755 ns
+   clk_smp latency, slow            0.384 to 0.475 ns            0.423 to 0.475 ns
+   clk_smp latency, fast            0.171 to 0.214 ns            0.189 to 0.210 ns
+   clk_ring latency, slow           0.441 to 0.518 ns            0.428 to 0.522 ns
+   clk_ring latency, fast           0.197 to 0.244 ns            0.192 to 0.242 ns
+   clk_core pin, slow / fast        0.0178 / 0.0198 pF           0.0178 / 0.0198 pF
+   clk_smp pin, slow / fast         0.0181 / 0.0201 pF           0.0181 / 0.0201 pF
+   clk_ring pin, slow / fast        0.0200 / 0.0216 pF           0.0203 / 0.0218 pF
+   ================================ ============================ ============================
+
+The SoC's balance of the core clock must take up a latest register
+0.098 ns later at slow and 0.069 ns later at fast. The input pin
+capacitances of the data, reset and test ports change with the new
+placement of the port buffers, on 70 of the 109 pins of each model at
+slow. Most move by less than 1 fF. The largest changes at slow are
+``scan_in[5]`` (0.0653 to 0.0322 pF), ``scan_en`` (0.0460 to
+0.0145 pF), ``rst_core_n`` (0.0477 to 0.0198 pF), ``test_mode``
+(0.1511 to 0.1603 pF) and ``scan_in[1]`` (0.0302 to 0.0226 pF), and the
+fast model moves alike.
+
+The timing models now carry the block's OCV in their setup and hold
+checks, and the SoC must follow the rule of section 1 on every ``lkc``
+instance: the block's cell derates of 0.95 and 1.05 and 1.0 on the
+checks, in place of its own. With the models of release 1.3, which were
+nominal, the SoC applied its own derates to the model's arcs and left
+the checks as written. Every setup and hold value of the models changes.
+The abstract gives every signal pin its partial metal and cut areas by
+layer, which are new, and the gate and diffusion areas change on the
+ten pins below. ``lkc_scan.def`` lists the same eight chains in a new
+order of flops, and ``lkc_spares.txt`` is new.
+
+.. table:: Gate and diffusion areas changed in lkc.lef (um2)
+
+   =============== =============== =========== ===========
+   Pin             Figure          Release 1.3 S30
+   =============== =============== =========== ===========
+   ring_in_data[0] ANTENNAGATEAREA 0.1092      0.1807
+   rst_core_n      ANTENNAGATEAREA 0.3146      0.7254
+   rst_core_n      ANTENNADIFFAREA 2.0154      --
+   scan_en         ANTENNAGATEAREA 0.6292      0.3146
+   scan_in[1]      ANTENNADIFFAREA --          2.0154
+   scan_in[2]      ANTENNAGATEAREA 0.7254      0.1092
+   scan_in[3]      ANTENNADIFFAREA --          2.0154
+   scan_in[5]      ANTENNAGATEAREA 0.7254      0.3146
+   scan_in[6]      ANTENNAGATEAREA 0.7254      0.3146
+   test_mode       ANTENNADIFFAREA 14.1078     --
+   =============== =============== =========== ===========
+
+Nothing else changes for the SoC. The outline, the pin order, layers,
+pitches and positions, the TopMetal1 straps, the largest TopMetal2 pitch
+of 1,126 um, the reserved Metal5 tracks and the port budgets are those
+of release 1.3, and ``lkc_pins.txt`` is the file of release 1.3 byte
+for byte. The insertion delay stays within the specification's limit of
+2.7 ns at both corners.
+
+10. Spare cells and metal-only changes
+======================================
+
+Release 1.4 places 88 groups of twelve spare cells in the block's base
+layers, so that a logic fix of up to four registers and about forty
+gates in one unit can be made in Metal1 to Metal5 and their vias alone
+(section 7.1 of the Gangtok-LKC Block Specification). Every standard
+cell has a complete group within 150 um. The spare inputs are tied low,
+their outputs are open, the spare flops are sinks of the core clock
+tree with their reset held, and no spare is on a scan chain.
+``lkc_spares.txt`` lists every spare with its master, place, orientation
+and the net on each input.
+
+A change is made by a scripted stage on the release's final database
+from a change list (connect, disconnect, tie to an existing tie net and
+exchange of names), described in "Metal-only changes on spare cells"
+in ``eco/``. The stage routes only the changed nets, holding every
+other wire, the clock trunks and the grid, and then runs the block's
+antenna, route repair and minimum-area rounds, the finish and the GDS.
+A changed block goes through the whole sign-off run with a ``[frozen]``
+table that keeps its base layers, pins, pin order and outline against
+the release.
+
+The stage was shown on candidate S29 of release 1.4, which is not a
+release, in trial E14. It moved six gates and one register onto spares:
+two gates in the FFT beside the west delay SRAMs, two on the paths from
+``code_word`` to ``re_saved`` and two in the ring node, and a ring node
+register. The trial's figures are given below.
+
+.. table:: ECO trial E14 on candidate S29
+
+   ============================================ ================
+   Figure                                       Value
+   ============================================ ================
+   cells added, removed, resized, moved         0, 0, 0, 0
+   nets rerouted                                32
+   nets whose wires moved outside the list      0
+   setup slack at slow, before and after (ns)   +0.438, +0.438
+   hold slack at fast, before and after (ns)    +0.083, +0.083
+   power of the workload, before and after (mW) 25.128, 25.128
+   run time of the stage                        15.6 min
+   sign-off run                                 frozen 13 of 13; every check but record passed
+   ============================================ ================
+
+The SoC takes a changed block as a new release, with its own views. The
+pins, the pin order, the outline and the base layers stay those of the
+release that it changes.
+
+11. Changes from release 1.2
+============================
 
 Release 1.3 keeps the function, the synthesized netlist, the outline,
 the pins, the power grid and the clock tree builder of release 1.2. The
@@ -412,7 +586,7 @@ must change. Each latency runs from ``min_clock_tree_path`` to
    clk_core pin, slow / fast        0.0178 / 0.0198 pF           0.0178 / 0.0198 pF
    clk_smp pin, slow / fast         0.0174 / 0.0196 pF           0.0181 / 0.0201 pF
    clk_ring pin, slow / fast        0.0184 / 0.0203 pF           0.0200 / 0.0216 pF
-   power of the workload, typical   24.35 mW                     24.32 mW mW
+   power of the workload, typical   24.35 mW                     24.32 mW
    static IR drop, VDD / VSS        0.53% / 0.54%                0.53% / 0.58%
    ================================ ============================ ============================
 
@@ -456,11 +630,11 @@ of release 1.2, and ``lkc_pins.txt`` is the file of release 1.2 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-10. Changes from release 1.1
+12. Changes from release 1.1
 ============================
 
 An SoC that still takes release 1.1 applies the changes below and then
-those of section 9.
+those of sections 11 and 9.
 
 Release 1.2 keeps the function, the synthesized netlist, the outline,
 the pins and the placement of release 1.1. Its clock trees are built by
@@ -522,7 +696,7 @@ release 1.1, and ``lkc_pins.txt`` and ``lkc_scan.def`` are the files of
 release 1.1 byte for byte. The insertion delay stays within the
 specification's limit of 2.7 ns at both corners.
 
-11. Changes from release 1.0.1
+13. Changes from release 1.0.1
 ==============================
 
 An SoC that still takes release 1.0.1 applies the changes below and then

@@ -38,6 +38,15 @@ The analysis, the trials and the release run are recorded in "Runs G1,
 X1, S27 and S28: Setup Margin" in runs/, and the worst paths of S28 in
 "Worst paths, run S28".
 
+Release 1.4, with spare cells in the base layers, a metal-only ECO stage,
+timing models that carry the block's OCV and an abstract with the
+block's antenna metal, is in work and not released. Its candidate S30
+failed its sign-off run on two router shapes (routing, DRC) and two tie
+nets that the extraction reads as open (parasitics), and misses the
+clock latency and clock power aimed at. Its views in ``views/`` after
+commit b3a2302 are not a release. The candidates are recorded in "Runs
+S29 to S31, P2 to P5, W1 and E14: Spare Cells".
+
 1. Release history
 ==================
 
@@ -173,7 +182,7 @@ after the detailed route) and changed no cell.
 
 What the SoC must change to take release 1.3 (the clock latencies, pin
 capacitances, the timing models, the resolved constraints, the scan view
-and the abstract) is given in section 9 of the Gangtok-LKC Integration
+and the abstract) is given in section 11 of the Gangtok-LKC Integration
 Notes.
 
 3. Views delivered
@@ -401,7 +410,7 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 10 of the Gangtok-LKC Integration Notes.
+section 12 of the Gangtok-LKC Integration Notes.
 
 7. Release 1.1
 ==============
@@ -488,7 +497,7 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 11 of the Gangtok-LKC Integration Notes. The views were those
+section 13 of the Gangtok-LKC Integration Notes. The views were those
 listed in section 3, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or

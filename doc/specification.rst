@@ -73,6 +73,23 @@ not counted, and the SRAMs are counted in the totals.
    total                         51,459   1,178,596  54,616   1,252,036  39,279   1,083,958  42,600   1,162,384
    ============================= ======== ========== ======== ========== ======== ========== ======== ==========
 
+Release 1.4 adds the spare cells of section 7.1, which are counted
+apart from the logic. The following table gives them after routing in
+candidate S30, from ``make instance-count`` on its final database. The
+logic's count and area stay within 1% of release 1.3's (run S28: 42,425
+standard cells, 641,726 um2).
+
+.. table:: Spare cells after routing, candidate S30
+
+   ================================== ======== ==========
+   Kind                               Count    Area (um2)
+   ================================== ======== ==========
+   spare cells, 88 groups of twelve   1,056    14,849
+   tie cells that drive spares only   350      2,540
+   spares in all                      1,406    17,389
+   logic, standard cells              42,434   642,379
+   ================================== ======== ==========
+
 Most of the logic is in the five complex multipliers. Each is counted as
 the combinational fan-in of its registers, back to any register, macro or
 port, on the floorplan database, where no repair buffer has been added.
@@ -792,6 +809,96 @@ both limits and reports the tie cells and the constant pins they drive
 (``5_place_ties.rpt``). In run S19, 1,902 tie cells drive 5,245 constant
 pins: 620 of them drive the 3,963 register and logic pins, 1,274 the
 SRAM pins one each, and 8 the scan outputs until the stitch.
+
+
+7.1 Spare cells
+---------------
+
+The block carries spare cells in its base layers, so that a logic fix
+found after tape-out can be made in the metal layers alone. They are
+sized for the largest change that such a fix is expected to need: a
+control correction in one unit of up to four registers and about forty
+gates, such as a further qualifier on the ring node's access handshake,
+a changed state transition of the canceller's table access or a changed
+register field. A changed constant, such as a reset value or a ring node
+field, needs no spare, because it moves a pin between tie nets of the
+two polarities. Changes to the data path's width or arithmetic would need
+hundreds of cells in one place and are not provided for. The spares are
+placed in groups, and such a change uses the four groups nearest the
+unit.
+
+Each group holds the following cells.
+
+.. table:: Contents of a spare group
+
+   ======== ===================== ====== ========== ==========================================
+   Role     Master                Count  Area (um2) Use
+   ======== ===================== ====== ========== ==========================================
+   flop     ``sg13g2_sdfrbpq_1``  1      63.50      scan flop with reset, as every register
+   mux      ``sg13g2_mux2_1``     1      18.14      select and hold terms
+   buf      ``sg13g2_buf_4``      1      14.52      strong buffer for a long or loaded net
+   xor      ``sg13g2_xor2_1``     1      14.52      compare and parity terms of the arithmetic
+   aoi      ``sg13g2_a21oi_1``    1      9.07       AND-OR term
+   oai      ``sg13g2_o21ai_1``    1      9.07       OR-AND term
+   nand     ``sg13g2_nand2_1``    2      14.52
+   nor      ``sg13g2_nor2_1``     2      14.52
+   inv      ``sg13g2_inv_1``      2      10.89
+   total                          12     168.75
+   ======== ===================== ====== ========== ==========================================
+
+The groups stand on a checkerboard lattice of 110 um pitch in x and y.
+Each lattice point is moved onto the nearest place where two rows, one
+above the other, both reach 15 um to either side, and a point whose
+diamond of 115 um (Manhattan) holds no row is dropped. Where a moved
+point leaves rows uncovered, a further group is placed half the radius
+into the gap. The 35 um between the lattice radius and the reach of
+150 um cover the width of a group (about 27 um over two rows) and the
+steps described below. The lattice is a little finer than the radius,
+because every group stands on a row's lower edge and the diamonds of the
+full radius left slivers that took about 40 further groups. The flow
+places 88 groups in this outline (1,056 cells). Every standard cell must
+have a complete group within 150 um, counted from its centre to the
+centre of the group's farthest cell, which ``make check-spares``
+measures on the final database. The check fails on a database with one
+spare taken out (``make check-spares-selftest``).
+
+The spares are inserted before global placement (``flow/spares.tcl``)
+and stay fixed from then on, so that the logic and the repair buffers
+are placed around them. Each cell takes the orientation of its row and
+steps to the right past the grid's upright Metal2 and Metal3 pieces,
+which the legalizer keeps free of cells, and past the cells of earlier
+groups. A line of cells that would then run past its row's end starts
+further left. Placed after global placement and legalized with the rest,
+groups were spread over up to 93 um and 12 cells lost their reach.
+
+Every input except the flop's clock is tied low through the shared tie
+cells under the tie rule above. The spare inputs take tie cells that
+drive no other pin, which are counted with the spares. The flop's reset
+is held asserted. Its clock pin is a sink of the core clock tree, since
+a register with a constant clock would be an unclocked pin in every
+mode, and that costs one clock pin in each group. Outputs are open, and
+no spare is on a scan chain. The logic cells are set dont_touch, so that
+repair neither resizes nor removes them. The flops are left without it,
+because the tree builder stops on a sink that it may not change, and no
+repair step touches them, since they lie on no timing path. The flop has
+six signal pins and is padded like every such cell.
+
+When a spare is used, its inputs are moved from their tie nets to the
+change's nets and its output takes the changed net. A spare flop keeps
+its core clock pin or is moved to the nearest leaf net of the sample or
+ring tree, its reset joins the reset net of the unit's own register
+nearest to it, its scan enable joins ``scan_en``, and it enters the
+nearest chain link (the previous flop's output on its scan input and its
+output on the next flop's scan input), after which the scan view is
+written again. A register that a spare flop replaces takes the spare's
+former clock net, so that neither is an unclocked pin, and the two
+exchange names, so that the register keeps its name. The input pins of
+a replaced cell are tied to existing tie nets within the tie rule, and
+its output is left open. The change is made by a scripted stage on the
+release's final database, described in "Metal-only changes on spare
+cells" (eco/). The list of
+spares with their masters, places and input nets is written from the
+final database as a hand-off view (``lkc_spares.txt``).
 
 8. Power grid and clock tree
 ============================

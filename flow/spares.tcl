@@ -2,7 +2,7 @@
 # spares.tcl  spare cell groups of lkc
 # ===========================================================================
 
-# Group contents by role (specification section 8)
+# Group contents by role (specification section 7.1)
 set spare_roles {
     flop   sg13g2_sdfrbpq_1
     mux    sg13g2_mux2_1

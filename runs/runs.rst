@@ -57,7 +57,18 @@ with clk_core at 6.999 ns, and its slack is that of its second round's
 extraction against that period; its DRC count is the markers of its
 reroutes. S27 is the release 1.3 candidate, whose sign-off run failed
 on one Metal2 jog (one DRC marker, three router markers), and S28 is the
-release run of 1.3.
+release run of 1.3. S29 and S30 are candidates of release 1.4 with
+spare cells, built by make handoff from working copies of the named
+commits in build folders that held release 1.3's synthesized netlist,
+and signed off without --record. P2 to P5 placed the spares from the
+same netlist and stopped at or were read at placement. E14 is the ECO
+trial on S29's final database, with the sign-off figures of its own
+configuration. W1 ran the finish stage again on S30's minimum-area
+database from a working copy of 33e559c with a step that moves short
+off-track wire runs onto their track, and only the routing, parasitics
+and DRC checks after it; its DRC count is the router markers of the
+routing check, the DRC check having been stopped. S31
+was the release run of d90d5d3, stopped during placement.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -132,6 +143,15 @@ replaces by buffers.
    X1    7f9d81a  ECO, 6.999 ns     +0.306   0.000    +0.061    --         0         --
    S27   7f9d81a  GDS, sign-off     +0.487   0.000    +0.092    0          1         1,125,770
    S28   b3a2302  GDS, sign-off     +0.487   0.000    +0.092    0          0         1,125,770
+   S29   0718094  GDS, sign-off     +0.438   0.000    +0.083    0          0         1,142,749
+   P2    632a3a0  placement         +0.564   0.000    --        --         --        --
+   P3    22d0e82  placement, failed --       --       --        --         --        --
+   P4    b551d85  placement, failed --       --       --        --         --        --
+   P5    4bcd000  placement, failed --       --       --        --         --        --
+   S30   cce452a  GDS, sign-off     +0.524   0.000    +0.076    0          2         1,143,812
+   E14   33e559c  ECO on S29        +0.438   0.000    +0.083    0          0         1,142,749
+   W1    33e559c  finish of S30     --       --       --        --         4         1,143,812
+   S31   d90d5d3  placement, stop   --       --       --        --         --        --
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -176,3 +196,6 @@ Each run's record is named by its title.
 * The worst paths of S28: "Worst paths, run S28", and its slack by
   stage and clock branches of the 50 worst paths: "Setup slack by stage,
   run S28" and "Clock branches of the worst paths, run S28".
+* Runs S29 to S31, P2 to P5, W1 and E14, the spare cells, the
+  candidates of release 1.4, the ECO trial and the checks of the new
+  views: "Runs S29 to S31, P2 to P5, W1 and E14: Spare Cells".

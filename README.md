@@ -45,51 +45,73 @@ with no marker.
 
 Releases 1.2 (commit df72e8b, tag v1.2, run S26), 1.1 (commit 945433f,
 tag v1.1, run S23) and 1.0.1 (commit b0679ac, tag v1.0.1, run S15) stay
-buildable from their commits. Nothing stands in signoff/pending. The
-views in views/ are those of the candidate S27, which S28 built again
-byte for byte.
+buildable from their commits.
 
+### Release 1.4, not released
+
+Release 1.4 is in work and not signed off. It adds 88 groups of spare
+cells to the base layers (specification, section 7.1), a metal-only ECO
+stage on them (`make eco-trial`, eco/), timing models that carry the
+block's OCV in their setup and hold checks (`make model-compare`) and an
+abstract whose pins carry the block's own metal and cut area by layer
+(integration notes, section 1). The views in views/ are those of its
+candidate S30 (commit cce452a, views committed in d90d5d3), not those
+of a release: the SoC takes the views of release 1.3 at tag v1.3.
+Candidate S30's sign-off run gave
+
+    SIGNOFF FAIL lkc (not signed off): 27 passed; failed: routing, drc, parasitics, record
+
+on two Metal2 shapes of the detailed router (a 0.04 um bump on
+`const_lo_325` and a 0.005 um step on `net6626`) and on two tie nets of
+spare groups whose wire graph the extraction reads as open
+(`const_lo_268`, `const_lo_9`); `record` fails only because the run had
+no `--record`. Both candidates also miss the clock latency targets of
+release 1.4 (latest register 1.512 ns at slow and 0.755 ns at fast in
+S30, against 1.50 and 0.727). The release run S31 was stopped during
+placement. These items stand in signoff/pending, and the record "Runs
+S29 to S31, P2 to P5, W1 and E14: Spare Cells" gives every figure.
 Every figure below comes from run S28 (record: "Runs G1, X1, S27 and
 S28: Setup Margin", section 5), from run S26 for release 1.2, S23 for
-release 1.1 or S15 for release 1.0.1, unless another run is named.
+release 1.1, S15 for release 1.0.1 and candidate S30 for the 1.4
+column, unless another run is named.
 
 ## Targets and results
 
 Figures that a release does not change (function, outline, pins,
 grid) are given once for the release that last changed them.
 
-| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) | Release 1.3 (S28) |
-|---|---|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 | +0.016 ns WNS, TNS 0 | +0.487 ns WNS, TNS 0 |
-| Setup endpoints within 0.25 ns of zero, slow | -- | not counted | not counted | 8 | 0 |
-| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | not measured | not measured | -0.489 against +0.016 ns; 14 of 100 | +0.367 against +0.487 ns; 87 of 100 |
-| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow | +0.060 ns at fast, +0.158 ns at typical, +0.160 ns at slow | +0.092 ns at fast, +0.210 ns at typical, +0.215 ns at slow (both modes) |
-| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 | 7 | 7 |
-| Period (bench_period_cycles) | at most 256 cycles | 256 | 256 | 256 | 256 |
-| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same | the same |
-| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
-| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing | placement of 1.1, 41,639 after routing | new placement, 40,156 placed, 42,425 after routing |
-| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 | as 1.1 | as 1.1 |
-| Standard-cell area after routing | -- | 767,992 um2 | 678,341 um2 | 633,639 um2 | 641,726 um2 |
-| Starting utilization | 52% (51 to 53%) | 52.2% | 52.1% | as 1.1 | as 1.1 |
-| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,857.12 x 1,160.46 um (2.155 mm2, 8.620 mm2 for four copies) | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.1 | as 1.1 |
-| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast | 1.522 ns slow, 0.727 ns fast | 1.414 ns slow, 0.686 ns fast |
-| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.271 ns, 0.146 ns | 0.382 ns, 0.211 ns | 0.473 ns, 0.261 ns | 0.362 ns, 0.209 ns |
-| SRAM clock lead at slow | at least 0.36 ns | 0.386 to 0.447 ns | 0.385 to 0.467 ns | 0.515 to 0.603 ns | 0.556 to 0.588 ns |
-| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 1,219 cells, 48,573 um2 | 1,406 cells, 54,474 um2 | 664 cells, 13,222 um2 | 664 cells, 13,229 um2 |
-| Hold buffers | -- | 698, 11,398 um2 | 752, 12,280 um2 | 543, 8,867 um2 | 586, 9,576 um2 |
-| Power of the workload at typical, clock network and total | -- | 18.20 mW of 38.59 mW (run S24, which builds 1.0.1 again with S15's figures) | 17.75 mW of 35.98 mW | 6.27 mW of 24.35 mW | 6.17 mW of 24.32 mW |
-| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) | 0.53% VDD (6.31 mV), 0.54% VSS (6.48 mV), the same feed (estimate) | 0.53% VDD (6.36 mV), 0.58% VSS (6.94 mV), the same feed (estimate) |
-| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets | 0 of 120 trunk nets | 0 of 120 trunk nets |
-| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,602 Metal5 shapes on or beside 538 tracks | 0 of 18,297 Metal5 shapes on or beside 538 tracks | 0 of 18,358 Metal5 shapes on or beside 538 tracks |
-| Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells | all 4,540 cells | all 4,540 cells |
-| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 | 0.489 | 0.495 |
-| Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps | 108.4 ps | 95.2 ps |
-| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
-| Router check | clean | clean | clean | clean | clean |
-| LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) |
-| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 | passes; the scan view equals the chains in the netlist |
-| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) |
+| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) | Release 1.3 (S28) | Candidate 1.4 (S30, not released) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 | +0.016 ns WNS, TNS 0 | +0.487 ns WNS, TNS 0 | +0.524 ns WNS, TNS 0 |
+| Setup endpoints within 0.25 ns of zero, slow | -- | not counted | not counted | 8 | 0 | not counted |
+| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | not measured | not measured | -0.489 against +0.016 ns; 14 of 100 | +0.367 against +0.487 ns; 87 of 100 | not measured |
+| Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow | +0.060 ns at fast, +0.158 ns at typical, +0.160 ns at slow | +0.092 ns at fast, +0.210 ns at typical, +0.215 ns at slow (both modes) | +0.076 ns at fast, +0.173 ns at typical, +0.198 ns at slow (both modes) |
+| Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
+| Period (bench_period_cycles) | at most 256 cycles | 256 | 256 | 256 | 256 | 256 |
+| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same | the same | the same: S30's sign-off run passes the bench on the RTL, the synthesized and the final netlist |
+| Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
+| Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing | placement of 1.1, 41,639 after routing | new placement, 40,156 placed, 42,425 after routing | 41,585 placed, 43,840 after routing, of which 1,056 spare cells and 350 tie cells of spares |
+| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 | as 1.1 | as 1.1 | as 1.1 |
+| Standard-cell area after routing | -- | 767,992 um2 | 678,341 um2 | 633,639 um2 | 641,726 um2 | 659,768 um2, of which 17,389 um2 spares |
+| Starting utilization | 52% (51 to 53%) | 52.2% | 52.1% | as 1.1 | as 1.1 | as 1.1 (52.9% with the tie cells of spares, spares apart) |
+| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,857.12 x 1,160.46 um (2.155 mm2, 8.620 mm2 for four copies) | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.1 | as 1.1 | as 1.1 |
+| Core clock insertion delay, slow and fast | at most 2.7 ns | 1.611 ns slow, 0.768 ns fast | 2.015 ns slow, 0.966 ns fast | 1.522 ns slow, 0.727 ns fast | 1.414 ns slow, 0.686 ns fast | 1.512 ns slow, 0.755 ns fast (1.50 and 0.727 aimed at, missed) |
+| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.271 ns, 0.146 ns | 0.382 ns, 0.211 ns | 0.473 ns, 0.261 ns | 0.362 ns, 0.209 ns | 0.448 ns, 0.268 ns |
+| SRAM clock lead at slow | at least 0.36 ns | 0.386 to 0.447 ns | 0.385 to 0.467 ns | 0.515 to 0.603 ns | 0.556 to 0.588 ns | 0.566 to 0.604 ns |
+| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 1,219 cells, 48,573 um2 | 1,406 cells, 54,474 um2 | 664 cells, 13,222 um2 | 664 cells, 13,229 um2 | 676 cells, 13,857 um2 |
+| Hold buffers | -- | 698, 11,398 um2 | 752, 12,280 um2 | 543, 8,867 um2 | 586, 9,576 um2 | 615, 10,050 um2 |
+| Power of the workload at typical, clock network and total | -- | 18.20 mW of 38.59 mW (run S24, which builds 1.0.1 again with S15's figures) | 17.75 mW of 35.98 mW | 6.27 mW of 24.35 mW | 6.17 mW of 24.32 mW | 6.65 mW of 25.31 mW (6.6 mW aimed at, missed) |
+| Static IR drop, VDD and VSS | at most 3% (36 mV), of which 1.5% is the block's share | 0.84% VDD, 0.72% VSS, one TopMetal2 strap per rail at the north edge (estimate) | 0.79% VDD (9.53 mV), 0.84% VSS (10.13 mV), the same feed on the new grid (estimate) | 0.53% VDD (6.31 mV), 0.54% VSS (6.48 mV), the same feed (estimate) | 0.53% VDD (6.36 mV), 0.58% VSS (6.94 mV), the same feed (estimate) | 0.57% (6.81 mV) on the worse rail, the same feed (estimate) |
+| Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 326 trunk nets | 0 of 384 trunk nets | 0 of 120 trunk nets | 0 of 120 trunk nets | 0 of 121 trunk nets |
+| Reserved Metal5 tracks | no shape | 0 of 22,656 Metal5 shapes on or beside 554 tracks | 0 of 19,602 Metal5 shapes on or beside 538 tracks | 0 of 18,297 Metal5 shapes on or beside 538 tracks | 0 of 18,358 Metal5 shapes on or beside 538 tracks | 0 of 18,746 Metal5 shapes on or beside 538 tracks |
+| Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells | all 4,540 cells | all 4,540 cells | all 4,628 cells |
+| Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 | 0.489 | 0.495 | 0.509 |
+| Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps | 108.4 ps | 95.2 ps | 136.5 ps |
+| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | fails: 2 M2.b markers (router shapes on const_lo_325 and net6626) |
+| Router check | clean | clean | clean | clean | clean | fails: 5 Metal2 spacing markers on the same two shapes |
+| LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) |
+| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 | passes; the scan view equals the chains in the netlist | the scan view equals the chains in the netlist (read-back); shift simulation not run |
+| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) | not run (RTL unchanged) |
 
 ## Closed
 
@@ -134,8 +156,32 @@ grid) are given once for the release that last changed them.
   S28 reaches +0.487 ns at slow with no endpoint within 0.25 ns, and
   the latest core register 1.414 ns at slow, under the 1.5 ns that
   release 1.2 aimed at.
-- Hand-off views (`make handoff`) of release 1.3 in views/, read back
-  by `make handoff-readback`.
+- Hand-off views (`make handoff`) of release 1.3 at tag v1.3, read
+  back by `make handoff-readback`. views/ at later commits holds the
+  views of candidate S30 of release 1.4, which read back as well.
+- Spare cells (specification, section 7.1): 88 groups of twelve cells
+  (scan flop with reset, mux, strong buffer, xor, AND-OR and OR-AND, two
+  each of nand2, nor2 and inverter) fixed from before global placement,
+  inputs on shared tie cells, a list of them as a view
+  (`lkc_spares.txt`), counted apart in `make instance-count`, and
+  `make check-spares` (complete groups, ties, open outputs, reach),
+  which found every cell of S30 within 139.0 um of a complete group and
+  fails on a group with one cell taken out (`make
+  check-spares-selftest`).
+- Metal-only ECO stage on the spares (`make eco-trial`, eco/README.rst):
+  trial E14 on candidate S29 moved six gates and one flop onto spares in
+  the FFT, on the `code_word` to `re_saved` paths and in the ring node
+  with no cell added, removed, resized or moved and no wire changed
+  outside the list (sign-off run of the trial: `frozen` 13 of 13 items,
+  every check but `record` passing).
+- Timing models with the block's OCV in their checks and a comparison
+  against the flat block (`make model-compare`, in `make signoff`):
+  every signal port within +10/-50 ps in both modes on S28's and on
+  S30's databases, failing on the nominal models (`make
+  model-compare-selftest`).
+- The decoder walks of the clock route, the clock tree check and the
+  minimum-area stage share flow/wire_query.tcl and flow/route_wires.tcl,
+  with the same output on S28's database.
 - IR drop at a stated feed on the new grid: one TopMetal2 strap per rail
   at the north edge, the worst of three positions for both rails (run
   F2), held to the block's share of 1.5% by a goal.
@@ -143,8 +189,36 @@ grid) are given once for the release that last changed them.
 
 ## Open
 
-Nothing stands in signoff/pending. The known limits, each with its
-figure:
+signoff/pending lists what candidate S30's sign-off run and the
+project's checks left open for release 1.4:
+
+- Routing and DRC: two Metal2 shapes of the detailed router that its own
+  check passes (a 0.04 um bump on `const_lo_325`, a 0.005 um step on
+  `net6626`) fail the sign-off routing check (5 markers) and M2.b. Run
+  W1 moved every short off-track run of the block (92) back onto its
+  track in the finish stage: the two shapes closed and four new spacing
+  markers came up on moved runs, so that step was not kept (record,
+  section 5).
+- Parasitics: the wire graphs of two tie nets of spare groups
+  (`const_lo_268`, `const_lo_9`) hold a path that crosses another of the
+  net without a junction, and the extraction reads them as open. No fix
+  was tried.
+- Clock latency and clock power: the latest register at 1.512 ns at slow
+  and 0.755 ns at fast, and 6.65 mW of clock power, against 1.50 ns,
+  0.727 ns and 6.6 mW aimed at for release 1.4, in two attempts (S29,
+  S30). The spare flops add 88 sinks to the core tree, and the branch to
+  the latest register arrives 0.06 ns later from level 4 on. The tree
+  builder is held as release 1.3 has it.
+- The abstract's partial metal and cut areas are not read by the
+  installed OpenROAD's `check_antennas` (`make lef-antenna-harness`
+  fails: the ratio at `scan_in[7]` is 170.92 with and without them), so
+  an SoC checked with that tool needs a margin or a diode at each input.
+- The ECO trial ran on candidate S29, not on a release, and its change
+  list names S29's groups. The minimum-area stage of the ECO patches
+  every piece again on a patched database (39,633 duplicate rectangles
+  of the same geometry).
+
+The known limits of release 1.3, each with its figure:
 
 - The multiplier proof covers the unit alone, and its reference maps
   each product to a shift-and-add sum of the project's own (record
@@ -191,13 +265,14 @@ figure:
   via pads (39,206 pieces on Metal2 to Metal4 in run S28), and why
   it passes over them was not found. The patch stage mends all of them,
   with a reroute of the nets round a piece that has no room (one in run S28).
-- Timing models carry no OCV derates, and the block's share of OCV on
-  the boundary paths (about 0.1 ns at slow) is not in their setup and
-  hold checks; they cannot carry the growth of the clock latency with
-  the transition at `clk_core` (integration notes, sections Views and
-  Clocks and timing).
-- The abstract's antenna figures give the gate and diffusion area on each
-  port net, but not the metal area of the block's own wires on it.
+- Timing models of release 1.3 carry no OCV derates, and the block's
+  share of OCV on the boundary paths (about 0.1 ns at slow) is not in
+  their setup and hold checks (release 1.4 adds it). No model carries
+  the growth of the clock latency with the transition at `clk_core`
+  (integration notes, sections Views and Clocks and timing).
+- The abstract of release 1.3 gives the gate and diffusion area on each
+  port net, but not the metal area of the block's own wires on it
+  (release 1.4 adds it).
 
 ## Releases
 
@@ -237,11 +312,14 @@ hand-off views, runs the whole `signoff run signoff/lkc.toml`, extracts
 the worst paths from its timing reports (`make worst-paths`, named by
 `RUN_NAME`), and then runs each of the project's own checks on the final
 database (floorplan, reserved tracks, clock tree, scan chains, scan shift
-on the final netlist, four-state reset), the exit report (`make
+on the final netlist, four-state reset, spares), the exit report (`make
 exit-report`), the view read-back (`make handoff-readback`) and the
 self-tests of the scan view, the tie check and the route repair stage's
 fault finder (`make scan-view-selftest`, `make ties-selftest`, `make
-route-faults-selftest`), the multiplier proof and its self-test, and the
+route-faults-selftest`), the spare check's self-test (`make
+check-spares-selftest`), the comparison of the timing models with the
+flat block and its self-test (`make model-compare`, `make
+model-compare-selftest`), the multiplier proof and its self-test, and the
 clock tree report (`make clock-tree-report`). It takes about 70 minutes on 8 threads. `SIGNOFF_FLAGS=--record` records the run's figures in
 runs/signoff.csv, and `make exit-report-selftest` shows each part of the
 exit report failing on a bad copy of the database. Thread counts are
@@ -261,5 +339,6 @@ runs repeat exactly at a fixed count.
 | flow/ | synthesis settings, the Tcl stages of the flow and the hand-off views |
 | scripts/ | generators and the project's own checks |
 | signoff/ | sign-off configuration, locked limits, open items (pending) |
-| views/ | hand-off views written by `make handoff` (LEF, Liberty, SDC, scan DEF, pin order) |
+| views/ | hand-off views written by `make handoff` (LEF, Liberty, SDC, scan DEF, pin order, spare list) |
+| eco/ | change lists of metal-only ECOs on the spares and their format |
 | runs/ | table and records of implementation runs, layout picture, recorded figures |
