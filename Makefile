@@ -201,18 +201,19 @@ ties-selftest: $(LKC_BUILD)/5_place.odb
 	grep '^Error' $(TIES_WORK)/moved.log | grep -F -- "tie cell $$tie," || { echo "FAIL  moved tie cell $$tie not named"; exit 1; }
 	@echo "tie check fails on a tie cell out of reach and names it"
 
-# The fault finder of the route repair stage must find both kinds of fault
-# on a net drawn with them
+# The fault finder of the route repair stage must find the three kinds of
+# wire fault on a net drawn with them, and a net that the extraction reads
+# as open on a net drawn to one of its two loads
 FAULTS_WORK = $(LKC_BUILD)/route_faults_selftest
 
 route-faults-selftest: $(LKC_BUILD)/8_antenna.odb
 	@mkdir -p $(FAULTS_WORK)
 	@IN_DB=$< OUT_DB=$(FAULTS_WORK)/added.odb $(OPENROAD) tests/cases/route_faults_added.tcl \
 	    > $(FAULTS_WORK)/added.log 2>&1 || { echo "FAIL  fault finder did not run, see $(FAULTS_WORK)/added.log"; exit 1; }
-	@for kind in turn_back zero_extension; do \
+	@for kind in turn_back zero_extension narrow_gap open_extraction; do \
 	    grep -q "^found $$kind " $(FAULTS_WORK)/added.log || { echo "FAIL  fault finder missed a drawn $$kind"; exit 1; }; \
 	done
-	@echo "fault finder finds a drawn turn back and a drawn zero extension"
+	@echo "fault finder finds a drawn turn back, zero extension and narrow gap, and a net drawn to one of its two loads"
 
 instance-count: $(COUNT_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/count_instances.tcl

@@ -1,5 +1,7 @@
 # ===========================================================================
-# route_repair.tcl  reroute of nets with router wire faults
+# route_repair.tcl  reroute of nets with router wire faults, narrow gaps
+#                   between their own shapes, or wires that the extraction
+#                   reads as open
 # ===========================================================================
 
 source flow/common.tcl
@@ -28,7 +30,14 @@ proc write_faults {file_name faults} {
 # Faults as routed
 # ---------------------------------------------------------------------------
 
-set found [router_fault_nets]
+# The extraction that the stage before wrote from the same wires is read
+# for the nets it found open
+set input_spef [file rootname $::env(IN_DB)]_slow.spef
+if {![file exists $input_spef]} {
+    error "no extraction of the input database: $input_spef"
+}
+read_spef -corner slow $input_spef
+set found [concat [router_fault_nets] [narrow_gap_nets] [open_extraction_nets]]
 write_faults $report_dir/${stage}_found.rpt $found
 puts "router wire faults found: [llength $found]"
 foreach fault $found {
@@ -45,6 +54,38 @@ foreach fault $found {
 if {[llength $found]} {
     split_turns_before_extensions
 
+    # A net that the extraction read as open comes back with the same
+    # crossing when it is simply routed again (const_lo_9 of candidate S30),
+    # so the longest arm of each of its crossings is blocked on its layer
+    # for this route, beyond the spacing from the crossing and from the
+    # arm's end, and the router must take that stretch another way.
+    set blocked {}
+    foreach fault $found {
+        lassign $fault name - kind
+        if {$kind ne "open_extraction"} continue
+        foreach crossing [net_crossings [$block findNet $name]] {
+            lassign $crossing layer_name x y arms
+            set layer  [[ord::get_db_tech] findLayer $layer_name]
+            set half   [expr {[$layer getWidth] / 2}]
+            set keep   [expr {[$layer getWidth] + [$layer getSpacing]}]
+            set length [tcl::mathfunc::max {*}$arms]
+            set arm    [lsearch -exact $arms $length]
+            if {$length < 3 * $keep} {
+                puts "crossing of $name at $x $y: no arm long enough to block"
+                continue
+            }
+            lassign [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] x0 y0 x1 y1
+            switch -- $arm {
+                0 { set x0 [expr {$x + $keep}]; set x1 [expr {$x + $length - $keep}] }
+                1 { set x0 [expr {$x - $length + $keep}]; set x1 [expr {$x - $keep}] }
+                2 { set y0 [expr {$y + $keep}]; set y1 [expr {$y + $length - $keep}] }
+                3 { set y0 [expr {$y - $length + $keep}]; set y1 [expr {$y - $keep}] }
+            }
+            lappend blocked [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+            puts "crossing of $name at $x $y on $layer_name: arm [lindex {east west north south} $arm] blocked from $x0 $y0 to $x1 $y1"
+        }
+    }
+
     set names [lsort -unique [lmap fault $found {lindex $fault 0}]]
     foreach name $names {
         set net [$block findNet $name]
@@ -57,6 +98,9 @@ if {[llength $found]} {
 
     route_with_trunks_fixed $report_dir/8_route_drc.rpt
     check_clock_trunks
+    foreach obstruction $blocked {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -67,17 +111,20 @@ set left [router_fault_nets]
 if {[close_grid_jogs $left]} {
     set left [router_fault_nets]
 }
-write_faults $report_dir/${stage}_left.rpt $left
-set channel [open [file rootname $::env(OUT_DB)]_faults.txt w]
-puts $channel "[llength $found] [llength $left]"
-close $channel
-puts "router wire faults left: [llength $left]"
+set left [concat $left [narrow_gap_nets]]
 
 set antenna_nets [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
 
 write_db $::env(OUT_DB)
 set spef_file [file rootname $::env(OUT_DB)].spef
 extract_corner_parasitics $spef_file
+
+set left [concat $left [open_extraction_nets]]
+write_faults $report_dir/${stage}_left.rpt $left
+set channel [open [file rootname $::env(OUT_DB)]_faults.txt w]
+puts $channel "[llength $found] [llength $left]"
+close $channel
+puts "router wire faults left: [llength $left]"
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_setup.rpt
 report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -sort_by_slack \
