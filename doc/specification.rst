@@ -1083,6 +1083,37 @@ twice the layer's spacing and a width of the jog. The shapes then keep
 inside the outline that the wire had, and the jog is gone. A longer jog
 is left to the sign-off run as before.
 
+Candidate S30 showed two more kinds. Twice the router ran a Metal2 wire
+a few nanometres off its track beside a via of the same net on the
+track: a 0.04 um bump on ``const_lo_325`` and a 0.005 um step before a
+turn on ``net6626``. The outline of wire and via enclosure then has a
+pocket 0.175 um across, under the Metal2 spacing of 0.21 um, and the
+sign-off routing and DRC runs flagged both (M2.b). The same database
+holds 182 other off-track runs beside a via that leave no such pocket,
+so the repair stage looks for the pocket itself: on Metal2 to Metal5, a
+space between two facing edges of one net's shapes (wires and via
+enclosures together) narrower than the layer's spacing
+(``narrow_gap_nets`` in ``flow/route_faults.tcl``). On S30's final
+database it found those two nets and no other, in 16 s.
+
+The extraction also read two tie nets of spare groups as open
+(``const_lo_268`` and ``const_lo_9``): some of their loads got no
+parasitics. Each has a point where two straight Metal2 lines of the net
+cross, each running on past the other, at the via to a spare gate's
+input; the extraction joins collinear segments into lines and then finds
+no end at the crossing. Nine nets of S30 have such a crossing and the
+extraction reads seven of them whole, so the crossing alone does not
+decide it. The repair stage reads the extraction of its input database,
+takes the nets whose drivers the timer lists as partly annotated
+(``open_extraction_nets``), and routes them again. A plain reroute of
+``const_lo_9`` gave the same crossing, so for such a net the longest arm
+of each crossing is blocked on its layer for that route (from a width
+and a spacing past the crossing to as far short of the arm's end), and
+the router takes that stretch another way; the blocks are removed after
+the route. On S30's routed database the first round closed both pockets
+and the second, with the arms blocked, both open nets, and no fault was
+left.
+
 Clock trunks, from the root to the last buffer stage, run on Metal4 and
 Metal5 only. Trunk nets are the clock nets whose loads are all tree
 buffers, inverters or clock gates. They are detail-routed first and alone,

@@ -186,12 +186,17 @@ proc model_ocv::correct {file nominal_inputs derated_inputs budget_outputs derat
     close $channel
 
     set result {}
+    set pending {}
     set pin ""
     set checks 0
     set splits 0
     set replaced 0
     for {set index 0} {$index < [llength $lines]} {incr index} {
         set line [lindex $lines $index]
+        if {[llength $pending] && ![regexp {^\s*timing\(\) \{$} $line]} {
+            lappend result {*}[sorted_groups $pending]
+            set pending {}
+        }
         if {[regexp {^(\s*comment\s+:) "";$} $line -> head]} {
             lappend result "$head \"block OCV in every check and clock-to-output arc, by flow/model_ocv.tcl\";"
             continue
@@ -243,7 +248,7 @@ proc model_ocv::correct {file nominal_inputs derated_inputs budget_outputs derat
                         incr replaced
                     }
                 }
-                lappend result {*}[map_tables $group [list model_ocv::set_constraints [dict get $derated_inputs $pin $clock $side]]]
+                lappend pending [map_tables $group [list model_ocv::set_constraints [dict get $derated_inputs $pin $clock $side]]]
                 incr checks
             }
             rising_edge {
@@ -265,11 +270,11 @@ proc model_ocv::correct {file nominal_inputs derated_inputs budget_outputs derat
                     }
                 }
                 set anchor [expr {[dict get $budget_outputs $pin load] * 1e12 + $pin_capacitance}]
-                lappend result {*}[map_tables $group [list model_ocv::anchor_delays $anchor [dict get $budget max] {rise 1.0 fall 1.0}]]
+                lappend pending [map_tables $group [list model_ocv::anchor_delays $anchor [dict get $budget max] {rise 1.0 fall 1.0}]]
                 incr splits
             }
             max_clock_tree_path - min_clock_tree_path {
-                lappend result {*}$group
+                lappend pending $group
             }
             default {
                 error "$file: timing type $type of $pin is not handled"
@@ -277,10 +282,37 @@ proc model_ocv::correct {file nominal_inputs derated_inputs budget_outputs derat
         }
     }
 
+    if {[llength $pending]} {
+        lappend result {*}[sorted_groups $pending]
+    }
+
     set channel [open $file w]
     puts $channel [join $result \n]
     close $channel
     puts "$checks check arcs derated, $splits clock-to-output arcs anchored, $replaced path delay values replaced"
+}
+
+# The timing groups of one pin in a fixed order, by related pin, timing
+# type and text. The model writer lists the groups of an input that is
+# checked against several clocks in an order that changes from session to
+# session (rst_core_n against clk_core, clk_smp and clk_ring came out in
+# two orders from the same database, runs S30 and S32), and the order of
+# the groups carries no meaning in Liberty.
+proc model_ocv::sorted_groups {groups} {
+    set keyed {}
+    foreach group $groups {
+        set text [join $group \n]
+        set clock ""
+        set type ""
+        regexp {related_pin : "([^"]+)";} $text -> clock
+        regexp {timing_type : (\w+);} $text -> type
+        lappend keyed [list $clock $type $text $group]
+    }
+    set result {}
+    foreach item [lsort -index 0 [lsort -index 1 [lsort -index 2 $keyed]]] {
+        lappend result {*}[lindex $item 3]
+    }
+    return $result
 }
 
 # How the nominal margin of a pin was found, recorded by input_margins
