@@ -19,8 +19,9 @@ and M3 were written. The area recovery of release 1.1 (Booth recoding,
 shared tie cells, gated twiddle registers and the smaller outline) was
 reviewed the same way, which gave the cases A1 to A6, and its first
 runs gave the cases A7 to A10. The clock tree trials of release 1.2 gave
-the cases A11 to A13, and the setup margin work of release 1.3 the cases
-A14 to A17. The table keeps every case that held,
+the cases A11 to A13, the setup margin work of release 1.3 the cases
+A14 to A17, and the spares, models and release runs of release 1.4 the
+cases A18 to A26. The table keeps every case that held,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
 A cover marked "not run yet" names a check that exists in the plan but has
@@ -462,19 +463,27 @@ not been run on the design at the commit that the README names.
      - Candidate S30: a 0.04 um Metal2 bump on ``const_lo_325`` and a
        0.005 um step on ``net6626``, which the router's check passes,
        fail the sign-off routing check (5 markers) and M2.b.
-     - Open. Run W1 moved every short off-track run back onto its
-       track in the finish stage, which closed the two shapes and made
-       four new markers, and was not kept.
-     - The routing and DRC checks of the sign-off run; listed in
-       signoff/pending.
+     - Run W1 moved every short off-track run back onto its track in
+       the finish stage, which closed the two shapes and made four new
+       markers, and was not kept. The route repair stage now finds a
+       space narrower than the layer's spacing between one net's own
+       shapes and routes the net again (specification, section 8); on
+       S30's final database it found these two nets and no other.
+     - The routing and DRC checks of the release runs S32 and S33 (0
+       markers); the fault finder's self-test draws a narrow gap (make
+       route-faults-selftest).
    * - A20
      - high
      - Candidate S30: on the tie nets ``const_lo_268`` and ``const_lo_9``
        of spare groups a path crosses another of the net without a
        junction, and the extraction reads each net as two parts.
-     - Open.
-     - The parasitics check of the sign-off run; listed in
-       signoff/pending.
+     - The route repair stage reads the extraction of its input, routes
+       the nets whose drivers the timer lists as partly annotated again,
+       and blocks the longest arm of each of their crossings for that
+       route, since a plain reroute gave the same crossing.
+     - The parasitics check of the release runs S32 and S33 (every
+       loaded net extracted whole); the fault finder's self-test draws a
+       net to one of its two loads (make route-faults-selftest).
    * - A21
      - medium
      - The first model comparison timed the flat block with the block's
@@ -512,3 +521,24 @@ not been run on the design at the commit that the README names.
        and counted in the density.
      - make final-floorplan and the placement check of make check (0.529
        on S30).
+   * - A25
+     - medium
+     - Run S32: the sign-off check of rebuilt views found four timing
+       models different from the committed ones of S30, with the same
+       placement: the model writer listed the checks of ``rst_core_n``
+       against its three clocks in another order.
+     - The model correction writes the timing groups of each pin sorted
+       by related pin, timing type and text.
+     - The rebuilt check of the release run S33, whose models were
+       written in a session of their own from a clean checkout.
+   * - A26
+     - medium
+     - The spare flops as sinks of the core tree made the latest
+       register later than in release 1.3 (1.512 against 1.414 ns at
+       slow, 0.755 against 0.686 ns at fast), beyond the 1.50 and
+       0.727 ns that release 1.4 aimed at.
+     - Open after three attempts (S29, S30, K20 with the spare flops at
+       level 1 of the tree), with the tree builder held; the whole tree
+       is later from level 4 on.
+     - make clock-tree-report on every release run; listed in
+       signoff/pending and the README.

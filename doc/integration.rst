@@ -9,28 +9,27 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Every figure in these notes comes from run S28, the release run of
-release 1.3, built and signed off by one ``make -k signoff`` from a
-clean checkout of commit b3a2302 (tag v1.3) in an empty build folder,
-unless another run is named. Release 1.3 is the release that the SoC
-takes, with the views in ``views/`` at commit b3a2302. It keeps the RTL,
-the synthesized netlist, the outline, the pins and the power grid of
-release 1.1 and the clock tree builder of release 1.2, and places,
-repairs and routes the block again with wire estimates fitted to
-extraction, setup margins and a timing ECO (section 8 of the
-Gangtok-LKC Block Specification).
+Every figure in these notes comes from run S33, the release run of
+release 1.4, built and signed off by one ``make -k signoff`` from a
+clean checkout of commit f8298a4 (tag v1.4) in an empty build folder,
+unless another run is named. Release 1.4 is the release that the SoC
+takes, with the views in ``views/`` at commit f8298a4. It keeps the RTL,
+the synthesized netlist, the outline, the pins, the power grid, the
+clock tree builder and the wire estimates of release 1.3, and adds 88
+groups of spare cells to the base layers, placed before the logic, so
+that placement, the trees and the repair cells are new (section 7.1 of
+the Gangtok-LKC Block Specification). Its timing models carry the
+block's OCV in their checks and its abstract the block's own antenna
+metal (below).
 
-Release 1.4 is in work and not signed off. Its candidate S30 failed its
-sign-off run, and ``views/`` at later commits holds that candidate's
-views, which are not a release. The descriptions of the timing models'
-OCV and of the antenna areas below, section 9 and section 10 describe
-release 1.4 as its candidate S30 has it, and the SoC must not use them
-with the views of release 1.3. Section 11 gives what the SoC had to
-change from release 1.2, section 12 what release 1.2 changed from
-release 1.1, and section 13 what release 1.1 changed from release
-1.0.1. The views of release 1.2 are those of df72e8b (tag v1.2), those
-of release 1.1 of 945433f (tag v1.1), and those of release 1.0.1 of
-b0679ac (tag v1.0.1).
+Section 9 gives what the SoC must change from release 1.3, and section
+10 the spares and the metal-only change flow. Section 11 gives what
+release 1.3 changed from release 1.2, section 12 what release 1.2
+changed from release 1.1, and section 13 what release 1.1 changed from
+release 1.0.1. The views of release 1.3 are those of b3a2302 (tag
+v1.3), those of release 1.2 of df72e8b (tag v1.2), those of release 1.1
+of 945433f (tag v1.1), and those of release 1.0.1 of b0679ac (tag
+v1.0.1).
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
@@ -79,12 +78,11 @@ The models carry the clock tree in their arcs (``min_clock_tree_path`` and
 section 3. They are written without driving cells on the inputs, so the
 SoC's own drivers time into the model's pin capacitance.
 
-The models of release 1.3 are nominal at their corner. The SoC applies
-its own OCV derates to their arcs as to any cell arc and takes the setup
+The models of release 1.3 were nominal at their corner: the SoC applied
+its own OCV derates to their arcs as to any cell arc and took the setup
 and hold checks as written, so the block's share of OCV on the boundary
-paths (about 0.11 ns at slow and 0.05 ns at fast) is not in their checks.
-The block's port budgets were closed with OCV, so an SoC that meets the
-budgets keeps that margin.
+paths (about 0.11 ns at slow and 0.05 ns at fast) was not in their
+checks.
 
 The models of release 1.4 carry the block's own OCV of 5%, as the block
 is signed off with it. ``write_timing_model`` sets every derate aside while it times
@@ -118,7 +116,11 @@ model in a top level that follows this rule with the hand-off
 constraints, and once through the flat block with its extraction and
 OCV. The model may be at most 10 ps optimistic and at most 50 ps
 pessimistic at every port. The comparison fails on the nominal models
-of release 1.3's kind (``make model-compare-selftest``).
+of release 1.3's kind (``make model-compare-selftest``). In S33 every
+port was within the band. The model writer lists the checks of an input
+against several clocks in an order of its own, which changed from one
+session to the next, so the corrected models list each pin's timing
+groups sorted by related pin and timing type.
 
 Each signal pin of the abstract carries the antenna figures of its net
 inside the block. Release 1.3 gives ``ANTENNAGATEAREA``
@@ -433,8 +435,8 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes planned for release 1.4
-==================================
+9. Changes from release 1.3
+===========================
 
 Release 1.4 keeps the function, the synthesized netlist, the outline,
 the pins, the power grid, the clock tree builder and the wire estimates
@@ -442,16 +444,15 @@ of release 1.3, and adds 88 groups of spare cells to the base layers
 (section 7.1 of the Gangtok-LKC Block Specification, and section 10
 below). The spares are placed before the logic, so placement, the trees
 and the repair cells differ from release 1.3. The table below compares
-the release run of release 1.3 with candidate S30 of release 1.4 in what
-the SoC will have to change. The figures will change with the release
-run of 1.4. Each
-latency runs from ``min_clock_tree_path`` to ``max_clock_tree_path`` of
+the release runs of the two releases in what the SoC must change. Run
+S33 has the placement of the release 1.4 candidate S30, and its models
+and abstract hold S30's figures. Each latency runs from ``min_clock_tree_path`` to ``max_clock_tree_path`` of
 the rising edge in ``lkc_slow.lib`` and ``lkc_fast.lib``.
 
 .. table:: Changes for the SoC, release 1.3 to release 1.4
 
    ================================ ============================ ============================
-   Item                             Release 1.3 (run S28)        Candidate S30 of release 1.4
+   Item                             Release 1.3 (run S28)        Release 1.4 (run S33)
    ================================ ============================ ============================
    clk_core latency, slow           0.640 to 1.414 ns            0.640 to 1.512 ns
    clk_core latency, fast           0.296 to 0.686 ns            0.297 to 0.755 ns
@@ -462,6 +463,8 @@ the rising edge in ``lkc_slow.lib`` and ``lkc_fast.lib``.
    clk_core pin, slow / fast        0.0178 / 0.0198 pF           0.0178 / 0.0198 pF
    clk_smp pin, slow / fast         0.0181 / 0.0201 pF           0.0181 / 0.0201 pF
    clk_ring pin, slow / fast        0.0200 / 0.0216 pF           0.0203 / 0.0218 pF
+   power of the workload, typical   24.32 mW                     25.31 mW
+   static IR drop, VDD / VSS        0.53% / 0.58%                0.54% / 0.57%
    ================================ ============================ ============================
 
 The SoC's balance of the core clock must take up a latest register
@@ -488,7 +491,7 @@ order of flops, and ``lkc_spares.txt`` is new.
 .. table:: Gate and diffusion areas changed in lkc.lef (um2)
 
    =============== =============== =========== ===========
-   Pin             Figure          Release 1.3 S30
+   Pin             Figure          Release 1.3 Release 1.4
    =============== =============== =========== ===========
    ring_in_data[0] ANTENNAGATEAREA 0.1092      0.1807
    rst_core_n      ANTENNAGATEAREA 0.3146      0.7254
@@ -516,7 +519,8 @@ Release 1.4 places 88 groups of twelve spare cells in the block's base
 layers, so that a logic fix of up to four registers and about forty
 gates in one unit can be made in Metal1 to Metal5 and their vias alone
 (section 7.1 of the Gangtok-LKC Block Specification). Every standard
-cell has a complete group within 150 um. The spare inputs are tied low,
+cell has a complete group within 150 um (139.0 um at most in S33). The
+spare inputs are tied low,
 their outputs are open, the spare flops are sinks of the core clock
 tree with their reset held, and no spare is on a scan chain.
 ``lkc_spares.txt`` lists every spare with its master, place, orientation
@@ -532,26 +536,42 @@ A changed block goes through the whole sign-off run with a ``[frozen]``
 table that keeps its base layers, pins, pin order and outline against
 the release.
 
-The stage was shown on candidate S29 of release 1.4, which is not a
-release, in trial E14. It moved six gates and one register onto spares:
-two gates in the FFT beside the west delay SRAMs, two on the paths from
-``code_word`` to ``re_saved`` and two in the ring node, and a ring node
-register. The trial's figures are given below.
+The stage was shown on the release's own final database (run S33) in
+trial E15, which is not a release. It moved six gates and one register
+onto spares: two gates in the FFT beside the west delay SRAMs
+(``_43593_``, ``_47761_``), two on the paths from ``code_word`` to
+``re_saved`` (``_70094_``, ``_70089_``) and two in the ring node
+(``_77969_``, ``_77246_``), and the ring node register
+``u_ring_node.operation[2]``, whose spare flop takes its clock, reset,
+scan and data pins and its name. The change list is
+``eco/trial_spares.eco``, written from S33's database by
+``scripts/pick_spare_changes.tcl``. The trial's figures are given below
+(record "Runs S32, S33, K20 and E15: Release 1.4", section 6); trial E14
+showed the stage before on candidate S29.
 
-.. table:: ECO trial E14 on candidate S29
+.. table:: ECO trial E15 on release 1.4 (run S33)
 
-   ============================================ ================
+   ============================================ ===================================
    Figure                                       Value
-   ============================================ ================
-   cells added, removed, resized, moved         0, 0, 0, 0
-   nets rerouted                                32
-   nets whose wires moved outside the list      0
-   setup slack at slow, before and after (ns)   +0.438, +0.438
-   hold slack at fast, before and after (ns)    +0.083, +0.083
-   power of the workload, before and after (mW) 25.128, 25.128
-   run time of the stage                        15.6 min
-   sign-off run                                 frozen 13 of 13; every check but record passed
-   ============================================ ================
+   ============================================ ===================================
+   verdict (own configuration, --record)        SIGNOFF PASS: 30 passed
+   frozen check                                 13 of 13 items passed
+   cells added, removed, resized                0, 0, 0
+   cells moved (frozen)                         2: the register and its spare, which
+                                                exchange names (under except); no
+                                                cell changed place
+   nets rerouted (frozen)                       33
+   nets of the change list                      30, all rerouted
+   wires changed outside the change list        3 (_05742_ moved by the router;
+                                                const_lo_61, net7395 by route repair)
+   setup WNS at slow, before and after (ns)     +0.52381, +0.52382
+   hold WNS at fast, before and after (ns)      +0.07584, +0.07584
+   workload power at typical, before/after      25.310, 25.312 mW (clock 6.651,
+                                                6.653 mW)
+   run time of the stage                        712 s (11.9 min): route 237 s,
+                                                antenna 58 s, repair 273 s,
+                                                min-area 52 s, finish 87 s, GDS 5 s
+   ============================================ ===================================
 
 The SoC takes a changed block as a new release, with its own views. The
 pins, the pin order, the outline and the base layers stay those of the

@@ -6,18 +6,16 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.3 of ``lkc`` keeps the RTL, the synthesized netlist, the
-outline, the pins, the power grid and the clock tree builder of release
-1.2, and brings the setup margin back. The flow now estimates wires with
-RC fitted to this block's extraction, holds every net to 0.64 ns of slew
-and 60% of its Liberty capacitance at slow, repairs setup with a margin
-at every stage and ends with a timing ECO on the routed database. Setup
-slack at slow is +0.487 ns against +0.016 ns, and the core clock reaches
-its latest register at 1.414 ns at slow against 1.522 ns. Release 1.3
-is commit b3a2302, tagged ``v1.3``. A release is named by its commit,
-and the commit is tagged as well. Every figure below is from run S28,
-one ``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record
-RUN_NAME=S28`` from a clean checkout of commit b3a2302 in an empty build
+Release 1.4 of ``lkc`` keeps the RTL, the synthesized netlist, the
+outline, the pins, the power grid, the clock tree builder and the wire
+estimates of release 1.3, and adds 88 groups of twelve spare cells to
+the base layers, a metal-only ECO stage on them, timing models that
+carry the block's OCV in their setup and hold checks and an abstract
+whose pins carry the block's own metal and cut area by layer. Release
+1.4 is commit f8298a4, tagged ``v1.4``. A release is named by its
+commit, and the commit is tagged as well. Every figure below is from run
+S33, one ``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record
+RUN_NAME=S33`` from a clean checkout of commit f8298a4 in an empty build
 folder, unless another run is named. Its sign-off verdict, with the
 figures recorded rather than compared, is:
 
@@ -30,22 +28,16 @@ compares the recorded figures too, gives:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 383 s
+   PASS  drc          3 of 3 items passed, 456 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The analysis, the trials and the release run are recorded in "Runs G1,
-X1, S27 and S28: Setup Margin" in runs/, and the worst paths of S28 in
-"Worst paths, run S28".
-
-Release 1.4, with spare cells in the base layers, a metal-only ECO stage,
-timing models that carry the block's OCV and an abstract with the
-block's antenna metal, is in work and not released. Its candidate S30
-failed its sign-off run on two router shapes (routing, DRC) and two tie
-nets that the extraction reads as open (parasitics), and misses the
-clock latency and clock power aimed at. Its views in ``views/`` after
-commit b3a2302 are not a release. The candidates are recorded in "Runs
-S29 to S31, P2 to P5, W1 and E14: Spare Cells".
+The candidates, the route repair, the latency attempts, the release runs
+and the ECO trial E15 on the release's database are recorded in "Runs
+S29 to S31, P2 to P5, W1 and E14: Spare Cells" and "Runs S32, S33, K20
+and E15: Release 1.4" in runs/, and the worst paths of S33 in "Worst
+paths, run S33".
 
 1. Release history
 ==================
@@ -82,17 +74,242 @@ off each.
                                  timing ECO on the routed database; setup at slow
                                  +0.016 to +0.487 ns, latest core register 1.522 to
                                  1.414 ns at slow; RTL, netlist, outline and pins of 1.1
+   1.4     f8298a4  S32, S33     88 groups of spare cells in the base layers, metal-only
+                                 ECO stage shown by trial E15, timing models with the
+                                 block's OCV in their checks, abstract with the block's
+                                 antenna metal, route repair of narrow gaps and of nets
+                                 read as open; latest core register 1.414 to 1.512 ns at
+                                 slow; RTL, netlist, outline and pins of 1.1
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.3 holds 42,425 standard cells after routing, about 29% more
+Release 1.4 holds 42,434 standard cells of logic after routing and 1,406
+spare and tie cells of spares, about 29% more
 than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.3
+2. Changes in release 1.4
 =========================
+
+The RTL (frozen at commit 715db38), the testbench, the reference vectors,
+the synthesized netlist, the outline, the pins, the power grid, the
+reserved Metal5 tracks, the clock rules and tree builder, the wire
+estimates, the slew and capacitance limits, the setup margins by stage
+and the timing ECO stage are those of release 1.3, and every bench run
+passes against the same vectors. The changes, with their reasons in
+sections 7.1 and 8 of the specification:
+
+* Spare cells. 88 groups of twelve cells (a scan flop with reset, a
+  mux, a ``buf_4``, an xor, an a21oi, an o21ai, and two each of nand2,
+  nor2 and inverter) on a checkerboard lattice of 110 um, inserted
+  before global placement and fixed, every input on a shared tie cell,
+  the outputs open, the logic cells held through repair, no spare on a
+  chain. The flops are sinks of the core tree with their reset held.
+  Every standard cell has a complete group within 139.0 um
+  (``make check-spares``). ``lkc_spares.txt`` lists them.
+* Metal-only ECO stage (``make eco-trial``, ``eco/``): a readable change
+  list applied to the release's final database, the changed nets routed
+  with every other wire held, then the antenna, route repair and
+  minimum-area rounds, the finish and the GDS, and a sign-off run with a
+  ``[frozen]`` table. Trial E15 ran it on S33's database (section 10 of
+  the Gangtok-LKC Integration Notes).
+* Timing models with the block's OCV of 5% in their setup and hold
+  checks (``flow/model_ocv.tcl``), each pin's timing groups in a fixed
+  order, and the SoC's rule for its derates (integration notes, section
+  1). ``make model-compare`` times every signal port through the model
+  and through the flat block at slow and fast in both modes; every port
+  of S33 was within +10/-50 ps.
+* Abstract with ``ANTENNAPARTIALMETALAREA`` and
+  ``ANTENNAPARTIALCUTAREA`` by layer on every signal pin
+  (``flow/lef_antenna.tcl``).
+* Route repair of two more router faults: a space narrower than the
+  layer's spacing between one net's own shapes (two Metal2 pockets of
+  0.175 um in candidate S30), and nets that the extraction reads as
+  open, routed again with the longest arm of each crossing blocked (two
+  tie nets of spare groups in S30).
+
+The following table compares the two release runs. The tree figures come
+from ``make clock-tree-report`` on the extracted database, and the power
+is that of the workload at typical.
+
+.. table:: Release 1.3 and release 1.4
+
+   ======================================= ======================== ========================
+   Figure                                  1.3 (run S28)            1.4 (run S33)
+   ======================================= ======================== ========================
+   setup WNS at slow                       +0.487 ns                +0.524 ns
+   setup endpoints within 0.25 ns          0                        0
+   hold WNS at fast, typical, slow         +0.092, +0.210,          +0.076, +0.173,
+                                           +0.215 ns                +0.198 ns
+   latest register or SRAM pin, slow       1.414 ns                 1.512 ns
+   latest register or SRAM pin, fast       0.686 ns                 0.755 ns
+   register skew, slow / fast              0.362 / 0.209 ns         0.448 / 0.268 ns
+   tree cells of the three clocks, area    664, 13,229 um2          676, 13,857 um2
+   hold buffers, area                      586, 9,576 um2           615, 10,050 um2
+   standard cells after routing, logic     42,425                   42,434
+   spare cells and their tie cells         --                       1,056 + 350
+   standard-cell area, logic               641,726 um2              642,379 um2
+   spare area                              --                       17,389 um2 (2.6%)
+   clock network power                     6.17 mW                  6.65 mW
+   total power                             24.32 mW                 25.31 mW
+   spare flops (internal) / spare leakage  --                       0.506 mW / 0.18 uW
+   density outside the halos               0.495                    0.509
+   clock slew at typical                   95.2 ps                  136.5 ps
+   static IR drop, VDD / VSS               0.53% / 0.58%            0.54% / 0.57%
+   ======================================= ======================== ========================
+
+Release 1.4 aimed at a latest register of at most 1.50 ns at slow and
+0.727 ns at fast and at 6.6 mW of clock network power, and misses all
+three after three attempts (S29, S30 and K20, section 5).
+
+What the SoC must change to take release 1.4 (the clock latencies, pin
+capacitances, the model rule, the antenna figures, the scan view and the
+spare list) is given in section 9 of the Gangtok-LKC Integration Notes.
+
+3. Views delivered
+==================
+
+``make handoff`` writes every view from the release run's routed
+database into ``build/lkc/handoff/``. The text views are committed in
+``views/``, written from run S32's database (the same placement and
+routing), and the sign-off run's ``rebuilt`` check found them equal to
+the views that run S33 built. The views are listed below with how each
+differs from release 1.3.
+
+.. table:: Views of release 1.4
+
+   ===================== ========================================================= ============ ==============================
+   View                  Contents                                                  Committed    Against release 1.3
+   ===================== ========================================================= ============ ==============================
+   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   spares, new placement, repair
+                         the run's DRC and LVS checked it                                       and trees
+   lkc.lef               abstract: outline, pins on their layers with antenna      views/       partial metal and cut areas by
+                         figures, obstructions inside the outline, 538 reserved                 layer on every signal pin; gate
+                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,                  and diffusion areas of ten pins
+                         18 VSS)
+   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       block OCV in every setup and
+   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    hold check, clock-to-output
+   lkc_fast.lib                                                                                 arcs anchored at the budget's
+                                                                                                load; new latencies and pin
+                                                                                                capacitances
+   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
+   lkc_shift_typ.lib,
+   lkc_shift_fast.lib
+   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       budgets unchanged, new
+   lkc_shift.sdc                                                                                reference registers
+   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       new order, same chains; no
+                         pins, shift clock and edge of each chain                               spare on a chain
+   lkc_spares.txt        spare cells: name, master, place, orientation and the     views/       new
+                         net on each input
+   lkc.v                 final netlist                                             no (built)   spares, new placement, repair
+                                                                                                and trees
+   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   spares, new placement, repair
+   lkc_slow.spef,                                                                               and trees
+   lkc_fast.spef
+   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
+   ===================== ========================================================= ============ ==============================
+
+``make handoff-readback`` read every view back on the release database:
+the abstract and each of the six models in OpenROAD, against the
+database's outline, pins, reserved tracks and clock latency, the GDS in
+KLayout against the abstract's outline and pins, and the scan view
+against the chains traced in the final netlist (4,429 flops on eight
+chains). Every part passed on S33.
+
+4. Exit criteria
+================
+
+The exit criteria of the specification hold on run S33, as listed below.
+
+.. table:: Exit criteria on run S33
+
+   ================================================ =================================================
+   Criterion                                        Result
+   ================================================ =================================================
+   No clock-trunk wire below Metal4                 0 of 121 trunk nets (exit report)
+   No shape on a reserved Metal5 track              0 of 18,746 Metal5 shapes on or beside 538 tracks,
+                                                    every track blocked for the router (exit report)
+   Padding on every cell with six or more signal    all 4,628 cells, spare flops and muxes included,
+   pins                                             have one free site on each side (exit report)
+   Core clock insertion delay, slow and fast, at    1.512 ns slow, 0.755 ns fast (clock tree check),
+   most 2.7 ns                                      the same in the timing models
+   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
+   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
+   ================================================ =================================================
+
+5. Known limits
+===============
+
+signoff/pending holds no row that the sign-off command reads. It lists
+these open items of the project, and these limits stay:
+
+* Clock latency and clock power. Release 1.4 aimed at the latest
+  register at 1.50 ns at slow and 0.727 ns at fast and at 6.6 mW of
+  clock network power. S33 gives 1.512 ns, 0.755 ns and 6.65 mW. Three
+  attempts missed: S29 (spares placed after global placement, 1.515 and
+  0.718 ns, 6.50 mW, but 12 cells out of reach of a group), S30 (spares
+  fixed before it, 1.512 and 0.755 ns) and K20 (spare flops joined at
+  level 1 of the tree, 1.518 and 0.747 ns at detailed route). The whole
+  tree is later than in release 1.3 from level 4 on, with the spares
+  fixed in the placement, and the tree builder is held by this release.
+  The 88 spare flops take 0.506 mW of internal power, since their clock
+  pins toggle.
+* The installed OpenROAD's ``check_antennas`` reads no partial metal or
+  cut area of a macro pin (``make lef-antenna-harness`` fails: the ratio
+  at ``scan_in[0]`` is 139.87 with and without them, 260.12 with the
+  block's metal drawn). An SoC checked with that tool needs the margin
+  or diode that section 1 of the integration notes gives.
+* The minimum-area stage of the ECO patches every piece again when it
+  starts from a patched database, which leaves duplicate rectangles of
+  the same geometry (39,633 in trial E14). The ECO stage writes every
+  wire again as separate paths before it routes, since the router
+  misreads an extracted database.
+* The route repair stage finds four kinds of fault: a jog that turns back
+  within the layer's spacing, a zero extension at a turn, a gap between
+  one net's own shapes under the layer's spacing, and a net that the
+  extraction reads as open. Another kind would reach the sign-off
+  routing, DRC or parasitics check unrepaired.
+* The global route estimate of release 1.3's targets stays as in 1.3:
+  S33 reads +0.242 ns at global route against +0.524 ns extracted.
+* The register skew of the core clock is 0.448 ns at slow (0.362 ns in
+  release 1.3). The builder places no delay buffers and leaves the skew
+  to the timing repair.
+* The block holds 42,434 standard cells of logic after routing, filler
+  and spares not counted, against the 33,000 instances planned, at the
+  lowest ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives
+  what holds the count there.
+* The IR drop figures are estimates that rest on the assumed feed of one
+  TopMetal2 strap per rail at the north edge (run F2, on the release 1.1
+  grid). S33 gives 6.47 mV (0.54%) on VDD and 6.81 mV (0.57%) on VSS. The
+  SoC's own drop down to the feed points is the SoC's to compute within
+  its 1.5%.
+* A core reset pulse that no ``clk_core`` edge sees, with ``test_mode``
+  high and right after an output step, leaves the FFT delays' read-ahead
+  slots out of step until a reset that an edge sees (case V1 of the
+  design review). The specification requires a reset before functional
+  use to span a ``clk_core`` edge.
+* The multiplier proof covers ``lkc_complex_multiplier`` alone.
+* The timing models carry no growth of the clock latency with the
+  transition at ``clk_core`` (measured on run S6 only: +0.053 ns at slow
+  for 0.1 ns of transition), and a Liberty arc holds one delay, so the
+  clock-to-output arcs stay nominal and the SoC applies the block's
+  derates to them.
+* The router leaves pieces on Metal2 to Metal4 under the minimum area,
+  which the patch stage mends, and why it passes over them was not
+  found.
+* The release check leaves the kit's extra DRC rules out for a block of
+  over 10,000 cells. They ran in the whole sign-off run of S33 with no
+  marker.
+
+6. Release 1.3
+==============
+
+Release 1.3 (commit b3a2302, tag v1.3, run S28) was signed off with
+``SIGNOFF PASS`` with the figures recorded (30 checks passed) and with
+``--release`` (31 passed). Its changes were as follows.
+
 
 The RTL (frozen at commit 715db38), the testbench, the reference vectors,
 the synthesized netlist, the outline, the pins, the power grid and the
@@ -185,140 +402,7 @@ capacitances, the timing models, the resolved constraints, the scan view
 and the abstract) is given in section 11 of the Gangtok-LKC Integration
 Notes.
 
-3. Views delivered
-==================
-
-``make handoff`` writes every view from the release run's routed
-database into ``build/lkc/handoff/``. The text views are committed in
-``views/``, written by the candidate run S27, and the sign-off run's
-``rebuilt`` check found them equal to the views that run S28 built. The
-views are listed below with how each differs from release 1.2.
-
-.. table:: Views of release 1.3
-
-   ===================== ========================================================= ============ ==============================
-   View                  Contents                                                  Committed    Against release 1.2
-   ===================== ========================================================= ============ ==============================
-   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   new placement, repair and
-                         the run's DRC and LVS checked it                                       trees
-   lkc.lef               abstract: outline, pins on their layers with antenna      views/       antenna figures of ten pins
-                         figures, obstructions inside the outline, 538 reserved
-                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,
-                         18 VSS)
-   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       new clock latencies, clock pin
-   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    capacitances and arcs
-   lkc_fast.lib
-   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
-   lkc_shift_typ.lib,
-   lkc_shift_fast.lib
-   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       budgets unchanged, new
-   lkc_shift.sdc                                                                                reference registers
-   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       new order, same chains
-                         pins, shift clock and edge of each chain
-   lkc.v                 final netlist                                             no (built)   new placement, repair and
-                                                                                                trees
-   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   new placement, repair and
-   lkc_slow.spef,                                                                               trees
-   lkc_fast.spef
-   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
-   ===================== ========================================================= ============ ==============================
-
-``make handoff-readback`` read every view back on the release database:
-the abstract and each of the six models in OpenROAD, against the
-database's outline, pins, reserved tracks and clock latency, the GDS in
-KLayout against the abstract's outline and pins, and the scan view
-against the chains traced in the final netlist (4,429 flops on eight
-chains). Every part passed on S28.
-
-4. Exit criteria
-================
-
-The exit criteria of the specification hold on run S28, as listed below.
-
-.. table:: Exit criteria on run S28
-
-   ================================================ =================================================
-   Criterion                                        Result
-   ================================================ =================================================
-   No clock-trunk wire below Metal4                 0 of 120 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 18,358 Metal5 shapes on or beside 538 tracks,
-                                                    every track blocked for the router (exit report)
-   Padding on every cell with six or more signal    all 4,540 cells have one free site on each side
-   pins                                             (exit report)
-   Core clock insertion delay, slow and fast, at    1.414 ns slow, 0.686 ns fast (clock tree check),
-   most 2.7 ns                                      the same in the timing models
-   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
-   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
-   ================================================ =================================================
-
-5. Known limits
-===============
-
-Nothing stands in the pending list. These limits stay:
-
-* Release 1.3 aimed at a global route estimate within 0.1 ns of the
-  extracted setup WNS, and at the 100 worst extracted endpoints within
-  0.15 ns of their global route slack. S28 reads +0.367 ns at global
-  route against +0.487 ns extracted, and 87 of the 100 within 0.15 ns,
-  after three attempts (the kit's RC, the fitted RC, the fit at 0.90).
-  The paths off by more are long nets that the detailed route makes
-  longer than the global route (record "Runs G1, X1, S27 and S28: Setup
-  Margin", sections 5 and 6).
-* The capacitance scale of 0.90 in ``flow/wire_rc.tcl`` was chosen on
-  run G1's worst paths and reads S26's netlist 0.21 ns fast. It holds
-  for the kind of path that the slew and capacitance limits leave.
-* The timing ECO changed no cell in S28, whose detailed route already
-  gave +0.471 ns. It ran with changes only in trial X1, whose databases
-  went through no later stage or sign-off check.
-* The register skew of the core clock is 0.362 ns at slow (0.473 ns in
-  release 1.2). The builder places no delay buffers and leaves the skew
-  to the timing repair, and every one of S28's 50 worst setup paths
-  loses 0.028 to 0.353 ns to the tree.
-* The block holds 42,425 standard cells after routing, filler not
-  counted, against the 33,000 instances planned, at the lowest
-  ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives what holds
-  the count there.
-* The IR drop figures are estimates that rest on the assumed feed of one
-  TopMetal2 strap per rail at the north edge, which gave the largest drop
-  of both rails on the release 1.1 grid and tree (run F2). S28 gives
-  6.36 mV (0.53%) on VDD and 6.94 mV (0.58%) on VSS. Run F2 was not
-  repeated on a later placement. The SoC's own drop down to the
-  feed points is the SoC's to compute within its 1.5%.
-* A core reset pulse that no ``clk_core`` edge sees, with ``test_mode``
-  high and right after an output step, leaves the FFT delays' read-ahead
-  slots out of step until a reset that an edge sees (case V1 of the
-  design review). The specification requires a reset before functional
-  use to span a ``clk_core`` edge.
-* The multiplier proof covers ``lkc_complex_multiplier`` alone. The
-  connections of its five instances (enable tied high, the gated clock of
-  the twiddle multipliers) are outside it, and only the testbench of
-  the whole block exercises them.
-* The route repair stage finds only the two wire patterns that the
-  router has left so far, a jog that turns back within the layer's
-  spacing and a zero extension at a turn, and it closes by geometry only
-  a jog of one grid step. Another kind of router fault, or a longer jog
-  that the reroute brings back, would reach the sign-off routing and
-  DRC checks unrepaired.
-* The timing models are nominal at their corner, without OCV derates, and
-  carry no growth of the clock latency with the transition at
-  ``clk_core`` (measured on run S6 only, on the tool's tree: +0.053 ns at
-  slow for 0.1 ns of transition). The SoC applies its own OCV and its own
-  driver.
-* The abstract's antenna figures give the gate and diffusion area on each
-  port net inside the block, not the metal area of the block's wires on
-  it.
-* The router leaves 39,206 pieces on Metal2 to Metal4 under the minimum
-  area (34,283, 3,840 and 1,083 in S28), and why it passes over them was
-  not found. The patch stage mended all but one in its first round, and
-  the reroute of four nets mended that one.
-* The release check leaves the kit's extra DRC rules out for a block of
-  over 10,000 cells. They ran in the whole sign-off run of S28 with no
-  marker.
-* The ECO times the nets it changes from their global route, which read
-  trial X1 up to 0.13 ns better than their extraction, so it needs
-  rounds to settle.
-
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
@@ -412,7 +496,7 @@ What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
 section 12 of the Gangtok-LKC Integration Notes.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
@@ -517,7 +601,7 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-8. Release 1.0.1
+9. Release 1.0.1
 ================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the

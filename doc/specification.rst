@@ -75,11 +75,12 @@ not counted, and the SRAMs are counted in the totals.
 
 Release 1.4 adds the spare cells of section 7.1, which are counted
 apart from the logic. The following table gives them after routing in
-candidate S30, from ``make instance-count`` on its final database. The
+the release run S33, from ``make instance-count`` on its final database
+(candidate S30 had the same placement and figures). The
 logic's count and area stay within 1% of release 1.3's (run S28: 42,425
 standard cells, 641,726 um2).
 
-.. table:: Spare cells after routing, candidate S30
+.. table:: Spare cells after routing, run S33
 
    ================================== ======== ==========
    Kind                               Count    Area (um2)
@@ -882,6 +883,16 @@ repair neither resizes nor removes them. The flops are left without it,
 because the tree builder stops on a sink that it may not change, and no
 repair step touches them, since they lie on no timing path. The flop has
 six signal pins and is padded like every such cell.
+
+The clocked spare flops cost 0.506 mW of internal power at the typical
+workload and 0.18 uW of leakage for all spares (run S32's sign-off power
+run). With the spares in the placement the core tree is later than in
+release 1.3 from its fourth level on, and its latest register comes at
+1.512 ns at slow and 0.755 ns at fast against 1.414 and 0.686 ns. The
+flops were also joined to the tree as items of its first buffer level
+instead of as sinks (run K20): the leaf groups kept their span, but the
+buffers that then drive a spare flop leave the trunk layers, and the
+latest register came at 1.518 and 0.747 ns, so the flops stay sinks.
 
 When a spare is used, its inputs are moved from their tie nets to the
 change's nets and its output takes the changed net. A spare flop keeps

@@ -68,7 +68,15 @@ database from a working copy of 33e559c with a step that moves short
 off-track wire runs onto their track, and only the routing, parasitics
 and DRC checks after it; its DRC count is the router markers of the
 routing check, the DRC check having been stopped. S31
-was the release run of d90d5d3, stopped during placement.
+was the release run of d90d5d3, stopped during placement. K20 ran the
+clock tree and detailed route stages on S30's stitched database from a
+working copy of 2de5d6a with the spare flops joined at level 1 of the
+core tree, and its slack is the detailed route's own extracted report.
+S32 is the release 1.4 candidate from a clean checkout of 2de5d6a,
+whose sign-off run failed only on its stale views and pending rows, and
+S33 is the release run of 1.4 with the same layout. E15 is the ECO
+trial on S33's final database, with the sign-off figures of its own
+configuration.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -152,6 +160,10 @@ replaces by buffers.
    E14   33e559c  ECO on S29        +0.438   0.000    +0.083    0          0         1,142,749
    W1    33e559c  finish of S30     --       --       --        --         4         1,143,812
    S31   d90d5d3  placement, stop   --       --       --        --         --        --
+   K20   2de5d6a  route, tree trial +0.418   0.000    +0.094    0          --        --
+   S32   2de5d6a  GDS, sign-off     +0.524   0.000    +0.076    0          0         1,143,812
+   S33   f8298a4  GDS, sign-off     +0.524   0.000    +0.076    0          0         1,143,812
+   E15   f8298a4  ECO on S33        +0.524   0.000    +0.076    0          0         1,143,812
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -199,3 +211,8 @@ Each run's record is named by its title.
 * Runs S29 to S31, P2 to P5, W1 and E14, the spare cells, the
   candidates of release 1.4, the ECO trial and the checks of the new
   views: "Runs S29 to S31, P2 to P5, W1 and E14: Spare Cells".
+* Runs S32, S33, K20 and E15, the route repair of the narrow gaps and of
+  the nets read as open, the third latency attempt, the release runs of
+  1.4 and the ECO trial on the release's database: "Runs S32, S33, K20
+  and E15: Release 1.4", with the worst paths of S33 ("Worst paths, run
+  S33") and its slack by stage ("Setup slack by stage, run S33").

@@ -26,5 +26,5 @@ gds   = "$eco_build/final.gds"
 start  = "$build/final.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_g47_flop", "u_ring_node.estimate_re[3]*"]
-reason = "eco/trial_spares.eco moves register u_ring_node.estimate_re[3] onto spare_g47_flop and exchanges their names, so that the register keeps its name; neither cell moves"
+except = ["spare_g44_flop", "u_ring_node.operation[2]*"]
+reason = "eco/trial_spares.eco moves register u_ring_node.operation[2] onto spare_g44_flop and exchanges their names, so that the register keeps its name; neither cell moves"

@@ -8,87 +8,75 @@ the code spectrum and a first-order smoother, and subtracts the estimated
 leakage before the range correlator. It is one flat level with six SRAM
 macros, and the SoC places four copies. `DATA_WIDTH` is 12.
 
-![Routed lkc, run S28](runs/lkc_routed.png)
+![Routed lkc, run S33](runs/lkc_routed.png)
 
-The picture is the routed block of run S28, the release run of 1.3:
+The picture is the routed block of run S33, the release run of 1.4:
 FFT delay SRAMs at the west corners, estimate SRAMs at the east corners,
 Cinv above C at the east edge, TopMetal1 supply straps in orange and
 Metal5 signal wires in green.
 
 ## Status
 
-The signed-off release is **1.3**, commit b3a2302 (tag v1.3, run S28).
+The signed-off release is **1.4**, commit f8298a4 (tag v1.4, run S33).
 It keeps the RTL (frozen at commit 715db38), the netlist, the outline
-(1,802.40 x 1,126.44 um), the pins, the power grid and the clock tree
-builder of release 1.2. The flow now estimates wires with RC fitted to
-this block's extraction, holds every net to 0.64 ns of slew and 60% of
-its Liberty capacitance at slow, repairs setup with a margin at every
-stage and ends with a timing ECO on the routed database (specification
-section 8). Setup slack at slow is back from +0.016 ns to +0.487 ns
-with no endpoint within 0.25 ns of zero, the core clock reaches its
-latest register at 1.414 ns at slow against 1.522 ns, and the workload
-takes 24.32 mW at typical against 24.35 mW. Run S28, one `make -k
-signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S28` from a
-clean checkout of commit b3a2302 in an empty build folder, gave
+(1,802.40 x 1,126.44 um), the pins, the power grid, the clock tree
+builder and the wire estimates of release 1.3, and adds 88 groups of
+spare cells to the base layers (specification, section 7.1), a
+metal-only ECO stage on them (`make eco-trial`, eco/), timing models
+that carry the block's OCV in their setup and hold checks (`make
+model-compare`) and an abstract whose pins carry the block's own metal
+and cut area by layer (integration notes, section 1). Run S33, one
+`make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S33`
+from a clean checkout of commit f8298a4 in an empty build folder, gave
 
     SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
 
 with every project check passing, and `signoff run signoff/lkc.toml
 --release` on its results gave
 
-    PASS  drc          3 of 3 items passed, 383 s
+    PASS  drc          3 of 3 items passed, 456 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The kit's extra DRC rules ran in S28's whole sign-off run (862 rules)
-with no marker.
+The kit's extra DRC rules ran in S33's whole sign-off run (862 rules)
+with no marker. The ECO trial E15 on S33's final database gave, with its own
+configuration (`signoff/lkc_eco_trial.toml`) and `--record`,
 
-Releases 1.2 (commit df72e8b, tag v1.2, run S26), 1.1 (commit 945433f,
-tag v1.1, run S23) and 1.0.1 (commit b0679ac, tag v1.0.1, run S15) stay
-buildable from their commits.
+    PASS  frozen       13 of 13 items passed, 211 s
+            note: placement: frozen.except allows 2 changes
+    SIGNOFF PASS lkc_eco_trial: 30 passed; not applicable: rebuilt, levels, faults, record
 
-### Release 1.4, not released
+with 0 cells added, removed or resized, 33 nets rerouted, 3 wires
+changed outside the change list, setup at slow +0.52381 to +0.52382 ns
+and the workload's power 25.310 to 25.312 mW, in 11.9 minutes (record,
+section 6).
 
-Release 1.4 is in work and not signed off. It adds 88 groups of spare
-cells to the base layers (specification, section 7.1), a metal-only ECO
-stage on them (`make eco-trial`, eco/), timing models that carry the
-block's OCV in their setup and hold checks (`make model-compare`) and an
-abstract whose pins carry the block's own metal and cut area by layer
-(integration notes, section 1). The views in views/ are those of its
-candidate S30 (commit cce452a, views committed in d90d5d3), not those
-of a release: the SoC takes the views of release 1.3 at tag v1.3.
-Candidate S30's sign-off run gave
-
-    SIGNOFF FAIL lkc (not signed off): 27 passed; failed: routing, drc, parasitics, record
-
-on two Metal2 shapes of the detailed router (a 0.04 um bump on
-`const_lo_325` and a 0.005 um step on `net6626`) and on two tie nets of
-spare groups whose wire graph the extraction reads as open
-(`const_lo_268`, `const_lo_9`); `record` fails only because the run had
-no `--record`. Both candidates also miss the clock latency targets of
-release 1.4 (latest register 1.512 ns at slow and 0.755 ns at fast in
-S30, against 1.50 and 0.727). The release run S31 was stopped during
-placement. These items stand in signoff/pending, and the record "Runs
-S29 to S31, P2 to P5, W1 and E14: Spare Cells" gives every figure.
-Every figure below comes from run S28 (record: "Runs G1, X1, S27 and
-S28: Setup Margin", section 5), from run S26 for release 1.2, S23 for
-release 1.1, S15 for release 1.0.1 and candidate S30 for the 1.4
-column, unless another run is named.
+Release 1.4 misses three of its own targets, after three attempts: the
+latest core register at 1.512 ns at slow and 0.755 ns at fast, and
+6.65 mW of clock network power, against 1.50 ns, 0.727 ns and 6.6 mW
+(see Open). Releases 1.3 (commit b3a2302, tag v1.3, run S28), 1.2
+(commit df72e8b, tag v1.2, run S26), 1.1 (commit 945433f, tag v1.1, run
+S23) and 1.0.1 (commit b0679ac, tag v1.0.1, run S15) stay buildable from
+their commits. Every figure below comes from run S33 (record "Runs S32,
+S33, K20 and E15: Release 1.4") for the 1.4 column, from run S28 for
+release 1.3, S26 for release 1.2, S23 for release 1.1 and S15 for
+release 1.0.1, unless another run is named.
 
 ## Targets and results
 
 Figures that a release does not change (function, outline, pins,
 grid) are given once for the release that last changed them.
 
-| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) | Release 1.3 (S28) | Candidate 1.4 (S30, not released) |
+| Target | Limit | Release 1.0.1 (S15) | Release 1.1 (S23) | Release 1.2 (S26) | Release 1.3 (S28) | Release 1.4 (S33) |
 |---|---|---|---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.095 ns WNS, TNS 0 | +0.269 ns WNS, TNS 0 | +0.016 ns WNS, TNS 0 | +0.487 ns WNS, TNS 0 | +0.524 ns WNS, TNS 0 |
-| Setup endpoints within 0.25 ns of zero, slow | -- | not counted | not counted | 8 | 0 | not counted |
-| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | not measured | not measured | -0.489 against +0.016 ns; 14 of 100 | +0.367 against +0.487 ns; 87 of 100 | not measured |
+| Setup endpoints within 0.25 ns of zero, slow | -- | not counted | not counted | 8 | 0 | 0 |
+| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | not measured | not measured | -0.489 against +0.016 ns; 14 of 100 | +0.367 against +0.487 ns; 87 of 100 | +0.242 against +0.524 ns; 50 of 100 |
 | Hold at slow, typical and fast | 0 ns | +0.055 ns at fast, +0.094 ns at typical, +0.147 ns at slow | +0.060 ns at fast, +0.140 ns at typical, +0.220 ns at slow | +0.060 ns at fast, +0.158 ns at typical, +0.160 ns at slow | +0.092 ns at fast, +0.210 ns at typical, +0.215 ns at slow (both modes) | +0.076 ns at fast, +0.173 ns at typical, +0.198 ns at slow (both modes) |
 | Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
 | Period (bench_period_cycles) | at most 256 cycles | 256 | 256 | 256 | 256 | 256 |
-| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same | the same | the same: S30's sign-off run passes the bench on the RTL, the synthesized and the final netlist |
+| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist | the same, with the bench and reference vectors of 1.0.1 unchanged | the same | the same | the same |
 | Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
 | Instances | about 33,000 planned (width 12 to 16) | 43,199 at the floorplan, 51,459 placed, 54,610 after routing | 34,821 at the floorplan, 39,279 placed, 42,594 after routing | placement of 1.1, 41,639 after routing | new placement, 40,156 placed, 42,425 after routing | 41,585 placed, 43,840 after routing, of which 1,056 spare cells and 350 tie cells of spares |
 | Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 632,407 um2 | 566,479 um2 | as 1.1 | as 1.1 | as 1.1 |
@@ -107,11 +95,11 @@ grid) are given once for the release that last changed them.
 | Padding on cells with six or more signal pins | one site each side | all 4,497 cells | all 4,540 cells | all 4,540 cells | all 4,540 cells | all 4,628 cells |
 | Density outside the halos after routing | at most 0.55 (derived) | 0.541 | 0.524 | 0.489 | 0.495 | 0.509 |
 | Clock slew at typical | at most 150 ps | 64.7 ps | 94.0 ps | 108.4 ps | 95.2 ps | 136.5 ps |
-| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | fails: 2 M2.b markers (router shapes on const_lo_325 and net6626) |
-| Router check | clean | clean | clean | clean | clean | fails: 5 Metal2 spacing markers on the same two shapes |
+| DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
+| Router check | clean | clean | clean | clean | clean | clean |
 | LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) | passes (11 of 11 items) |
-| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 | passes; the scan view equals the chains in the netlist | the scan view equals the chains in the netlist (read-back); shift simulation not run |
-| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) | not run (RTL unchanged) |
+| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist | passes; the chains and the scan view of 1.1 | passes; the scan view equals the chains in the netlist | passes; the scan view equals the chains in the netlist; no spare on a chain |
+| Four-state reset | no unknown control output | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) | passes (Icarus) |
 
 ## Closed
 
@@ -156,28 +144,27 @@ grid) are given once for the release that last changed them.
   S28 reaches +0.487 ns at slow with no endpoint within 0.25 ns, and
   the latest core register 1.414 ns at slow, under the 1.5 ns that
   release 1.2 aimed at.
-- Hand-off views (`make handoff`) of release 1.3 at tag v1.3, read
-  back by `make handoff-readback`. views/ at later commits holds the
-  views of candidate S30 of release 1.4, which read back as well.
+- Hand-off views (`make handoff`) of release 1.4 at tag v1.4, read
+  back by `make handoff-readback`, the timing models with each pin's
+  timing groups in a fixed order.
 - Spare cells (specification, section 7.1): 88 groups of twelve cells
   (scan flop with reset, mux, strong buffer, xor, AND-OR and OR-AND, two
   each of nand2, nor2 and inverter) fixed from before global placement,
   inputs on shared tie cells, a list of them as a view
   (`lkc_spares.txt`), counted apart in `make instance-count`, and
   `make check-spares` (complete groups, ties, open outputs, reach),
-  which found every cell of S30 within 139.0 um of a complete group and
+  which found every cell of S33 within 139.0 um of a complete group and
   fails on a group with one cell taken out (`make
   check-spares-selftest`).
 - Metal-only ECO stage on the spares (`make eco-trial`, eco/README.rst):
-  trial E14 on candidate S29 moved six gates and one flop onto spares in
-  the FFT, on the `code_word` to `re_saved` paths and in the ring node
-  with no cell added, removed, resized or moved and no wire changed
-  outside the list (sign-off run of the trial: `frozen` 13 of 13 items,
-  every check but `record` passing).
+  trial E15 on S33's final database moved six gates and one flop onto
+  spares in the FFT beside the west delay SRAMs, on the `code_word` to
+  `re_saved` paths and in the ring node (record "Runs S32, S33, K20 and
+  E15: Release 1.4", section 6); E14 on candidate S29 before it.
 - Timing models with the block's OCV in their checks and a comparison
   against the flat block (`make model-compare`, in `make signoff`):
-  every signal port within +10/-50 ps in both modes on S28's and on
-  S30's databases, failing on the nominal models (`make
+  every signal port within +10/-50 ps in both modes on S28's, S30's
+  and S33's databases, failing on the nominal models (`make
   model-compare-selftest`).
 - The decoder walks of the clock route, the clock tree check and the
   minimum-area stage share flow/wire_query.tcl and flow/route_wires.tcl,
@@ -186,39 +173,37 @@ grid) are given once for the release that last changed them.
   at the north edge, the worst of three positions for both rails (run
   F2), held to the block's share of 1.5% by a goal.
 - Worst setup and hold paths of each mode on record (`make worst-paths`).
+- Route repair of narrow gaps between one net's own shapes and of nets
+  that the extraction reads as open (specification, section 8): the
+  two Metal2 pockets and the two open tie nets of candidate S30 closed
+  in S32 and S33, whose routing, DRC and parasitics checks passed.
 
 ## Open
 
-signoff/pending lists what candidate S30's sign-off run and the
-project's checks left open for release 1.4:
+signoff/pending lists what stays open. None of its rows names a check
+of the sign-off command:
 
-- Routing and DRC: two Metal2 shapes of the detailed router that its own
-  check passes (a 0.04 um bump on `const_lo_325`, a 0.005 um step on
-  `net6626`) fail the sign-off routing check (5 markers) and M2.b. Run
-  W1 moved every short off-track run of the block (92) back onto its
-  track in the finish stage: the two shapes closed and four new spacing
-  markers came up on moved runs, so that step was not kept (record,
-  section 5).
-- Parasitics: the wire graphs of two tie nets of spare groups
-  (`const_lo_268`, `const_lo_9`) hold a path that crosses another of the
-  net without a junction, and the extraction reads them as open. No fix
-  was tried.
-- Clock latency and clock power: the latest register at 1.512 ns at slow
-  and 0.755 ns at fast, and 6.65 mW of clock power, against 1.50 ns,
-  0.727 ns and 6.6 mW aimed at for release 1.4, in two attempts (S29,
-  S30). The spare flops add 88 sinks to the core tree, and the branch to
-  the latest register arrives 0.06 ns later from level 4 on. The tree
-  builder is held as release 1.3 has it.
+- Clock latency and clock power (targets of release 1.4): the latest
+  register at 1.512 ns at slow and 0.755 ns at fast, and 6.65 mW of
+  clock network power, against 1.50 ns, 0.727 ns and 6.6 mW, after
+  three attempts: S29 (spares placed after global placement, 1.515 /
+  0.718 ns, 6.50 mW, but 12 cells out of reach of a group), S30 (spares
+  fixed before it, 1.512 / 0.755 ns) and K20 (the spare flops joined at
+  level 1 of the core tree, 1.518 / 0.747 ns at detailed route). The
+  whole tree is later than in release 1.3 from level 4 on with the
+  spares in the placement, and the tree builder is held by this
+  release. The spare flops take 0.506 mW of internal power at the
+  workload, as their clock pins toggle.
 - The abstract's partial metal and cut areas are not read by the
   installed OpenROAD's `check_antennas` (`make lef-antenna-harness`
-  fails: the ratio at `scan_in[7]` is 170.92 with and without them), so
-  an SoC checked with that tool needs a margin or a diode at each input.
-- The ECO trial ran on candidate S29, not on a release, and its change
-  list names S29's groups. The minimum-area stage of the ECO patches
-  every piece again on a patched database (39,633 duplicate rectangles
-  of the same geometry).
+  fails: on S32 the ratio at `scan_in[0]` is 139.87 with and without
+  them, 260.12 with that metal drawn), so an SoC checked with that tool
+  needs a margin or a diode at each input (integration notes, section 1).
+- The minimum-area stage of the ECO patches every piece again on a
+  patched database (39,633 duplicate rectangles of the same geometry in
+  E14).
 
-The known limits of release 1.3, each with its figure:
+The known limits of release 1.4, each with its figure:
 
 - The multiplier proof covers the unit alone, and its reference maps
   each product to a shift-and-add sum of the project's own (record
@@ -232,27 +217,29 @@ The known limits of release 1.3, each with its figure:
   every reroute and failed the sign-off routing and DRC checks, so the
   stage now moves the off-track points of such a jog onto the track.
   In S28 the stage closed that jog and left one of 0.055 um on
-  `_18615_`, which the sign-off routing and DRC checks passed. The finder of that stage matches two known patterns, so a
-  fault of another kind would show only at sign-off.
+  `_18615_`, which the sign-off routing and DRC checks passed. Since
+  candidate S30 it also routes again a net with a gap under the layer's
+  spacing between its own shapes, and a net that the extraction reads
+  as open, with the longest arm of each crossing blocked. The finder
+  matches four known patterns, so a fault of another kind would show
+  only at sign-off.
 - The global route estimate misses the agreement that release 1.3
-  aimed at: S28's global route read a setup WNS of +0.367 ns against
-  +0.487 ns extracted (0.1 ns aimed at), and 87 of the 100 worst
-  extracted endpoints were within 0.15 ns of their global route slack
-  (all aimed at), after three attempts (the kit's RC in S26, the fitted
-  RC in G1, the fit at 0.90 in S27 and S28). The paths still off are
-  those from `u_canceller.u_table_access.code_word[*]` into
-  `u_canceller.u_leakage.re_saved[*]`, whose long nets the detailed
-  route makes longer than the global route, up to 0.43 ns of slack.
-  The scale of 0.90 on the layer capacitance was set on G1's worst
-  paths and reads S26's netlist 0.21 ns fast, so it holds only with the
+  aimed at: S33's global route reads a setup WNS of +0.242 ns against
+  +0.524 ns extracted, and 50 of the 100 worst extracted endpoints are
+  within 0.15 ns of their global route slack (S28: +0.367 against
+  +0.487 ns, 87 of 100, after three attempts in release 1.3). The
+  worst of S33 are the paths into `u_canceller.bin_i[*]`, which global
+  route reads up to 0.28 ns worse than extraction (record "Setup slack
+  by stage" of the run, `make stage-slack`). The scale of 0.90 on the layer
+  capacitance was set on G1's worst paths, so it holds only with the
   slew and capacitance limits.
-- Every one of the 50 worst setup paths of S28 loses slack to the clock
+- In S28 every one of the 50 worst setup paths lost slack to the clock
   tree (the skew of the unshared branches plus their OCV, +0.028 to
   +0.353 ns). The worst paths launch from the `code_word` registers,
   which are among the latest of the tree (1.50 ns with the late derate),
   and capture at registers 0.15 ns earlier (record, section 5).
-- Instances: 42,425 standard cells after routing against the 33,000
-  planned. The specification (section 1.1) gives what holds the count
+- Instances: 42,434 standard cells of logic after routing (and 1,406
+  spare and tie cells of spares) against the 33,000 planned. The specification (section 1.1) gives what holds the count
   there: 4,429 flops, the multiplier cones, the fanout limit of 8 on every
   output, the clock tree and hold repair.
 - IR drop: the figures rest on the assumed feed and are estimates, and
@@ -262,17 +249,14 @@ The known limits of release 1.3, each with its figure:
   reset that an edge sees (design review, case V1). The specification
   requires a reset before functional use to span a `clk_core` edge.
 - The detailed router does not mend the minimum-area misses of stacked
-  via pads (39,206 pieces on Metal2 to Metal4 in run S28), and why
+  via pads (about 39,000 pieces on Metal2 to Metal4 in each run), and why
   it passes over them was not found. The patch stage mends all of them,
-  with a reroute of the nets round a piece that has no room (one in run S28).
-- Timing models of release 1.3 carry no OCV derates, and the block's
-  share of OCV on the boundary paths (about 0.1 ns at slow) is not in
-  their setup and hold checks (release 1.4 adds it). No model carries
-  the growth of the clock latency with the transition at `clk_core`
-  (integration notes, sections Views and Clocks and timing).
-- The abstract of release 1.3 gives the gate and diffusion area on each
-  port net, but not the metal area of the block's own wires on it
-  (release 1.4 adds it).
+  with a reroute of the nets round a piece that has no room.
+- No timing model carries the growth of the clock latency with the
+  transition at `clk_core`, and a Liberty arc holds one delay, so the
+  clock-to-output arcs stay nominal and the SoC applies the block's
+  derates to them (integration notes, sections Views and Clocks and
+  timing).
 
 ## Releases
 
@@ -288,6 +272,7 @@ doc/) keep the history.
 | 1.1 | 945433f (tag v1.1) | S23 | area recovery: Booth multipliers, shared tie cells, gated twiddle registers, route repair stage; 2.155 to 2.030 mm2 per copy, 8.620 to 8.121 mm2 for four copies; 54,610 to 42,594 standard cells after routing against about 33,000 planned (specification, section 1.1) |
 | 1.2 | df72e8b (tag v1.2) | S26 | core clock tree built from the floorplan: 1,406 to 664 tree cells, 54,474 to 13,222 um2, clock power 17.75 to 6.27 mW of 35.98 to 24.35 mW, latest register 2.015 to 1.522 ns at slow; netlist, outline and pins of 1.1 |
 | 1.3 | b3a2302 (tag v1.3) | S28 | setup margin back: wire RC fitted to extraction, slew 0.64 ns and 60% of the Liberty capacitance on every net, setup margins by stage, timing ECO on the routed database; setup at slow +0.016 to +0.487 ns, latest core register 1.522 to 1.414 ns at slow; netlist, outline and pins of 1.1 |
+| 1.4 | f8298a4 (tag v1.4) | S32, S33 | 88 groups of spare cells in the base layers, metal-only ECO stage (trial E15), timing models with the block's OCV in their checks, abstract with the block's antenna metal, route repair of narrow gaps and of nets read as open; latest core register 1.414 to 1.512 ns at slow, setup at slow +0.524 ns; netlist, outline and pins of 1.1 |
 
 Release 1.0.1's `--release` run on S15's results also gave `SIGNOFF
 PASS lkc: 31 passed`.
