@@ -305,7 +305,7 @@ route-faults-selftest`), the spare check's self-test (`make
 check-spares-selftest`), the comparison of the timing models with the
 flat block and its self-test (`make model-compare`, `make
 model-compare-selftest`), the multiplier proof and its self-test, and the
-clock tree report (`make clock-tree-report`). It takes about 70 minutes on 8 threads. `SIGNOFF_FLAGS=--record` records the run's figures in
+clock tree report (`make clock-tree-report`). It takes about 90 minutes on 8 threads (S33: 90 minutes). `SIGNOFF_FLAGS=--record` records the run's figures in
 runs/signoff.csv, and `make exit-report-selftest` shows each part of the
 exit report failing on a bad copy of the database. Thread counts are
 fixed (4 for every stage, `ROUTE_THREADS` for detailed routing), since
