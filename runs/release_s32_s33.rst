@@ -125,7 +125,7 @@ equal S30's), and the views and the pending list without the three rows
 were committed (f8298a4).
 
 S33 ran the same command with ``RUN_NAME=S33`` from a clean checkout of
-commit f8298a4 in an empty build folder. Its final DEF equals S32's byte for byte,
+commit f8298a4 in an empty build folder, in 90 minutes. Its final DEF equals S32's byte for byte,
 so every layout figure below holds for both. The sign-off run gave:
 
 ::
@@ -265,3 +265,11 @@ lef-antenna-harness`` was run again on S32: the installed
 ``check_antennas`` still reads no partial area of a macro pin (139.87 on
 ``scan_in[0]`` with and without the areas, 260.12 with the block's metal
 drawn), and it stays listed open.
+
+A last read of the changes since commit 0caf1e4 with the library's
+``duplicates`` tool found one repeated piece: the ten lines of
+``narrow_gaps`` in ``flow/route_faults.tcl`` that gather the rectangles'
+edge coordinates repeat those of ``union_area`` in
+``flow/min_area.tcl``. They stay as they are, since a commit after the
+release's changes only documents and records; a shared procedure in
+``flow/wire_query.tcl`` is left for the next change of the flow.
