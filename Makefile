@@ -5,7 +5,7 @@
 PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/lkc.toml
 
-.PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state lock model-test bench mutants early size gatesim check-tracks twiddle clean
+.PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state four-state-netlist four-state-selftest lock model-test bench mutants early size gatesim check-tracks twiddle clean
 .PHONY: clock-tree-report exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
 .PHONY: stage-slack wire-rc check-spares check-spares-selftest
 
@@ -14,6 +14,7 @@ include flow/dft.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/spare_eco.mk
+include flow/eco_reset.mk
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -50,7 +51,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest signoff-eco
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
@@ -100,7 +101,7 @@ wire-rc: $(LKC_BUILD)/final.odb
 	$(PYTHON) scripts/wire_rc_fit.py --data $(LKC_BUILD)/reports/wire_rc.csv --run $(RUN_NAME) \
 	    --cap-scale $(WIRE_CAP_SCALE) --out flow/wire_rc.tcl
 
-final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state check-spares
+final-checks: final-floorplan final-tracks check-clock-tree final-chains final-scan-sim four-state four-state-netlist check-spares
 
 final-floorplan: $(LKC_BUILD)/final.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -117,6 +118,25 @@ final-scan-sim: $(LKC_BUILD)/final.v
 
 four-state:
 	sh scripts/four_state_sim.sh
+
+# The same check on the routed netlist
+four-state-netlist: $(LKC_BUILD)/final.v
+	FOUR_STATE_BUILD=$(LKC_BUILD)/four_state FOUR_STATE_NETLIST=$< sh scripts/four_state_sim.sh
+
+# The four-state check on a copy of the final netlist whose ring_out_valid
+# register has an open reset pin must fail and name ring_out_valid
+FOUR_STATE_WORK = $(LKC_BUILD)/four_state_selftest
+
+four-state-selftest: $(LKC_BUILD)/final.v
+	@mkdir -p $(FOUR_STATE_WORK)
+	@sed -f tests/cases/four_state_reset_open.sed $< > $(FOUR_STATE_WORK)/reset_open.v
+	@[ "$$(grep -c 'RESET_B()' $(FOUR_STATE_WORK)/reset_open.v)" = 1 ] || { echo "FAIL  reset pin of ring_out_valid not opened"; exit 1; }
+	@if FOUR_STATE_BUILD=$(FOUR_STATE_WORK) FOUR_STATE_NETLIST=$(FOUR_STATE_WORK)/reset_open.v \
+	    sh scripts/four_state_sim.sh > $(FOUR_STATE_WORK)/reset_open.log 2>&1; then \
+	    echo "FAIL  four-state check passed an open reset pin"; exit 1; \
+	fi
+	@grep -q '^FOUR-STATE ERROR .* ring_out_valid = x' $(FOUR_STATE_WORK)/sim.log || { echo "FAIL  ring_out_valid not reported unknown"; exit 1; }
+	@echo "four-state check fails on an open reset pin of ring_out_valid and names the output"
 
 # ---------------------------------------------------------------------------
 # Clock tree report

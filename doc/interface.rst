@@ -46,7 +46,7 @@ its domain's clock and every output changes after that edge.
    scan_en          in    1     south  none      scan shift enable
    test_mode        in    1     south  none      test mode, bypasses the reset synchronisers
    scan_in          in    8     south  chain     chain inputs
-   scan_out         out   8     south  chain     chain outputs, tied low in the RTL
+   scan_out         out   8     south  chain     chain outputs, tied low in the RTL and undefined in ``func``
    ================ ===== ===== ====== ========= ===========================================================
 
 The four copies of the block in the SoC differ only in ``ring_node_id``.
@@ -245,9 +245,11 @@ Each domain can be reset alone. The outcome is as follows.
                   before the reset is acknowledged at the 259th rising clk_core edge after rst_core_n
                   rises in the functional mode, and at the 257th with test_mode high, also after a pulse
                   that no clk_core edge sees; SERVED_PERIOD then reads 255 (Block Specification, section
-                  2.2). With test_mode high, a pulse that no clk_core edge sees right after an output step
-                  leaves the FFT wrong until a reset that an edge sees, so rst_core_n must be held low
-                  across a rising clk_core edge before the block is to run.
+                  2.2). A pulse that no clk_core edge sees has the outcome of a longer reset in either mode,
+                  and the stream can go on after it with no further reset. Release 1.4 differs here: with
+                  test_mode high, such a pulse right after an output step leaves the FFT wrong until a reset
+                  that an edge sees, so in release 1.4 rst_core_n must be held low across a rising clk_core
+                  edge before the block is to run.
    rst_ring_n     ring_out_valid is low and the registers take their reset values. A table access in
                   flight is cancelled if the core has not yet served it. After the reset the node answers
                   BUSY until the core confirms that the link is idle. The core keeps its control bits until

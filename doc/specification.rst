@@ -178,7 +178,10 @@ asynchronous reset assertion never changes an SRAM input inside its hold
 window. The stored tables survive a core reset.
 
 At power-up the SRAM pin registers hold arbitrary values until the first
-``clk_core`` edge inside the core reset clears them. Those of the FFT
+``clk_core`` edge inside the core reset clears them. Where no edge falls
+inside that reset (``test_mode`` high), the first edge after it makes
+their access, and ``armed`` keeps the FFT delays' read of it out of the
+slots. Those of the FFT
 delays are cleared at every edge while ``core_rst_n`` is low, and those of
 the canceller tables while the clear register of ``lkc_table_access`` is
 set, which is from the reset until the first edge after it. At every edge
@@ -249,8 +252,9 @@ copy of an access, the SRAM pin registers) are not listed.
                            ``out_index`` 0                                   idle count at the first advancing edge, which
                                                                              sets the acknowledge of a held access (below);
                                                                              ``out_index``: none
-   FFT delays 128 and 64   ``position`` 0, ``landing`` 0; ``fill_slot`` and  none beyond the bit-exact bins of the first
-                           ``drain_slot`` at the slot of word 1              marked frame
+   FFT delays 128 and 64   ``position`` 0, ``landing`` 0, ``armed`` 0;       none beyond the bit-exact bins of the first
+                           ``fill_slot`` and ``drain_slot`` at the slot of   marked frame
+                           word 1
    Table access pipeline   ``step_1``, ``bin_1`` to ``bin_4``, ``first_1``   none: no bin is in flight
                            to ``first_3``, ``writes_1`` to ``writes_3``,
                            ``flag_1`` to ``flag_4`` 0; ``index_1`` to
@@ -307,15 +311,29 @@ SERVED_PERIOD 255.
 A pulse that no edge sees with ``test_mode`` high does not clear the SRAM
 pin registers of the FFT delays, whose clear is synchronous. They keep
 the access that the last step before the pulse ordered, and the macros
-make it at edge 1. After an output step that access includes a read,
-whose word lands in a slot at edge 2 and moves the fill pointer, which
-the pulse has reset with the drain pointer, one slot ahead of it. The FFT
-then emits wrong outputs until a core reset that a ``clk_core`` edge sees.
-A core reset after which the block is to run must therefore hold
-``rst_core_n`` low across a rising ``clk_core`` edge, and a shorter pulse
-is for test only. The canceller's tables are not affected, since the
-clear register clears their pin registers at edge 1. In the functional
-mode such a pulse is safe, since ``core_rst_n`` stays low up to edge 2.
+make it at edge 1. Its write stores the last step's word at the last
+step's address, as it would have without the pulse, and the new frame
+writes every word again before a marked bin reads it. Its read is never
+used. The register ``armed`` of ``lkc_sram_delay`` is cleared by every
+core reset and set at every edge after it, and ``landing`` takes the
+read enable only while ``armed`` is set. The word read at edge 1
+therefore lands in no slot, and the fill and drain pointers, which the
+reset has set together, stay in step. A core reset of any length, in
+either mode, leaves the FFT in step, and the stream can go on after it
+with no further reset. In the functional mode ``core_rst_n`` stays low
+up to edge 2, so the pin registers are cleared before the core advances
+and ``armed`` changes nothing. The canceller's tables are not affected,
+since their read-ahead landing flags are cleared by the reset itself.
+
+Release 1.4, whose RTL is the one in ``rtl/``, has no ``armed``. There
+the read of edge 1 lands in a slot at edge 2 and moves the fill pointer
+one slot ahead of the drain pointer, and the FFT emits wrong outputs
+until a core reset that a ``clk_core`` edge sees. For release 1.4 a core
+reset after which the block is to run must hold ``rst_core_n`` low
+across a rising ``clk_core`` edge. Release 1.5 adds ``armed`` by a
+metal-only change on spare cells (section 7.2), and the patch of that
+change is the RTL of the next base-layer release. Run reset_pulse covers
+both modes.
 
 2.3 Modes
 ---------
@@ -899,9 +917,10 @@ change's nets and its output takes the changed net. A spare flop keeps
 its core clock pin or is moved to the nearest leaf net of the sample or
 ring tree, its reset joins the reset net of the unit's own register
 nearest to it, its scan enable joins ``scan_en``, and it enters the
-nearest chain link (the previous flop's output on its scan input and its
-output on the next flop's scan input), after which the scan view is
-written again. A register that a spare flop replaces takes the spare's
+nearest link of a chain of the same clock that is shorter than the
+longest (the previous flop's output on its scan input and its output on
+the next flop's scan input), so that the chains stay balanced within one
+flop. The scan view and the chain description are then written again. A register that a spare flop replaces takes the spare's
 former clock net, so that neither is an unclocked pin, and the two
 exchange names, so that the register keeps its name. The input pins of
 a replaced cell are tied to existing tie nets within the tie rule, and
@@ -910,6 +929,36 @@ release's final database, described in "Metal-only changes on spare
 cells" (eco/). The list of
 spares with their masters, places and input nets is written from the
 final database as a hand-off view (``lkc_spares.txt``).
+
+7.2 Metal-only change of release 1.5
+------------------------------------
+
+Release 1.5 is release 1.4 with the reset pulse fix of section 2.2 made
+on spares in Metal1 to Metal5 and their vias. Synthesis of the patched
+RTL shares one ``armed`` register between the two delays, as it already
+shares ``landing`` and the read enable, so the change needs one register
+and one gate. Both come from group 13, the group nearest the shared
+``landing`` register, which lies 74 um (mux) and 85 um (flop) from it,
+beside the south-west delay macro whose enables it shares.
+
+.. table:: Spares used by release 1.5
+
+   ================== ===================== =====================================================
+   Spare              Master                Function in release 1.5
+   ================== ===================== =====================================================
+   ``spare_g13_flop`` ``sg13g2_sdfrbpq_1``  register ``armed``, named as the synthesized register
+                                            ``u_fft.u_stage1.g_sram.u_delay_bf2ii.armed``; data
+                                            input tied high, reset on ``landing``'s core reset
+                                            net, on chain 2 before ``bf2i_line[697]``
+   ``spare_g13_mux``  ``sg13g2_mux2_1``     ``landing``'s next state: the buffered read enable
+                                            while ``armed`` is set, its own tie-low input
+                                            otherwise
+   ================== ===================== =====================================================
+
+The flop keeps its core clock pin, which was a sink of the tree from the
+start, so the tree does not change. The chains of the core domain hold
+665, 665, 665, 664, 664 and 664 flops. Every other spare stays free, and
+the spare list of release 1.5 marks the two cells as used.
 
 8. Power grid and clock tree
 ============================

@@ -556,7 +556,7 @@ if {$view eq "spares"} {
     set roles [dict create]
     foreach inst [$block getInsts] {
         if {![is_spare $inst]} continue
-        regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role
+        regexp {^(spare_g[0-9]+)_(.+)$} [spare_name $inst] -> group role
         dict lappend roles $group $role
         set inputs {}
         foreach iterm [$inst getITerms] {
@@ -566,7 +566,13 @@ if {$view eq "spares"} {
             lappend inputs "[$mterm getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
         }
         lassign [$inst getLocation] x y
-        lappend rows [list [$inst getName] [[$inst getMaster] getName]             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs { }]]
+        if {[spare_used $inst]} {
+            set use "used:[$inst getName]"
+        } else {
+            set use free
+        }
+        lappend rows [list [spare_name $inst] [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $use [join $inputs { }]]
     }
     dict for {group members} $roles {
         if {[llength $members] != [llength $spare_roles] / 2} {
@@ -575,11 +581,12 @@ if {$view eq "spares"} {
     }
 
     set channel [open $out_file w]
-    puts $channel "# Outputs are open. Inputs are on the nets named, tie nets except the flop's clock."
-    puts $channel [format "# %-20s %-18s %10s %10s %-6s %s" spare master x_um y_um orient inputs]
+    puts $channel "# A free spare's outputs are open and its inputs are on tie nets, except the flop's clock."
+    puts $channel "# A used spare gives the instance name that it carries in the netlist, and its input nets."
+    puts $channel [format "# %-20s %-18s %10s %10s %-6s %-6s %s" spare master x_um y_um orient use inputs]
     foreach row [lsort -dictionary -index 0 $rows] {
-        lassign $row name master x y orient inputs
-        puts $channel [format "  %-20s %-18s %10.3f %10.3f %-6s %s" $name $master $x $y $orient $inputs]
+        lassign $row name master x y orient use inputs
+        puts $channel [format "  %-20s %-18s %10.3f %10.3f %-6s %-6s %s" $name $master $x $y $orient $use $inputs]
     }
     close $channel
     mark_generated $out_file "#" ""

@@ -10,6 +10,14 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 
+# An optional third argument lists nets whose wires are marked
+marked_nets = set()
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as text:
+        marked_nets = {line.strip() for line in text if line.strip()}
+    if not marked_nets:
+        sys.exit(f"{sys.argv[3]} names no net")
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
@@ -24,6 +32,9 @@ lefdef.lef_files = [
 # Cells take their outlines from the LEF, or instances come out empty
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
+if marked_nets:
+    lefdef.produce_net_names = True
+    lefdef.net_property_name = "net"
 options.lefdef_config = lefdef
 
 placed = db.Layout()
@@ -41,6 +52,7 @@ styles = {
     "metal5": (picture.layer(6, 0), 0x7fb069, 0x7fb069),
     "straps": (picture.layer(4, 0), 0xe08a2e, 0xe08a2e),
     "pins":   (picture.layer(5, 0), 0xd01010, 0xd01010),
+    "marked": (picture.layer(7, 0), 0xc000c0, 0xc000c0),
 }
 
 canvas.shapes(styles["die"][0]).insert(top.bbox())
@@ -66,6 +78,23 @@ for index in placed.layer_indexes():
         for shape in top.shapes(index).each():
             if shape.is_text() and shape.text_string not in ("VDD", "VSS"):
                 canvas.shapes(styles["pins"][0]).insert(shape.bbox().enlarged(4000, 4000))
+
+# Marked wires are drawn 3 um wider on each side, so that they show at
+# this scale
+found = set()
+if marked_nets:
+    for index in placed.layer_indexes():
+        name = placed.get_info(index).name
+        if not name.startswith("Metal") or name.endswith((".PIN", ".LABEL")):
+            continue
+        for shape in top.shapes(index).each():
+            net = shape.property("net")
+            if net in marked_nets:
+                found.add(net)
+                canvas.shapes(styles["marked"][0]).insert(shape.bbox().enlarged(3000, 3000))
+    missing = marked_nets - found
+    if missing:
+        sys.exit(f"no wire found for {len(missing)} marked nets: {' '.join(sorted(missing))}")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -27,8 +27,33 @@ set spare_roles {
 set spare_radius 115.0
 set spare_pitch  110.0
 
+# A spare that a metal-only change gave a register's name keeps its own
+# name as the property 'spare'
+proc spare_name {inst} {
+    set property [odb::dbStringProperty_find $inst spare]
+    if {$property ne "NULL"} {
+        return [$property getValue]
+    }
+    if {[string match spare_g* [$inst getName]]} {
+        return [$inst getName]
+    }
+    return ""
+}
+
 proc is_spare {inst} {
-    string match spare_g* [$inst getName]
+    expr {[spare_name $inst] ne ""}
+}
+
+# A spare is used once one of its outputs drives a pin
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ---------------------------------------------------------------------------

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $size}]
     if {![is_spare $inst]} continue
     set spare_area [expr {$spare_area + $size}]
-    if {![regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role]} {
+    if {![regexp {^(spare_g[0-9]+)_(.+)$} [spare_name $inst] -> group role]} {
         fault "[$inst getName] is named like a spare but has no group and role"
         continue
     }
@@ -49,6 +49,8 @@ foreach inst [$block getInsts] {
 }
 
 set complete {}
+set free     {}
+set used     {}
 dict for {group members} $groups {
     set missing {}
     foreach {role master} $spare_roles {
@@ -60,9 +62,22 @@ dict for {group members} $groups {
     }
     if {[llength $missing]} {
         fault "$group lacks [join $missing {, }]"
-    } else {
-        lappend complete $group
+        continue
     }
+    lappend complete $group
+    set group_used 0
+    dict for {role inst} $members {
+        if {[spare_used $inst]} {
+            lappend used "[spare_name $inst] as [$inst getName]"
+            set group_used 1
+        }
+    }
+    if {!$group_used} {
+        lappend free $group
+    }
+}
+if {[llength $used]} {
+    pass "[llength $used] spares used by metal changes: [join $used {, }]"
 }
 set spare_count [expr {[llength $spare_roles] / 2 * [dict size $groups]}]
 pass [format "%d groups, %d complete, %.0f um2 of spares, %.2f%% of %.0f um2 of standard cells" \
@@ -80,6 +95,7 @@ if {$spare_area < 0.01 * $cell_area || $spare_area > 0.03 * $cell_area} {
 set tied 0
 foreach group $complete {
     dict for {role inst} [dict get $groups $group] {
+        if {[spare_used $inst]} continue
         if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
             fault "[$inst getName] is not held (dont_touch)"
         }
@@ -126,6 +142,7 @@ pass "$tied spare inputs on tie cells"
 # The farthest member of a group from a point is at most the distance to
 # the far corner of the box around the members' centres
 set boxes {}
+set free_boxes {}
 foreach group $complete {
     set x0 1e12
     set y0 1e12
@@ -139,12 +156,16 @@ foreach group $complete {
         set y1 [expr {max($y1, $y)}]
     }
     lappend boxes [list $x0 $y0 $x1 $y1]
+    if {$group in $free} {
+        lappend free_boxes [list $x0 $y0 $x1 $y1]
+    }
 }
 
 set worst      0.0
 set worst_cell ""
 set cells      0
 set beyond     0
+set beyond_free 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_spare $inst] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
@@ -166,6 +187,16 @@ foreach inst [$block getInsts] {
     if {$nearest > $reach} {
         incr beyond
     }
+    if {[llength $free_boxes] < [llength $boxes]} {
+        set nearest_free 1e12
+        foreach box $free_boxes {
+            lassign $box x0 y0 x1 y1
+            set nearest_free [expr {min($nearest_free, max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1)))}]
+        }
+        if {$nearest_free > $reach} {
+            incr beyond_free
+        }
+    }
 }
 if {$beyond} {
     fault [format "%d of %d cells have no complete group within %.0f um, worst %s at %.1f um" \
@@ -173,6 +204,13 @@ if {$beyond} {
 } else {
     pass [format "every one of %d cells has a complete group within %.1f um (at most %.0f um), farthest %s" \
         $cells $worst $reach $worst_cell]
+}
+
+# The reach above counts the groups as placed in the base layers. Where a
+# change has used spares, the reach of the unused groups is given too.
+if {[llength $free_boxes] < [llength $boxes]} {
+    pass [format "%d of %d groups unused; %d of %d cells have no unused complete group within %.0f um" \
+        [llength $free_boxes] [llength $boxes] $beyond_free $cells $reach]
 }
 
 if {[llength $faults]} {

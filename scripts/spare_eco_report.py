@@ -65,10 +65,19 @@ def main():
     for path in glob.glob(os.path.join(args.build, "8_1_patch_*_nets.txt")):
         min_area.update(read_lines(path))
 
-    added = sorted(set(final) - set(start))
+    # Only the change list's net edits may add a net, and none is removed
+    declared = set()
+    for line in read_lines(args.changes):
+        fields = line.split("#")[0].split()
+        if len(fields) == 2 and fields[0] == "net":
+            declared.add(fields[1])
+    added = sorted(set(final) - set(start) - declared)
     removed = sorted(set(start) - set(final))
     if added or removed:
         sys.exit(f"nets added {added[:5]} or removed {removed[:5]} by a metal-only change")
+    missing = sorted(declared - set(final))
+    if missing:
+        sys.exit(f"new nets {missing[:5]} of {args.changes} have no wires")
     moved = sorted(name for name in start if start[name] != final[name])
     outside = [name for name in moved if name not in changed]
 
@@ -93,10 +102,11 @@ def main():
     lines.append("")
     lines.append("Wires")
     lines.append(f"  {'nets routed':<40} {len(start):>6d}")
+    lines.append(f"  {'new nets of the change list':<40} {len(declared):>6d}")
     lines.append(f"  {'nets of the change list':<40} {len(changed):>6d}")
     lines.append(f"  {'nets whose shapes changed':<40} {len(moved):>6d}")
     lines.append(f"  {'of them outside the change list':<40} {len(outside):>6d}")
-    lines.append(f"  {'nets of the change list unchanged':<40} {len(changed - set(moved)):>6d}")
+    lines.append(f"  {'nets of the change list unchanged':<40} {len(changed - set(moved) - declared):>6d}")
     lines.append("")
     lines.append("Final figures (finish stage)")
     for line in final_report.splitlines():

@@ -68,9 +68,13 @@ module lkc_four_state_tb;
     forever #(RING_HALF) clk_ring = ~clk_ring;
   end
 
+`ifdef NETLIST
+  lkc dut (
+`else
   lkc #(
     .DATA_WIDTH (12)
   ) dut (
+`endif
     .clk_smp        (clk_smp),
     .rst_smp_n      (rst_smp_n),
     .smp_i          (smp_i),
@@ -107,9 +111,19 @@ module lkc_four_state_tb;
   int   core_checks = 0;
   int   ring_checks = 0;
 
-  task automatic report(input string name, input string value);
+  int   bin_valid_unknown      = 0;
+  int   bin_first_unknown      = 0;
+  int   bin_tick_unknown       = 0;
+  int   scan_out_unknown       = 0;
+  int   ring_out_valid_unknown = 0;
+  int   ring_out_data_unknown  = 0;
+
+  // The first errors of each output are printed, so that one output that
+  // stays unknown cannot hide another
+  task automatic report(input string name, input string value, inout int count);
     errors++;
-    if (errors <= 20)
+    count++;
+    if (count <= 5)
       $display("FOUR-STATE ERROR %0.1f ns: %s = %s", $realtime, name, value);
   endtask
 
@@ -117,18 +131,25 @@ module lkc_four_state_tb;
   always @(negedge clk_core) begin
     if (core_armed) begin
       core_checks++;
-      if ($isunknown(bin_valid)) report("bin_valid", $sformatf("%b", bin_valid));
-      if ($isunknown(bin_first)) report("bin_first", $sformatf("%b", bin_first));
-      if ($isunknown(bin_tick))  report("bin_tick", $sformatf("%b", bin_tick));
-      if ($isunknown(scan_out))  report("scan_out", $sformatf("%b", scan_out));
+      if ($isunknown(bin_valid)) report("bin_valid", $sformatf("%b", bin_valid), bin_valid_unknown);
+      if ($isunknown(bin_first)) report("bin_first", $sformatf("%b", bin_first), bin_first_unknown);
+      if ($isunknown(bin_tick))  report("bin_tick", $sformatf("%b", bin_tick), bin_tick_unknown);
+`ifdef NETLIST
+      // In a stitched netlist scan_out is the last flop of each chain, which
+      // follows functional data and may have no reset, so it is counted
+      // and not judged
+      if ($isunknown(scan_out))  scan_out_unknown++;
+`else
+      if ($isunknown(scan_out))  report("scan_out", $sformatf("%b", scan_out), scan_out_unknown);
+`endif
     end
   end
 
   always @(negedge clk_ring) begin
     if (ring_armed) begin
       ring_checks++;
-      if ($isunknown(ring_out_valid)) report("ring_out_valid", $sformatf("%b", ring_out_valid));
-      if ($isunknown(ring_out_data))  report("ring_out_data", $sformatf("%b", ring_out_data));
+      if ($isunknown(ring_out_valid)) report("ring_out_valid", $sformatf("%b", ring_out_valid), ring_out_valid_unknown);
+      if ($isunknown(ring_out_data))  report("ring_out_data", $sformatf("%b", ring_out_data), ring_out_data_unknown);
     end
   end
 
@@ -246,6 +267,10 @@ module lkc_four_state_tb;
       errors++;
       $display("FOUR-STATE ERROR: no bin left the block");
     end
+
+    $display("FOUR-STATE unknown: bin_valid %0d, bin_first %0d, bin_tick %0d, scan_out %0d, ring_out_valid %0d, ring_out_data %0d",
+             bin_valid_unknown, bin_first_unknown, bin_tick_unknown, scan_out_unknown,
+             ring_out_valid_unknown, ring_out_data_unknown);
 
     if (errors == 0)
       $display("FOUR-STATE PASS");

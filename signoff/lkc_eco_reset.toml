@@ -1,0 +1,85 @@
+# ===========================================================================
+# lkc_eco_reset.toml  sign-off of the reset pulse fix on spares
+# ===========================================================================
+
+include = ["signoff/lkc.limits.toml", "signoff/lkc.common.toml"]
+design  = "$eco_build/design.json"
+
+# Build folders of release 1.4 and of the change (make ECO_RESET_BUILD=...)
+[vars]
+build     = "build/lkc"
+eco_build = "build/lkc_eco_reset"
+
+# The patched RTL synthesized with the release's settings is the reference
+# of the equivalence check
+[files]
+synth = "$eco_build/patched_synth.v"
+odb   = "$eco_build/final.odb"
+gds   = "$eco_build/final.gds"
+
+# Metal-only change on release 1.4's final database, built by the same
+# run. The spare flop that takes the new register is renamed to the
+# synthesized register's name, so the placement and the tree show the
+# spare gone and the register added at the same place and clock pin.
+[frozen]
+start  = "$build/final.odb"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_g13_flop", "u_fft.u_stage1.g_sram.u_delay_bf2ii.armed*"]
+reason = "eco/reset_pulse.eco puts the new register u_fft.u_stage1.g_sram.u_delay_bf2ii.armed on spare_g13_flop and gives the spare the register's name, which the equivalence check pairs registers by; the cell, its place and its clock net stay"
+
+# Targets of the change
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.40
+
+# Typical workload power of release 1.4 (run S33, 25.31 mW) within 0.1 mW
+[[goal]]
+figure = "power_mw"
+min    = 25.21
+max    = 25.41
+
+# Core clock arrival of release 1.4 (run S33, 1.2958 ns at slow) within 5 ps
+[[goal]]
+figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
+min    = 1.2908
+max    = 1.3008
+
+# Hand-off views
+# Committed in views/ from the changed database, and written again by
+# make eco-reset-handoff
+[[rebuilt]]
+committed = "views/lkc.lef"
+built     = "$eco_build/handoff/lkc.lef"
+
+[[rebuilt]]
+committed = "views/lkc_*.lib"
+built     = "$eco_build/handoff/lkc_*.lib"
+
+[[rebuilt]]
+committed = "views/lkc_*.sdc"
+built     = "$eco_build/handoff/lkc_*.sdc"
+
+[[rebuilt]]
+committed = "views/lkc_pins.txt"
+built     = "$eco_build/handoff/lkc_pins.txt"
+
+[[rebuilt]]
+committed = "views/lkc_scan.def"
+built     = "$eco_build/handoff/lkc_scan.def"
+
+[[rebuilt]]
+committed = "views/lkc_spares.txt"
+built     = "$eco_build/handoff/lkc_spares.txt"
