@@ -17,14 +17,15 @@ catches M1 through a monitor in the two-port macro's model, and run
 reset_core catches M2 and M3. The case V1 came up while the checks for M2
 and M3 were written. The area recovery of release 1.1 (Booth recoding,
 shared tie cells, gated twiddle registers and the smaller outline) was
-reviewed the same way, which gave the cases A1 to A6, and its first
-runs gave the cases A7 to A10. The clock tree trials of release 1.2 gave
-the cases A11 to A13, the setup margin work of release 1.3 the cases
-A14 to A17, and the spares, models and release runs of release 1.4 the
-cases A18 to A26. The table keeps every case that held,
-its severity, the fix now in the specification, and the test or run that
-covers it. Bench runs are those of tb/lkc_tb.sv, named by their plusarg.
-A cover marked "not run yet" names a check that exists in the plan but has
+reviewed the same way, which gave the cases A1 to A6, and its first runs
+gave the cases A7 to A10. The clock tree trials of release 1.2 gave the
+cases A11 to A13, the setup margin work of release 1.3 the cases A14 to
+A17, and the spares, models and release runs of release 1.4 the cases A18
+to A26. The table keeps every case that held, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are
+those of tb/lkc_tb.sv, named by their plusarg. The reset pulse fix of
+release 1.5 was reviewed the same way, which gave the cases P1 to P5. A
+cover marked "not run yet" names a check that exists in the plan but has
 not been run on the design at the commit that the README names.
 
 .. list-table:: Review cases
@@ -261,16 +262,19 @@ not been run on the design at the commit that the README names.
        the read-ahead slots one slot ahead of the drain pointer, which the
        pulse has reset, and every FFT output is wrong until a core reset
        that a clock edge sees.
-     - None in the frozen RTL, which is listed as a known limit. The
-       specification (section 2.2) and the interface (section 6) require a
-       core reset before functional use to hold rst_core_n low across a
-       rising clk_core edge; the pulse is for test only. In the functional
-       mode the synchroniser holds the core in reset up to edge 2, and the
-       pulse is safe.
-     - Run reset_core: without a reset across edges after the pulse, every
-       bin of the following periods differs from the reference (seen while
-       the checks for M2 were written); the run therefore resets the core
-       across edges before the stream restarts.
+     - Closed in release 1.5. The register ``armed`` of
+       ``lkc_sram_delay``, cleared by every core reset and set at every
+       edge after it, keeps ``landing`` clear at edge 1, so the read of
+       the last step lands in no slot (specification, sections 2.2 and
+       7.2). It is made on spare group 13 by a metal-only change, and the
+       patch is the RTL of the next base-layer release. Release 1.4 keeps
+       the limit, which its documents state.
+     - Run reset_core with +pulse: core reset pulses at nine points of the
+       period in both modes, with the stream running on and every marked
+       bin compared with the reference. It fails on release 1.4's RTL, its
+       synthesized netlist and run S33's final netlist, and passes on the
+       patched RTL, its synthesized netlist and the final netlist of the
+       change (sign-off runs of release 1.5, runs/release_s34.rst).
    * - A1
      - high
      - The outline is derived again at the second RTL freeze, 1,802.40 by
@@ -542,3 +546,61 @@ not been run on the design at the commit that the README names.
        is later from level 4 on.
      - make clock-tree-report on every release run; listed in
        signoff/pending and the README.
+   * - P1
+     - high
+     - The reset pulse change as first drawn left the spare flop's data
+       input on its tie-low net, so ``armed`` never sets, ``landing``
+       stays clear, no slot is ever filled and every FFT output is wrong
+       after any reset.
+     - The change list ties the data input high, on the nearest tie-high
+       net with room under the tie rule (``const_hi_8``).
+     - The equivalence check of the change against the synthesized
+       patched RTL, and the bench runs on the change's final netlist.
+   * - P2
+     - medium
+     - ``armed`` placed in the chain link just before ``landing`` makes
+       chain 0 hold 666 flops against 664 in chains 2 to 5, outside the
+       balance within one flop that the scan plan states.
+     - The flop enters chain 2 before ``bf2i_line[697]``, the nearest link
+       of a chain with 664 flops, about 340 um away. The specification
+       (section 7.1) now asks for a chain shorter than the longest.
+     - make final-chains and the scan shift simulation on the change's
+       database, with the chain description written from its scan view.
+   * - P3
+     - medium
+     - With no bench run that restarts the stream right after a pulse, no
+       run tells the release 1.4 RTL from the patched one, and a mutant
+       equal to the frozen design would survive.
+     - The bench patch adds the reset pulse points to run reset_core
+       (+pulse), since the sign-off bench holds twelve runs at most.
+     - That run fails on release 1.4 and passes on the patched RTL and
+       both netlists of the change; mutants and coverage on the patched
+       RTL.
+   * - P4
+     - low
+     - A spare flop's reset joined to the ``rst_core_n`` pin instead of
+       the synchronised ``core_rst_n`` would let ``armed`` rise at edge 1
+       in the functional mode instead of edge 3, which the equivalence
+       check fails, with an unsynchronised release.
+     - The reset joins a net of the ``core_rst_n`` tree, that of
+       ``fill_slot``, which drives 7 pins. The net of ``landing`` itself
+       drives 8, and a ninth pin broke the fanout limit in trial E16.
+     - The equivalence check (resets) and the fanout check of the change's
+       sign-off run.
+   * - P5
+     - medium
+     - Found by the same review outside the fix, and not reproduced in a
+       simulation: an estimate read served at edge P with ``rst_core_n``
+       falling in the same core cycle. Where a ring edge falls in between,
+       ``u_sync_ack`` catches the short acknowledge, and the ring node
+       completes the access from the result registers that the reset has
+       just cleared (SERVED_PERIOD 0, estimate 0, flag 0), and the access
+       is not served again.
+     - Open. Proposed for the next base-layer release: keep the result
+       registers and the acknowledge out of the core's asynchronous
+       reset, or qualify the completion with ``core_rst_in_ring_n``. No
+       spare change is planned.
+     - None yet. The bench avoids the window on purpose (its reset pulse
+       point 8 holds the ring clock), since its model would judge such an
+       access on the wrong side of the reset.
+

@@ -916,7 +916,9 @@ When a spare is used, its inputs are moved from their tie nets to the
 change's nets and its output takes the changed net. A spare flop keeps
 its core clock pin or is moved to the nearest leaf net of the sample or
 ring tree, its reset joins the reset net of the unit's own register
-nearest to it, its scan enable joins ``scan_en``, and it enters the
+nearest to it that drives fewer than eight pins, since the fanout limit
+is 8, its scan enable joins the nearest such ``scan_en`` net, and it
+enters the
 nearest link of a chain of the same clock that is shorter than the
 longest (the previous flop's output on its scan input and its output on
 the next flop's scan input), so that the chains stay balanced within one
@@ -948,8 +950,8 @@ beside the south-west delay macro whose enables it shares.
    ================== ===================== =====================================================
    ``spare_g13_flop`` ``sg13g2_sdfrbpq_1``  register ``armed``, named as the synthesized register
                                             ``u_fft.u_stage1.g_sram.u_delay_bf2ii.armed``; data
-                                            input tied high, reset on ``landing``'s core reset
-                                            net, on chain 2 before ``bf2i_line[697]``
+                                            input tied high, reset on the core reset net of
+                                            ``fill_slot``, on chain 2 before ``bf2i_line[697]``
    ``spare_g13_mux``  ``sg13g2_mux2_1``     ``landing``'s next state: the buffered read enable
                                             while ``armed`` is set, its own tie-low input
                                             otherwise

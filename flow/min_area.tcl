@@ -12,16 +12,58 @@ source [file join [file dirname [info script]] wire_query.tcl]
 
 read_db $::env(IN_DB)
 
+set block      [ord::get_db_block]
+set tech       [ord::get_db_tech]
+set dbu        [$block getDbUnitsPerMicron]
+set grid       [$tech getManufacturingGrid]
+
+# Each patch is a path of one point with a rectangle around it, appended
+# to the wire of its net
+proc append_patches {net rects} {
+    global grid tech
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    foreach rect $rects {
+        lassign $rect name x0 y0 x1 y1
+        set x [expr {(($x0 + $x1) / 2 / $grid) * $grid}]
+        set y [expr {(($y0 + $y1) / 2 / $grid) * $grid}]
+        $encoder newPath [$tech findLayer $name] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    }
+    $encoder end
+}
+
+# Patches of the start database
+# Extraction orders every wire that is not yet ordered and drops its
+# rectangles. A metal-only change starts from the release's patches,
+# which its route stages leave in unordered wires, so with KEEP_PATCHES
+# set they are read first and put back afterwards. The release flow
+# leaves it unset, and its stage drops the router's own rectangles.
+set kept_patches [dict create]
+if {[info exists ::env(KEEP_PATCHES)] && $::env(KEEP_PATCHES)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isWireOrdered]} continue
+        set rects [lsort -unique [wire_rects $net]]
+        if {[llength $rects]} {
+            dict set kept_patches $net $rects
+        }
+    }
+}
+
 # The path iterator below reads only wires that extraction has ordered. The
 # database that this stage writes is not routed again, while the routed
 # databases that reach it were written before extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-set block      [ord::get_db_block]
-set tech       [ord::get_db_tech]
-set dbu        [$block getDbUnitsPerMicron]
-set grid       [$tech getManufacturingGrid]
+dict for {net rects} $kept_patches {
+    append_patches $net $rects
+}
+if {[dict size $kept_patches]} {
+    puts "patches kept from the start database: [llength [concat {*}[dict values $kept_patches]]]"
+}
+
 set bucket     [expr {2 * $dbu}]
 set report_dir [file join [file dirname $::env(OUT_DB)] reports]
 set start      [clock milliseconds]
@@ -213,15 +255,7 @@ foreach inst [$block getInsts] {
 
 # Area of the union of a few rectangles, by coordinate compression
 proc union_area {rects} {
-    set xs {}
-    set ys {}
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
+    lassign [rect_edges $rects] xs ys
     set area 0
     for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
@@ -436,26 +470,13 @@ foreach net $wired_nets {
 # Patches
 # ---------------------------------------------------------------------------
 
-# Each patch is a path of one point with a rectangle around it, appended
-# to the wire of its net
 set by_net [dict create]
 foreach entry $patches {
     lassign $entry net name patch
-    dict lappend by_net $net [list $name $patch]
+    dict lappend by_net $net [list $name {*}$patch]
 }
-set encoder [odb::dbWireEncoder]
-dict for {net entries} $by_net {
-    $encoder append [$net getWire]
-    foreach entry $entries {
-        lassign $entry name patch
-        lassign $patch x0 y0 x1 y1
-        set x [expr {(($x0 + $x1) / 2 / $grid) * $grid}]
-        set y [expr {(($y0 + $y1) / 2 / $grid) * $grid}]
-        $encoder newPath [$tech findLayer $name] ROUTED
-        $encoder addPoint $x $y
-        $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-    }
-    $encoder end
+dict for {net rects} $by_net {
+    append_patches $net $rects
 }
 
 # ---------------------------------------------------------------------------

@@ -2,6 +2,8 @@
 # route_faults.tcl  routed wires that the router leaves faulty
 # ===========================================================================
 
+source [file join [file dirname [info script]] wire_query.tcl]
+
 # The detailed router passes two kinds of wire that its own checker does
 # not flag and that the layout breaks once the wire is read as written:
 # a jog that turns back within less than the layer's spacing, whose
@@ -178,15 +180,7 @@ proc net_layer_shapes {net} {
 # with filled cells at both ends. Each is "axis position start gap": the
 # column's (or row's) low edge, where the empty run starts, and its length.
 proc narrow_gaps {rects limit} {
-    set xs {}
-    set ys {}
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
+    lassign [rect_edges $rects] xs ys
     set index 0
     foreach x $xs { set column($x) $index; incr index }
     set index 0

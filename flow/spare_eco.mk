@@ -60,7 +60,8 @@ $(ECO_BUILD)/8_antenna.odb: $(ECO_BUILD)/8_spare_eco.odb flow/antenna.tcl
 	done; \
 	$(call ECO_TIME,8_antenna)
 
-$(ECO_BUILD)/8_route.odb: $(ECO_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/route_wires.tcl
+$(ECO_BUILD)/8_route.odb: $(ECO_BUILD)/8_antenna.odb flow/route_repair.tcl flow/route_faults.tcl flow/route_wires.tcl \
+                          flow/wire_query.tcl
 	@set -e; $(ECO_CLOCK); input=$<; round=1; \
 	while true; do \
 	    output=$(ECO_BUILD)/8_route_repair_$$round.odb; \
@@ -76,11 +77,14 @@ $(ECO_BUILD)/8_route.odb: $(ECO_BUILD)/8_antenna.odb flow/route_repair.tcl flow/
 	done; \
 	$(call ECO_TIME,8_route)
 
-$(ECO_BUILD)/8_1_min_area.odb: $(ECO_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl
+# Rectangles already in the wires are kept, and only pieces without one
+# get a patch
+$(ECO_BUILD)/8_1_min_area.odb: $(ECO_BUILD)/8_route.odb flow/min_area.tcl flow/min_area_reroute.tcl flow/wire_query.tcl
 	@set -e; $(ECO_CLOCK); input=$<; round=1; \
 	while true; do \
 	    patched=$(ECO_BUILD)/8_1_patch_$$round.odb; \
-	    IN_DB=$$input OUT_DB=$$patched $(OPENROAD) -log $(ECO_LOGS)/8_1_patch_$$round.log flow/min_area.tcl; \
+	    IN_DB=$$input OUT_DB=$$patched KEEP_PATCHES=1 \
+	        $(OPENROAD) -log $(ECO_LOGS)/8_1_patch_$$round.log flow/min_area.tcl; \
 	    if [ ! -s $(ECO_BUILD)/8_1_patch_$${round}_nets.txt ] || [ $$round -ge $(MIN_AREA_ROUNDS) ]; then break; fi; \
 	    rerouted=$(ECO_BUILD)/8_1_reroute_$$round.odb; \
 	    IN_DB=$$input OUT_DB=$$rerouted REROUTE_NETS=$(ECO_BUILD)/8_1_patch_$${round}_nets.txt \

@@ -110,3 +110,16 @@ proc wire_rects {net} {
     }
     return $rects
 }
+
+# Distinct x and y coordinates of the edges of rectangles "x0 y0 x1 y1",
+# each list sorted
+proc rect_edges {rects} {
+    set xs {}
+    set ys {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    return [list [lsort -integer -unique $xs] [lsort -integer -unique $ys]]
+}

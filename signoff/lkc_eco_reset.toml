@@ -45,6 +45,31 @@ max    = 0
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min    = 0.40
 
+# Hold closed at every corner in both modes
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.0
+
 # Typical workload power of release 1.4 (run S33, 25.31 mW) within 0.1 mW
 [[goal]]
 figure = "power_mw"
