@@ -512,9 +512,13 @@ not been run on the design at the commit that the README names.
      - ECO trial E14: the router's checker misread the extracted final
        database (2,186 markers in one 100 um window), and the
        minimum-area stage, started from a patched database, patched every
-       piece again (39,633 duplicate rectangles).
+       piece again (39,633 patches). These were taken for duplicate
+       rectangles. A count of the GDS in release 1.5's work found none on
+       Metal1 to Metal5 in E14 and E15, since extraction drops a wire's
+       rectangles before the stage adds its own.
      - The ECO stage writes every wire again as separate paths before it
-       routes. The duplicate patches are open.
+       routes. From release 1.5 the minimum-area round of a change keeps
+       the start's patches and patches only pieces without one.
      - The sign-off run of the trial (frozen 13 of 13, routing and DRC
        passed).
    * - A24

@@ -113,7 +113,7 @@ sections 7.1 and 8 of the specification:
   list applied to the release's final database, the changed nets routed
   with every other wire held, then the antenna, route repair and
   minimum-area rounds, the finish and the GDS, and a sign-off run with a
-  ``[frozen]`` table. Trial E15 ran it on S33's database (section 10 of
+  ``[frozen]`` table. Trial E15 ran it on S33's database (section 11 of
   the Gangtok-LKC Integration Notes).
 * Timing models with the block's OCV of 5% in their setup and hold
   checks (``flow/model_ocv.tcl``), each pin's timing groups in a fixed
@@ -399,7 +399,7 @@ after the detailed route) and changed no cell.
 
 What the SoC must change to take release 1.3 (the clock latencies, pin
 capacitances, the timing models, the resolved constraints, the scan view
-and the abstract) is given in section 11 of the Gangtok-LKC Integration
+and the abstract) is given in section 12 of the Gangtok-LKC Integration
 Notes.
 
 7. Release 1.2
@@ -494,7 +494,7 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 12 of the Gangtok-LKC Integration Notes.
+section 13 of the Gangtok-LKC Integration Notes.
 
 8. Release 1.1
 ==============
@@ -581,7 +581,7 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 13 of the Gangtok-LKC Integration Notes. The views were those
+section 14 of the Gangtok-LKC Integration Notes. The views were those
 listed in section 3, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or

@@ -948,8 +948,8 @@ beside the south-west delay macro whose enables it shares.
    ================== ===================== =====================================================
    Spare              Master                Function in release 1.5
    ================== ===================== =====================================================
-   ``spare_g13_flop`` ``sg13g2_sdfrbpq_1``  register ``armed``, named as the synthesized register
-                                            ``u_fft.u_stage1.g_sram.u_delay_bf2ii.armed``; data
+   ``spare_g13_flop`` ``sg13g2_sdfrbpq_1``  register ``armed`` (in the synthesized netlist
+                                            ``u_fft.u_stage1.g_sram.u_delay_bf2ii.armed``), data
                                             input tied high, reset on the core reset net of
                                             ``fill_slot``, on chain 2 before ``bf2i_line[697]``
    ``spare_g13_mux``  ``sg13g2_mux2_1``     ``landing``'s next state: the buffered read enable
@@ -957,8 +957,9 @@ beside the south-west delay macro whose enables it shares.
                                             otherwise
    ================== ===================== =====================================================
 
-The flop keeps its core clock pin, which was a sink of the tree from the
-start, so the tree does not change. The chains of the core domain hold
+The flop keeps its name and its core clock pin, which was a sink of the
+tree from the start, so the tree does not change, and the equivalence
+check pairs it with the synthesized register by its logic. The chains of the core domain hold
 665, 665, 665, 664, 664 and 664 flops. Every other spare stays free, and
 the spare list of release 1.5 marks the two cells as used.
 

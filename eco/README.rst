@@ -8,7 +8,10 @@ their vias differ from the release. No cell is added, removed or moved,
 fill included. ``flow/spare_eco.tcl`` applies a change list to the
 database, and ``flow/spare_eco.mk`` runs it and the release's antenna,
 route repair, minimum-area, finish and GDS steps into a build folder of
-its own.
+its own. Its minimum-area round keeps the patches of the start database,
+which extraction would drop, and patches only pieces that have none, so
+no rectangle is drawn twice (``scripts/duplicate_shapes.py`` counts them
+in a GDS).
 
 1. Change list
 ==============
@@ -24,6 +27,7 @@ comment. Pins are named ``INST/PIN`` as in the database.
    disconnect   ``INST/PIN``                 the pin leaves its net and stays open
    connect      ``INST/PIN NET``             the pin leaves its net, if any, and joins ``NET``
    tie          ``INST/PIN lo|hi``           the input joins the nearest tie net of that polarity
+   net          ``NET``                      a new signal net, which later edits may connect
    exchange     ``INST INST``                two cells of one master exchange names
    ============ ============================ =====================================================
 
@@ -45,7 +49,36 @@ edits. It stops after the route when a changed net is left without
 wires or when an antenna rule is broken, because a diode would be a new
 cell.
 
-2. Trial
+2. Reset pulse fix of release 1.5
+=================================
+
+``reset_pulse_rtl.patch`` adds the register ``armed`` to
+``lkc_sram_delay``, so that nothing lands in a read-ahead slot from the
+first edge after a core reset, and ``reset_pulse_tb.patch`` adds the
+reset pulse points to the bench's run reset_core, selected by
+``+pulse``, since the sign-off bench holds twelve runs at most. Both
+apply to copies in the change's build folder, and ``rtl/`` and ``tb/``
+stay those of release 1.4 (Gangtok-LKC Block Specification, sections
+2.2 and 7.2). ``reset_pulse.eco`` makes the change on spare group 13:
+the flop holds ``armed`` and the mux gives ``landing`` its next state.
+
+.. table:: Targets of the reset pulse fix
+
+   ======================== ==========================================================================
+   Target                   Result
+   ======================== ==========================================================================
+   ``eco-reset-src``        patched copies of rtl/ and tb/ and their design description
+   ``eco-reset-synth``      the patched RTL synthesized with the release's settings
+   ``eco-reset``            the change on the release's final database (``build/lkc_eco_reset``)
+   ``eco-reset-handoff``    the views of release 1.5 from the changed database
+   ``eco-reset-checks``     the project's checks on the changed database and netlist
+   ``eco-reset-signoff``    sign-off of the change (``signoff/lkc_eco_reset.toml``)
+   ======================== ==========================================================================
+
+``make signoff`` builds release 1.4 and signs it off, then makes the
+change, writes its views, runs its checks and signs it off.
+
+3. Trial
 ========
 
 ``trial_spares.eco`` moves six gates and one register onto spares of
@@ -71,8 +104,8 @@ registers that are no synchroniser stages, so that no listed crossing
 changes. Candidates are taken nearest spare first and by name, so the
 same database gives the same list.
 
-3. Targets
-==========
+4. Targets of the trial
+=======================
 
 The following targets run the change. ``ECO_START`` is the release's
 final database (default ``build/lkc/final.odb``), with its extraction

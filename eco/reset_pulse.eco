@@ -32,6 +32,3 @@ connect     spare_g13_mux/A1                                         net8673
 connect     spare_g13_mux/S                                          u_fft.u_stage1.g_sram.u_delay_bf2i.armed
 connect     spare_g13_mux/X                                          u_fft.u_stage1.g_sram.u_delay_bf2i.landing_next
 connect     u_fft.u_stage1.g_sram.u_delay_bf2i.landing$_DFF_PN0_/D    u_fft.u_stage1.g_sram.u_delay_bf2i.landing_next
-
-# Register name of the patched netlist
-rename      spare_g13_flop                                           u_fft.u_stage1.g_sram.u_delay_bf2ii.armed$_DFF_PN0_

@@ -430,10 +430,11 @@ if {$view eq "scan"} {
         error "the clock of [$inst getName] reaches no clock port"
     }
 
-    # Spare flops are in no chain
+    # Free spare flops are in no chain, and a used one is on one
+    source flow/spares.tcl
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[string match spare_g* [$inst getName]]} continue
+        if {[is_spare $inst] && ![spare_used $inst]} continue
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             incr scan_flops
         }
@@ -556,7 +557,7 @@ if {$view eq "spares"} {
     set roles [dict create]
     foreach inst [$block getInsts] {
         if {![is_spare $inst]} continue
-        regexp {^(spare_g[0-9]+)_(.+)$} [spare_name $inst] -> group role
+        regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role
         dict lappend roles $group $role
         set inputs {}
         foreach iterm [$inst getITerms] {
@@ -567,11 +568,11 @@ if {$view eq "spares"} {
         }
         lassign [$inst getLocation] x y
         if {[spare_used $inst]} {
-            set use "used:[$inst getName]"
+            set use used
         } else {
             set use free
         }
-        lappend rows [list [spare_name $inst] [[$inst getMaster] getName] \
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $use [join $inputs { }]]
     }
     dict for {group members} $roles {
@@ -582,7 +583,7 @@ if {$view eq "spares"} {
 
     set channel [open $out_file w]
     puts $channel "# A free spare's outputs are open and its inputs are on tie nets, except the flop's clock."
-    puts $channel "# A used spare gives the instance name that it carries in the netlist, and its input nets."
+    puts $channel "# A used spare drives logic, and its inputs are on the nets of the change that uses it."
     puts $channel [format "# %-20s %-18s %10s %10s %-6s %-6s %s" spare master x_um y_um orient use inputs]
     foreach row [lsort -dictionary -index 0 $rows] {
         lassign $row name master x y orient use inputs

@@ -616,9 +616,9 @@ def main():
         if start not in scan_ins:
             fault(f"{chain['name']} starts at {start}, which is no scan_in port of the netlist")
 
-    # Spare flops are in no chain
+    # Free spare flops, whose output is open, are in no chain
     scan_flops = [name for name, (cell, pins, line) in netlist.instances.items()
-                  if cell.role == "scan flop" and not name.startswith("spare_g")]
+                  if cell.role == "scan flop" and (not name.startswith("spare_g") or pins.get("Q"))]
     missing = [name for name in scan_flops if name not in traced]
     if missing and not broken:
         fault(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, first {def_name(missing[0])}")

@@ -143,13 +143,12 @@ foreach net [$block getNets] {
 #   tie         INST/PIN  lo|hi
 #   net         NET                 (a new signal net)
 #   exchange    INST      INST      (names, of two cells of one master)
-#   rename      INST      NAME      (a spare takes a new register's name)
 set channel [open $::env(ECO_CHANGES)]
 set lines [split [read $channel] \n]
 close $channel
 
-# Instances are found as the file is read, so the name exchanges and
-# renames, which would change what a later line names, must come last
+# Instances are found as the file is read, so the name exchanges, which
+# would change what a later line names, must come last
 set edits  {}
 set faults {}
 set number 0
@@ -182,22 +181,8 @@ foreach line $lines {
         set exchanged 1
         continue
     }
-    if {$operation eq "rename"} {
-        set inst [$block findInst $pin_name]
-        if {$inst eq "NULL"} {
-            lappend faults "line $number: no instance '$pin_name'"
-        } elseif {![string match spare_g* $pin_name]} {
-            lappend faults "line $number: $pin_name is not a spare"
-        } elseif {$argument eq "" || [$block findInst $argument] ne "NULL"} {
-            lappend faults "line $number: '$argument' is no new instance name"
-        } else {
-            lappend edits [list $number rename $inst $argument]
-        }
-        set exchanged 1
-        continue
-    }
     if {$exchanged} {
-        lappend faults "line $number: no edit may follow an exchange or a rename"
+        lappend faults "line $number: no edit may follow an exchange"
         continue
     }
     if {$operation eq "net"} {
@@ -342,18 +327,6 @@ foreach edit $edits {
         dict set edited $name $iterm
         dict set edited $other $inst
         lappend applied [list $number exchange $name $other $name]
-        continue
-    }
-
-    # A new register on a spare flop takes the synthesized register's
-    # name, for the same reason. The spare's own name stays on the cell
-    # as a property, so the spare list still finds its group.
-    if {$operation eq "rename"} {
-        set name [$inst getName]
-        odb::dbStringProperty_create $inst spare $name
-        $inst rename $iterm
-        dict set edited $iterm $inst
-        lappend applied [list $number rename $name - $iterm]
         continue
     }
 

@@ -27,21 +27,8 @@ set spare_roles {
 set spare_radius 115.0
 set spare_pitch  110.0
 
-# A spare that a metal-only change gave a register's name keeps its own
-# name as the property 'spare'
-proc spare_name {inst} {
-    set property [odb::dbStringProperty_find $inst spare]
-    if {$property ne "NULL"} {
-        return [$property getValue]
-    }
-    if {[string match spare_g* [$inst getName]]} {
-        return [$inst getName]
-    }
-    return ""
-}
-
 proc is_spare {inst} {
-    expr {[spare_name $inst] ne ""}
+    string match spare_g* [$inst getName]
 }
 
 # A spare is used once one of its outputs drives a pin

@@ -234,4 +234,8 @@ checker misread the extracted database (2,186 markers in one 100 um
 window), so the stage writes every wire again as separate paths before
 it routes. The minimum-area stage, started from a patched database, did
 not recognise the existing patches and added 39,633 again, which leaves
-duplicate rectangles in the database with the same geometry.
+duplicate rectangles in the database with the same geometry. (Correction
+from release 1.5: the GDS of E14 holds no rectangle twice on Metal1 to
+Metal5 by ``scripts/duplicate_shapes.py``, because extraction drops a
+wire's rectangles before the stage adds its own, so the 39,633 were new
+patches in place of dropped ones.)

@@ -13,6 +13,8 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     set description build/lkc/scan_chains.txt
 }
 
+source flow/spares.tcl
+
 set block  [ord::get_db_block]
 set faults {}
 
@@ -81,7 +83,7 @@ set flops {}
 set open_enables 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_g* [$inst getName]]} continue
+    if {[is_spare $inst] && ![spare_used $inst]} continue
     if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} continue
     if {[string match sg13g2_sdf* $master]} {
         lappend flops $inst

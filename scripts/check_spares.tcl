@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $size}]
     if {![is_spare $inst]} continue
     set spare_area [expr {$spare_area + $size}]
-    if {![regexp {^(spare_g[0-9]+)_(.+)$} [spare_name $inst] -> group role]} {
+    if {![regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role]} {
         fault "[$inst getName] is named like a spare but has no group and role"
         continue
     }
@@ -68,7 +68,7 @@ dict for {group members} $groups {
     set group_used 0
     dict for {role inst} $members {
         if {[spare_used $inst]} {
-            lappend used "[spare_name $inst] as [$inst getName]"
+            lappend used [$inst getName]
             set group_used 1
         }
     }

@@ -18,15 +18,13 @@ odb   = "$eco_build/final.odb"
 gds   = "$eco_build/final.gds"
 
 # Metal-only change on release 1.4's final database, built by the same
-# run. The spare flop that takes the new register is renamed to the
-# synthesized register's name, so the placement and the tree show the
-# spare gone and the register added at the same place and clock pin.
+# run. The new register keeps the spare flop's name, its place and its
+# clock net, and the equivalence check pairs it with the synthesized
+# register by its logic, so nothing is excepted.
 [frozen]
 start  = "$build/final.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_g13_flop", "u_fft.u_stage1.g_sram.u_delay_bf2ii.armed*"]
-reason = "eco/reset_pulse.eco puts the new register u_fft.u_stage1.g_sram.u_delay_bf2ii.armed on spare_g13_flop and gives the spare the register's name, which the equivalence check pairs registers by; the cell, its place and its clock net stay"
 
 # Targets of the change
 [[goal]]
