@@ -63,13 +63,17 @@ ECO_RESET_MAKE = $(MAKE) ECO_START=$(LKC_BUILD)/final.odb ECO_BUILD=$(ECO_RESET_
 ECO_RESET_FINAL = $(addprefix $(ECO_RESET_BUILD)/,final.odb final.def final.v final.gds final.spef)
 ECO_RESET_AS_RELEASE = $(MAKE) LKC_BUILD=$(ECO_RESET_BUILD) $(foreach file,$(ECO_RESET_FINAL),-o $(file))
 
-$(ECO_RESET_BUILD)/final.gds: $(LKC_BUILD)/final.odb $(ECO_RESET_CHANGES) flow/spare_eco.tcl flow/spare_eco.mk
+# The stage's own rules make final.gds in the sub-make, so this target is
+# a marker of its own: a rule here for final.gds would replace them there
+# and call itself.
+$(ECO_RESET_BUILD)/change.done: $(LKC_BUILD)/final.odb $(ECO_RESET_CHANGES) flow/spare_eco.tcl flow/spare_eco.mk
 	$(ECO_RESET_MAKE) eco-trial
+	touch $@
 
-eco-reset: $(ECO_RESET_BUILD)/final.gds $(ECO_RESET_BUILD)/patched_synth.v
+eco-reset: $(ECO_RESET_BUILD)/change.done $(ECO_RESET_BUILD)/patched_synth.v
 
 # Chain description of the changed database, from its scan view
-$(ECO_RESET_BUILD)/scan_chains.txt: $(ECO_RESET_BUILD)/final.gds scripts/scan_chains_from_def.py
+$(ECO_RESET_BUILD)/scan_chains.txt: $(ECO_RESET_BUILD)/change.done scripts/scan_chains_from_def.py
 	$(ECO_RESET_AS_RELEASE) $(ECO_RESET_BUILD)/handoff/lkc_scan.def
 	$(PYTHON) scripts/scan_chains_from_def.py --def $(ECO_RESET_BUILD)/handoff/lkc_scan.def --out $@
 
@@ -79,11 +83,11 @@ $(ECO_RESET_BUILD)/scan_chains.txt: $(ECO_RESET_BUILD)/final.gds scripts/scan_ch
 
 .PHONY: eco-reset-handoff eco-reset-checks eco-reset-four-state
 
-eco-reset-handoff: $(ECO_RESET_BUILD)/final.gds
+eco-reset-handoff: $(ECO_RESET_BUILD)/change.done
 	$(ECO_RESET_AS_RELEASE) handoff
 
 # Four-state reset simulation on the changed routed netlist
-eco-reset-four-state: $(ECO_RESET_BUILD)/final.gds
+eco-reset-four-state: $(ECO_RESET_BUILD)/change.done
 	FOUR_STATE_BUILD=$(ECO_RESET_BUILD)/four_state FOUR_STATE_NETLIST=$(ECO_RESET_BUILD)/final.v \
 	    sh scripts/four_state_sim.sh
 
