@@ -24,9 +24,10 @@ A17, and the spares, models and release runs of release 1.4 the cases A18
 to A26. The table keeps every case that held, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are
 those of tb/lkc_tb.sv, named by their plusarg. The reset pulse fix of
-release 1.5 was reviewed the same way, which gave the cases P1 to P5. A
-cover marked "not run yet" names a check that exists in the plan but has
-not been run on the design at the commit that the README names.
+release 1.5 was reviewed the same way, which gave the cases P1 to P5, and
+its first release run the case P6. A cover marked "not run yet" names a
+check that exists in the plan but has not been run on the design at the
+commit that the README names.
 
 .. list-table:: Review cases
    :header-rows: 1
@@ -274,7 +275,8 @@ not been run on the design at the commit that the README names.
        bin compared with the reference. It fails on release 1.4's RTL, its
        synthesized netlist and run S33's final netlist, and passes on the
        patched RTL, its synthesized netlist and the final netlist of the
-       change (sign-off runs of release 1.5, runs/release_s34.rst).
+       change (release run S35, record "Runs E16 to E19, S34 and S35:
+       Release 1.5").
    * - A1
      - high
      - The outline is derived again at the second RTL freeze, 1,802.40 by
@@ -607,4 +609,15 @@ not been run on the design at the commit that the README names.
      - None yet. The bench avoids the window on purpose (its reset pulse
        point 8 holds the ring clock), since its model would judge such an
        access on the wrong side of the reset.
-
+   * - P6
+     - medium
+     - Release run S34: the build of the change defined its own rule for
+       the change's ``final.gds``, which in the sub-make that runs the
+       spare change stage replaced the stage's rule, so the sub-make
+       called itself until the run was stopped, after release 1.4 had
+       passed its sign-off and checks.
+     - The change is reached through a marker target of its own
+       (``change.done``), and the stage's rules stay the only ones for
+       its files.
+     - Trial E19 (the corrected build on S34's release 1.4 database) and
+       the release run S35.

@@ -9,33 +9,45 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Every figure in these notes comes from run S33, the release run of
-release 1.4, built and signed off by one ``make -k signoff`` from a
-clean checkout of commit f8298a4 (tag v1.4) in an empty build folder,
-unless another run is named. Release 1.4 is the release that the SoC
-takes, with the views in ``views/`` at commit f8298a4. It keeps the RTL,
-the synthesized netlist, the outline, the pins, the power grid, the
-clock tree builder and the wire estimates of release 1.3, and adds 88
-groups of spare cells to the base layers, placed before the logic, so
-that placement, the trees and the repair cells are new (section 7.1 of
-the Gangtok-LKC Block Specification). Its timing models carry the
-block's OCV in their checks and its abstract the block's own antenna
-metal (below).
+Release 1.5 is the release that the SoC takes. It is release 1.4 with
+one fix made in Metal1 to Metal5 and their vias on two spare cells: a
+core reset pulse that no ``clk_core`` edge sees now leaves the FFT in
+step in both modes (section 7 below, and sections 2.2 and 7.2 of the
+Gangtok-LKC Block Specification). Its base layers, outline, pins, grid
+and clock tree are those of release 1.4. Every figure in these notes
+comes from run S35, which built release 1.4 and the change and signed
+off both with one ``make -k signoff`` from a clean checkout of commit
+16f57ba  in an empty build folder, unless another run is named. The
+views of release 1.5 are those in ``views/`` at commit 16f57ba,
+written from the changed database.
 
-Section 9 gives what the SoC must change from release 1.3, and section
-10 the spares and the metal-only change flow. Section 11 gives what
-release 1.3 changed from release 1.2, section 12 what release 1.2
-changed from release 1.1, and section 13 what release 1.1 changed from
-release 1.0.1. The views of release 1.3 are those of b3a2302 (tag
-v1.3), those of release 1.2 of df72e8b (tag v1.2), those of release 1.1
-of 945433f (tag v1.1), and those of release 1.0.1 of b0679ac (tag
-v1.0.1).
+Release 1.4 (commit f8298a4, run S33) keeps the RTL, the synthesized
+netlist, the outline, the pins, the power grid, the clock tree builder
+and the wire estimates of release 1.3, and adds 88 groups of spare cells
+to the base layers, placed before the logic, so that placement, the
+trees and the repair cells are new (section 7.1 of the Gangtok-LKC
+Block Specification). Its timing models carry the block's OCV in their
+checks and its abstract the block's own antenna metal (below).
+
+Section 9 gives what the SoC must change from release 1.4, and section
+10 what it changed from release 1.3. Section 11 gives the spares and
+the metal-only change flow. Section 12 gives what release 1.3 changed
+from release 1.2, section 13 what release 1.2 changed from release 1.1,
+and section 14 what release 1.1 changed from release 1.0.1. The views
+of release 1.4 are those of commit f8298a4, those of release 1.3 of
+b3a2302, those of release 1.2 of df72e8b, those of release 1.1 of
+945433f, and those of release 1.0.1 of b0679ac.
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
 the SoC. ``make handoff`` writes the views below from the routed database
-into ``build/lkc/handoff/``. The text views are also kept in ``views/``,
-and the sign-off run compares the committed ones with the views that it
-has just built.
+into ``build/lkc/handoff/``, and ``make eco-reset-handoff`` those of
+release 1.5 from the changed database into
+``build/lkc_eco_reset/handoff/``. The text views of release 1.5 are also
+kept in ``views/``, and the sign-off run of the change
+(``signoff/lkc_eco_reset.toml``) compares the committed ones with the
+views that it has just built. The sign-off of release 1.4
+(``signoff/lkc.toml``) compares none, since they are not written from
+its database.
 
 .. table:: Hand-off views
 
@@ -57,7 +69,8 @@ has just built.
    lkc_shift.sdc         constraints of the scan shift mode, port budgets resolved
    lkc_pins.txt          pin order: name, direction, edge, layer and centre of every signal pin
    lkc_scan.def          scan chains: ports, flop order with scan pins, shift clock and edge
-   lkc_spares.txt        spare cells: name, master, place, orientation and the net on each input
+   lkc_spares.txt        spare cells: name, master, place, orientation, free or used, and the net
+                         on each input
    lkc.v                 final netlist
    lkc.spef              nominal parasitics; lkc_slow.spef and lkc_fast.spef scale capacitance
    ===================== =========================================================================
@@ -372,7 +385,10 @@ below.
                 after the next ``smp_start``. Tables, estimates and control bits stay.
    rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused with
                 CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is cleared, so
-                the estimate restarts from zero. Bins resume as after a sample reset.
+                the estimate restarts from zero. Bins resume as after a sample reset. In release 1.5 this
+                holds for a reset of any length, a pulse that no ``clk_core`` edge sees included, in both
+                modes. Release 1.4 needs the reset held low across a rising ``clk_core`` edge when
+                ``test_mode`` is high.
    rst_ring_n   ``ring_out_valid`` stays low, so the node forwards no packet while the reset lasts and the
                 ring is broken at this copy. At the next period boundary the core takes the reset
                 values (enable 0, freeze 0, a = 4), so the bins leave uncancelled until the SoC writes
@@ -392,7 +408,11 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S28 passes through every chain of the final netlist.
+simulation of run S35 passes through every chain of the changed final
+netlist. In the functional mode each ``scan_out`` follows the last flop of
+its chain, which has no reset in seven of the eight chains, so the SoC
+must not read ``scan_out`` outside shift, and a gate-level simulation of
+the SoC sees it unknown after reset.
 
 The chains are delivered in ``lkc_scan.def``, a DEF 5.8 file that holds
 the design header and a ``SCANCHAINS`` section and nothing else. Each chain gives its ``scan_in`` and
@@ -402,18 +422,19 @@ shift order from ``scan_in`` as ``ORDERED`` entries with their pins
 the clock and edge on which it shifts (``clk_core_rising``), so the six
 core chains share one partition. Instance names are those of ``lkc.v``,
 written as DEF writes them, with the brackets inside a name escaped
-(``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). Release 1.3 places the
-block again, so S28 traces the chains in a new order, with the same
-lengths as before. The chains of the view are listed below.
+(``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). Release 1.5 adds the spare
+flop that holds ``armed`` to chain 2, before
+``u_fft.u_stage2.g_flop.bf2i_line\[697\]$_DFF_P_``, and keeps the order
+of release 1.4 otherwise. The chains of the view are listed below.
 
-.. table:: Scan chains (lkc_scan.def, run S28)
+.. table:: Scan chains (lkc_scan.def, run S35)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge
    ======== ============ ============= ======= =========== =======
    chain_0  scan_in[0]   scan_out[0]   665     clk_core    rising
    chain_1  scan_in[1]   scan_out[1]   665     clk_core    rising
-   chain_2  scan_in[2]   scan_out[2]   664     clk_core    rising
+   chain_2  scan_in[2]   scan_out[2]   665     clk_core    rising
    chain_3  scan_in[3]   scan_out[3]   664     clk_core    rising
    chain_4  scan_in[4]   scan_out[4]   664     clk_core    rising
    chain_5  scan_in[5]   scan_out[5]   664     clk_core    rising
@@ -435,13 +456,51 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes from release 1.3
+9. Changes from release 1.4
 ===========================
+
+Release 1.5 changes release 1.4 in Metal1 to Metal5 and their vias
+only. The spare flop ``spare_g13_flop`` becomes the register ``armed``
+of the FFT delays and the spare ``spare_g13_mux`` gates the delays'
+read landing with it, so that a core reset of any length, in either
+mode, leaves the FFT in step (section 7.2 of the Gangtok-LKC Block
+Specification). Nothing else changes in function. The table below
+compares the two releases in what the SoC sees.
+
+.. table:: Changes for the SoC, release 1.4 to release 1.5
+
+   ================================ ============================ ============================
+   Item                             Release 1.4 (run S33)        Release 1.5 (run S35)
+   ================================ ============================ ============================
+   core reset with test_mode high   must span a rising           any length, a pulse that no
+                                    ``clk_core`` edge            edge sees included
+   clk_core latency, slow           0.640 to 1.512 ns            0.640 to 1.512 ns
+   clk_core latency, fast           0.297 to 0.755 ns            0.297 to 0.755 ns
+   setup WNS at slow, func          +0.524 ns                    +0.524 ns
+   hold WNS at fast                 +0.076 ns                    +0.076 ns
+   power of the workload, typical   25.31 mW                     25.31 mW
+   chain 2 length                   664 flops                    665 flops
+   spares used                      none                         2 of 1,056 (group 13)
+   ================================ ============================ ============================
+
+The timing models of release 1.5 move by at most 1.0 ps against those
+of release 1.4, at ``scan_out[2]``, whose chain holds the new flop, and
+by at most 0.5 ps at any other pin, from the nets that the change
+routed again and their neighbours. The abstract,
+the pin order, the constraints, the outline and the TopMetal1 straps
+are those of release 1.4 byte for byte. ``lkc_scan.def`` gains the flop
+on chain 2, and ``lkc_spares.txt`` marks each spare free or used and
+gives the used ones' new input nets. The SoC takes the release 1.5
+views and keeps its floorplan, its grid and its balance of the core
+clock.
+
+10. Changes from release 1.3
+============================
 
 Release 1.4 keeps the function, the synthesized netlist, the outline,
 the pins, the power grid, the clock tree builder and the wire estimates
 of release 1.3, and adds 88 groups of spare cells to the base layers
-(section 7.1 of the Gangtok-LKC Block Specification, and section 10
+(section 7.1 of the Gangtok-LKC Block Specification, and section 11
 below). The spares are placed before the logic, so placement, the trees
 and the repair cells differ from release 1.3. The table below compares
 the release runs of the two releases in what the SoC must change. Run
@@ -512,7 +571,7 @@ of release 1.3, and ``lkc_pins.txt`` is the file of release 1.3 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-10. Spare cells and metal-only changes
+11. Spare cells and metal-only changes
 ======================================
 
 Release 1.4 places 88 groups of twelve spare cells in the block's base
@@ -522,13 +581,14 @@ gates in one unit can be made in Metal1 to Metal5 and their vias alone
 cell has a complete group within 150 um (139.0 um at most in S33). The
 spare inputs are tied low,
 their outputs are open, the spare flops are sinks of the core clock
-tree with their reset held, and no spare is on a scan chain.
+tree with their reset held, and no free spare is on a scan chain.
+Release 1.5 uses two of them (below).
 ``lkc_spares.txt`` lists every spare with its master, place, orientation
 and the net on each input.
 
 A change is made by a scripted stage on the release's final database
-from a change list (connect, disconnect, tie to an existing tie net and
-exchange of names), described in "Metal-only changes on spare cells"
+from a change list (connect, disconnect, tie to an existing tie net, new
+net and exchange of names), described in "Metal-only changes on spare cells"
 in ``eco/``. The stage routes only the changed nets, holding every
 other wire, the clock trunks and the grid, and then runs the block's
 antenna, route repair and minimum-area rounds, the finish and the GDS.
@@ -573,11 +633,47 @@ showed the stage before on candidate S29.
                                                 min-area 52 s, finish 87 s, GDS 5 s
    ============================================ ===================================
 
+Release 1.5 is the first change of function made this way. Its change
+list, ``eco/reset_pulse.eco``, was written by hand from the difference
+between the synthesized netlists of release 1.4 and of the patched RTL,
+which differ in one register (``armed``) and in the next state of
+``landing``. It makes two new nets, ties the flop's data input high,
+joins its reset, scan enable and scan pins to existing nets, and drives
+``landing`` through the mux. The stage applied it to release 1.4's
+final database in the release run S35, after building that database
+again, and signed it off with ``signoff/lkc_eco_reset.toml``, whose
+reference netlist is the patched RTL synthesized with the release's
+settings. The figures are given below (record "Runs E16 to E19, S34
+and S35: Release 1.5").
+
+.. table:: The change of release 1.5 on release 1.4 (run S35)
+
+   ============================================ ===================================
+   Figure                                       Value
+   ============================================ ===================================
+   verdict (own configuration, --record)        SIGNOFF PASS: 31 passed
+   frozen check                                 11 of 11 items passed, no exception
+   cells added, removed, resized, moved         0, 0, 0, 0
+   nets rerouted (frozen)                       13
+   nets of the change list                      9, of them 2 new
+   wires changed outside the change list        4 (const_lo_1257, const_lo_1302 moved
+                                                by the router; const_lo_61, net7395
+                                                by route repair)
+   setup WNS at slow, before and after (ns)     +0.52381, +0.52381
+   hold WNS at fast, before and after (ns)      +0.07584, +0.07584
+   workload power at typical, before/after      25.310, 25.311 mW (clock 6.651,
+                                                6.651 mW)
+   latest core register, slow / fast            1.512 / 0.755 ns, as release 1.4
+   run time of the stage                        615 s (10.3 min): route 208 s,
+                                                antenna 57 s, repair 238 s,
+                                                min-area 43 s, finish 67 s, GDS 2 s
+   ============================================ ===================================
+
 The SoC takes a changed block as a new release, with its own views. The
 pins, the pin order, the outline and the base layers stay those of the
 release that it changes.
 
-11. Changes from release 1.2
+12. Changes from release 1.2
 ============================
 
 Release 1.3 keeps the function, the synthesized netlist, the outline,
@@ -650,7 +746,7 @@ of release 1.2, and ``lkc_pins.txt`` is the file of release 1.2 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-12. Changes from release 1.1
+13. Changes from release 1.1
 ============================
 
 An SoC that still takes release 1.1 applies the changes below and then
@@ -716,7 +812,7 @@ release 1.1, and ``lkc_pins.txt`` and ``lkc_scan.def`` are the files of
 release 1.1 byte for byte. The insertion delay stays within the
 specification's limit of 2.7 ns at both corners.
 
-13. Changes from release 1.0.1
+14. Changes from release 1.0.1
 ==============================
 
 An SoC that still takes release 1.0.1 applies the changes below and then

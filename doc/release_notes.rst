@@ -6,38 +6,35 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.4 of ``lkc`` keeps the RTL, the synthesized netlist, the
-outline, the pins, the power grid, the clock tree builder and the wire
-estimates of release 1.3, and adds 88 groups of twelve spare cells to
-the base layers, a metal-only ECO stage on them, timing models that
-carry the block's OCV in their setup and hold checks and an abstract
-whose pins carry the block's own metal and cut area by layer. Release
-1.4 is commit f8298a4, tagged ``v1.4``. A release is named by its
-commit, and the commit is tagged as well. Every figure below is from run
-S33, one ``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record
-RUN_NAME=S33`` from a clean checkout of commit f8298a4 in an empty build
-folder, unless another run is named. Its sign-off verdict, with the
-figures recorded rather than compared, is:
+Release 1.5 of ``lkc`` is release 1.4 with one fix of function made in
+Metal1 to Metal5 and their vias on two spare cells: a core reset pulse
+that no ``clk_core`` edge sees now leaves the FFT in step, in both modes
+(review case V1). The base layers, the outline, the pins, the grid and
+the clock tree are those of release 1.4. Release 1.5 is commit
+16f57ba, and release 1.4 stays commit f8298a4. A release is named by
+its commit. Every figure below is from run S35, one ``make -k signoff
+ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S35`` from a clean
+checkout of commit 16f57ba  in an empty build folder, which built
+release 1.4 again, signed it off, made the change on its final database
+and signed the change off, unless another run is named. Its verdicts,
+with the figures recorded rather than compared, are:
 
 ::
 
-   SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS lkc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lkc_eco_reset: 31 passed; not applicable: levels, faults, record
 
-and ``signoff run signoff/lkc.toml --release`` on the same results, which
-compares the recorded figures too, gives:
+and ``--release`` on the same results, which compares the recorded
+figures too, gives:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 456 s
-           note: the kit's extra rules were not run: this is a release of over 10,000 cells
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS lkc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lkc_eco_reset: 32 passed; not applicable: levels, faults
 
-The candidates, the route repair, the latency attempts, the release runs
-and the ECO trial E15 on the release's database are recorded in "Runs
-S29 to S31, P2 to P5, W1 and E14: Spare Cells" and "Runs S32, S33, K20
-and E15: Release 1.4" in runs/, and the worst paths of S33 in "Worst
-paths, run S33".
+The fix, its review, the trials E16 to E19 and the release runs are
+recorded in "Runs E16 to E19, S34 and S35: Release 1.5" in runs/, and the
+worst paths of the change in "Worst paths, run S35".
 
 1. Release history
 ==================
@@ -80,18 +77,88 @@ off each.
                                  antenna metal, route repair of narrow gaps and of nets
                                  read as open; latest core register 1.414 to 1.512 ns at
                                  slow; RTL, netlist, outline and pins of 1.1
+   1.5     16f57ba  S35          reset pulse fix (review case V1) as a metal-only change
+                                 on spare group 13 of release 1.4: register ``armed`` on
+                                 the spare flop, ``landing``'s next state through the
+                                 spare mux; base layers, outline and pins of 1.4
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.4 holds 42,434 standard cells of logic after routing and 1,406
+Release 1.4 (and 1.5) holds 42,434 standard cells of logic after routing and 1,406
 spare and tie cells of spares, about 29% more
 than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.4
+2. Changes in release 1.5
 =========================
+
+Release 1.5 changes release 1.4's final database in Metal1 to Metal5
+and their vias only. ``rtl/``, ``tb/`` and the reference vectors are
+those of release 1.4, and the fix and its test are patches in ``eco/``
+that the build applies to copies (sections 2.2 and 7.2 of the
+specification):
+
+* ``eco/reset_pulse_rtl.patch`` adds the register ``armed`` to
+  ``lkc_sram_delay``. A core reset clears it and every edge after the
+  reset sets it, and ``landing`` takes the read enable only while it is
+  set, so the read that the SRAM pin registers still hold after a reset
+  that no edge sees lands in no slot. Synthesis shares the register
+  between the two delays.
+* ``eco/reset_pulse_tb.patch`` adds nine pulse points, in both modes, to
+  run reset_core (``+pulse``). The run fails on release 1.4's RTL, its
+  synthesized netlist and S33's final netlist, and passes on the patched
+  RTL and on both netlists of the change.
+* ``eco/reset_pulse.eco`` puts ``armed`` on ``spare_g13_flop`` (data
+  input tied high, reset on a ``core_rst_n`` net, on chain 2) and
+  ``landing``'s next state on ``spare_g13_mux``. ``flow/spare_eco.tcl``
+  gains the edit that makes a new net.
+* The minimum-area round of a change keeps the patches of the start
+  database and patches only pieces without one. ``lkc_spares.txt``
+  marks every spare free or used. The four-state check runs on the
+  routed netlist as well as on the RTL.
+* ``signoff/lkc_eco_reset.toml`` signs the change off, with the patched
+  RTL synthesized as the reference of the equivalence check and a
+  ``[frozen]`` table against release 1.4's final database from the same
+  run. It compares the committed views, which are release 1.5's, and
+  ``signoff/lkc.toml`` no longer does.
+
+The following table compares the change with its start, both from run
+S35.
+
+.. table:: Release 1.4 and release 1.5 (run S35)
+
+   ======================================= ======================== ========================
+   Figure                                  1.4                      1.5
+   ======================================= ======================== ========================
+   setup WNS at slow, functional mode      +0.52381 ns              +0.52381 ns
+   hold WNS at fast, typical, slow         +0.0758, +0.1730,        +0.0758, +0.1730,
+                                           +0.1982 ns               +0.1984 ns
+   latest core register, slow / fast       1.512 / 0.755 ns         1.512 / 0.755 ns
+   mean core clock arrival at slow         1.29576 ns               1.29577 ns
+   registers (sign-off count)              4,429                    4,430
+   placed cells, spares included           43,840                   43,840
+   spares used                             0                        2 (group 13)
+   core chains (flops)                     665, 665, 664,           665, 665, 665,
+                                           664, 664, 664            664, 664, 664
+   wire length, vias                       1,785,678 um, 282,684    1,786,573 um, 282,692
+   workload power at typical, clock        25.310 mW, 6.651 mW      25.311 mW, 6.651 mW
+   static IR drop, worse rail              6.81 mV (0.57%)          6.81 mV (0.57%)
+   DRC markers, router markers             0, 0                     0, 0
+   ======================================= ======================== ========================
+
+What the SoC must change to take release 1.5 is given in section 9 of
+the Gangtok-LKC Integration Notes: the views, and nothing in its
+floorplan, grid or clock balance.
+
+3. Changes in release 1.4
+=========================
+
+Release 1.4 (commit f8298a4, run S33) was signed off with ``SIGNOFF
+PASS`` with the figures recorded (30 checks passed) and with
+``--release`` (31 passed), as recorded in "Runs S32, S33, K20 and E15:
+Release 1.4". Its changes were as follows.
 
 The RTL (frozen at commit 715db38), the testbench, the reference vectors,
 the synthesized netlist, the outline, the pins, the power grid, the
@@ -162,84 +229,86 @@ is that of the workload at typical.
 
 Release 1.4 aimed at a latest register of at most 1.50 ns at slow and
 0.727 ns at fast and at 6.6 mW of clock network power, and misses all
-three after three attempts (S29, S30 and K20, section 5).
+three after three attempts (S29, S30 and K20, section 6).
 
 What the SoC must change to take release 1.4 (the clock latencies, pin
 capacitances, the model rule, the antenna figures, the scan view and the
-spare list) is given in section 9 of the Gangtok-LKC Integration Notes.
+spare list) is given in section 10 of the Gangtok-LKC Integration Notes.
 
-3. Views delivered
+4. Views delivered
 ==================
 
-``make handoff`` writes every view from the release run's routed
-database into ``build/lkc/handoff/``. The text views are committed in
-``views/``, written from run S32's database (the same placement and
-routing), and the sign-off run's ``rebuilt`` check found them equal to
-the views that run S33 built. The views are listed below with how each
-differs from release 1.3.
+``make eco-reset-handoff`` writes every view of release 1.5 from the
+changed database into ``build/lkc_eco_reset/handoff/``. The text views
+are committed in ``views/``, written from trial E18's database (the same
+change on the same start), and the ``rebuilt`` check of the change's
+sign-off run found them equal to the views that run S35 built. The views
+are listed below with how each differs from release 1.4.
 
-.. table:: Views of release 1.4
+.. table:: Views of release 1.5
 
    ===================== ========================================================= ============ ==============================
-   View                  Contents                                                  Committed    Against release 1.3
+   View                  Contents                                                  Committed    Against release 1.4
    ===================== ========================================================= ============ ==============================
-   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   spares, new placement, repair
-                         the run's DRC and LVS checked it                                       and trees
-   lkc.lef               abstract: outline, pins on their layers with antenna      views/       partial metal and cut areas by
-                         figures, obstructions inside the outline, 538 reserved                 layer on every signal pin; gate
-                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,                  and diffusion areas of ten pins
+   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   nine nets routed again; base
+                         the run's DRC and LVS checked it                                       layers unchanged
+   lkc.lef               abstract: outline, pins on their layers with antenna      views/       unchanged
+                         figures, obstructions inside the outline, 538 reserved
+                         Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,
                          18 VSS)
-   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       block OCV in every setup and
-   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    hold check, clock-to-output
-   lkc_fast.lib                                                                                 arcs anchored at the budget's
-                                                                                                load; new latencies and pin
-                                                                                                capacitances
+   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       arcs and checks within 1.0 ps
+   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    (``scan_out[2]``); latencies
+   lkc_fast.lib                                                                                 unchanged
    lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
    lkc_shift_typ.lib,
    lkc_shift_fast.lib
-   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       budgets unchanged, new
-   lkc_shift.sdc                                                                                reference registers
-   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       new order, same chains; no
-                         pins, shift clock and edge of each chain                               spare on a chain
-   lkc_spares.txt        spare cells: name, master, place, orientation and the     views/       new
-                         net on each input
-   lkc.v                 final netlist                                             no (built)   spares, new placement, repair
-                                                                                                and trees
-   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   spares, new placement, repair
-   lkc_slow.spef,                                                                               and trees
+   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       unchanged
+   lkc_shift.sdc
+   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       ``spare_g13_flop`` on chain 2
+                         pins, shift clock and edge of each chain                               (665 flops)
+   lkc_spares.txt        spare cells: name, master, place, orientation, free or    views/       column of use; two spares
+                         used, and the net on each input                                        used
+   lkc.v                 final netlist                                             no (built)   two spares connected
+   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   nine nets and their
+   lkc_slow.spef,                                                                               neighbours
    lkc_fast.spef
    lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
    ===================== ========================================================= ============ ==============================
 
-``make handoff-readback`` read every view back on the release database:
+The views of release 1.4 are those in ``views/`` at commit f8298a4.
+``make handoff-readback`` read every view back on the changed database:
 the abstract and each of the six models in OpenROAD, against the
 database's outline, pins, reserved tracks and clock latency, the GDS in
 KLayout against the abstract's outline and pins, and the scan view
-against the chains traced in the final netlist (4,429 flops on eight
-chains). Every part passed on S33.
+against the chains traced in the final netlist (4,430 flops on eight
+chains). Every part passed on S35's changed database.
 
-4. Exit criteria
+5. Exit criteria
 ================
 
-The exit criteria of the specification hold on run S33, as listed below.
+The exit criteria of the specification hold on the changed database of
+run S35, as listed below. Release 1.4's database of the same run gives
+the figures of run S33.
 
-.. table:: Exit criteria on run S33
+.. table:: Exit criteria on run S35 (release 1.5)
 
    ================================================ =================================================
    Criterion                                        Result
    ================================================ =================================================
    No clock-trunk wire below Metal4                 0 of 121 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 18,746 Metal5 shapes on or beside 538 tracks,
+   No shape on a reserved Metal5 track              0 of 18,743 Metal5 shapes on or beside 538 tracks,
                                                     every track blocked for the router (exit report)
    Padding on every cell with six or more signal    all 4,628 cells, spare flops and muxes included,
    pins                                             have one free site on each side (exit report)
    Core clock insertion delay, slow and fast, at    1.512 ns slow, 0.755 ns fast (clock tree check),
    most 2.7 ns                                      the same in the timing models
-   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
-   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
+   Bit-exact agreement with the reference model     every bench run passes on the patched RTL and on
+   and bin latency within 7 cycles                  the synthesized and final netlists of the change,
+                                                    run reset_core with its pulse points included;
+                                                    latency 7 cycles
    ================================================ =================================================
 
-5. Known limits
+6. Known limits
 ===============
 
 signoff/pending holds no row that the sign-off command reads. It lists
@@ -261,11 +330,13 @@ these open items of the project, and these limits stay:
   at ``scan_in[0]`` is 139.87 with and without them, 260.12 with the
   block's metal drawn). An SoC checked with that tool needs the margin
   or diode that section 1 of the integration notes gives.
-* The minimum-area stage of the ECO patches every piece again when it
-  starts from a patched database, which leaves duplicate rectangles of
-  the same geometry (39,633 in trial E14). The ECO stage writes every
-  wire again as separate paths before it routes, since the router
-  misreads an extracted database.
+* The ECO stage writes every wire again as separate paths before it
+  routes, since the router misreads an extracted database. Its
+  minimum-area round keeps the start's patches and the router's own
+  rectangles on the nets that it routes again, which the release flow's
+  stage drops and draws again. The changed GDS holds no rectangle twice
+  on Metal1 to Metal5. The 37 TopMetal1 supply pins are drawn twice on
+  layer 126/0 by the DEF-to-GDS map, in release 1.4 as well.
 * The route repair stage finds four kinds of fault: a jog that turns back
   within the layer's spacing, a zero extension at a turn, a gap between
   one net's own shapes under the layer's spacing, and a net that the
@@ -285,11 +356,22 @@ these open items of the project, and these limits stay:
   grid). S33 gives 6.47 mV (0.54%) on VDD and 6.81 mV (0.57%) on VSS. The
   SoC's own drop down to the feed points is the SoC's to compute within
   its 1.5%.
-* A core reset pulse that no ``clk_core`` edge sees, with ``test_mode``
-  high and right after an output step, leaves the FFT delays' read-ahead
-  slots out of step until a reset that an edge sees (case V1 of the
-  design review). The specification requires a reset before functional
-  use to span a ``clk_core`` edge.
+* Release 1.4 keeps case V1: with ``test_mode`` high, a core reset
+  pulse that no ``clk_core`` edge sees right after an output step leaves
+  the FFT wrong until a reset that an edge sees. Release 1.5 fixes it.
+* Case P5 of the design review stays open: a core reset in the core
+  cycle that serves an estimate read can let the ring node complete
+  that access from cleared result registers. It was found by reading,
+  not reproduced, and no spare change is planned.
+* The reset pulse points are not swept against the ``clk_smp`` and
+  ``clk_ring`` edges (one seed, one pulse width of 0.5 ns), and a pulse
+  during a ring packet, with an estimate read pending, or on a stopped
+  stream is not run.
+* In the functional mode ``scan_out`` follows the last flop of each
+  chain, seven of which have no reset, so the four-state check on a
+  netlist counts its unknowns and does not judge them.
+* The sign-off bench holds twelve runs at most, so the pulse points
+  extend run reset_core rather than form a run of their own.
 * The multiplier proof covers ``lkc_complex_multiplier`` alone.
 * The timing models carry no growth of the clock latency with the
   transition at ``clk_core`` (measured on run S6 only: +0.053 ns at slow
@@ -303,7 +385,7 @@ these open items of the project, and these limits stay:
   over 10,000 cells. They ran in the whole sign-off run of S33 with no
   marker.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 (commit b3a2302, tag v1.3, run S28) was signed off with
@@ -402,7 +484,7 @@ capacitances, the timing models, the resolved constraints, the scan view
 and the abstract) is given in section 12 of the Gangtok-LKC Integration
 Notes.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
@@ -496,7 +578,7 @@ What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
 section 13 of the Gangtok-LKC Integration Notes.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
@@ -582,16 +664,16 @@ The following table compares the area of releases 1.0.1 and 1.1.
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
 section 14 of the Gangtok-LKC Integration Notes. The views were those
-listed in section 3, and ``make handoff-readback`` passed on every one
+listed in section 4, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or
 beside a reserved track among 19,602 Metal5 shapes, all 4,540 cells with
 six or more signal pins padded, and a core insertion delay of 2.015 ns
 at slow and 0.966 ns at fast.
 
-Release 1.1 carried the limits of section 5 except the first three,
+Release 1.1 carried the limits of section 6 except the first three,
 which come with the tree of release 1.2. Where S23's figures differ from
-those of section 5, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
+those of section 6, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
 VSS. The router left 40,141 pieces on Metal2 to Metal4 under the minimum
 area (34,527, 4,450 and 1,164), and the patch stage mended every one in
 its first round. The core insertion delay had grown from 1.611 ns in
@@ -601,8 +683,8 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-9. Release 1.0.1
-================
+10. Release 1.0.1
+=================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the
 floorplan and the flow up to the routed database of release 1.0. Run S15

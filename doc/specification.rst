@@ -896,7 +896,7 @@ drive no other pin, which are counted with the spares. The flop's reset
 is held asserted. Its clock pin is a sink of the core clock tree, since
 a register with a constant clock would be an unclocked pin in every
 mode, and that costs one clock pin in each group. Outputs are open, and
-no spare is on a scan chain. The logic cells are set dont_touch, so that
+no free spare is on a scan chain. The logic cells are set dont_touch, so that
 repair neither resizes nor removes them. The flops are left without it,
 because the tree builder stops on a sink that it may not change, and no
 repair step touches them, since they lie on no timing path. The flop has
@@ -961,7 +961,12 @@ The flop keeps its name and its core clock pin, which was a sink of the
 tree from the start, so the tree does not change, and the equivalence
 check pairs it with the synthesized register by its logic. The chains of the core domain hold
 665, 665, 665, 664, 664 and 664 flops. Every other spare stays free, and
-the spare list of release 1.5 marks the two cells as used.
+the spare list of release 1.5 marks the two cells as used. ``make
+check-spares`` still finds every cell within reach of a complete group
+as placed, and gives the reach of the unused groups as well. With group
+13 in use, 162 of 42,784 cells have no unused complete group within
+150 um (trial E18), so a later change near ``landing`` takes the next
+groups out.
 
 8. Power grid and clock tree
 ============================

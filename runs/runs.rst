@@ -77,6 +77,16 @@ whose sign-off run failed only on its stale views and pending rows, and
 S33 is the release run of 1.4 with the same layout. E15 is the ECO
 trial on S33's final database, with the sign-off figures of its own
 configuration.
+E16 to E18 made the reset pulse change of release 1.5 on S33's final
+database, from working copies of the named commits with the change
+lists that they name, and were signed off with the change's own
+configuration without --record. S34 was the first release run of 1.5:
+it built and signed off release 1.4 and stopped when the build of the
+change called itself. E19 made the change on S34's release 1.4 database
+with the build corrected, to test the build, and signed it off without
+--record. S35 is the release run of 1.5: it built release 1.4 again from
+a clean checkout and made the change on it, and its row gives the
+change's figures.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -164,6 +174,12 @@ replaces by buffers.
    S32   2de5d6a  GDS, sign-off     +0.524   0.000    +0.076    0          0         1,143,812
    S33   f8298a4  GDS, sign-off     +0.524   0.000    +0.076    0          0         1,143,812
    E15   f8298a4  ECO on S33        +0.524   0.000    +0.076    0          0         1,143,812
+   E16   a606f05  ECO on S33        +0.524   0.000    +0.076    0          0         1,143,812
+   E17   f758e8e  ECO on S33        +0.524   0.000    +0.076    0          0         1,143,812
+   E18   571adb8  ECO on S33        +0.524   0.000    +0.076    0          0         1,143,812
+   S34   571adb8  1.4 only, stopped +0.524   0.000    +0.076    0          0         1,143,812
+   E19   16f57ba  ECO on S34        +0.524   0.000    +0.076    0          0         1,143,812
+   S35   16f57ba  GDS+ECO, sign-off +0.524   0.000    +0.076    0          0         1,143,812
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -216,3 +232,7 @@ Each run's record is named by its title.
   1.4 and the ECO trial on the release's database: "Runs S32, S33, K20
   and E15: Release 1.4", with the worst paths of S33 ("Worst paths, run
   S33") and its slack by stage ("Setup slack by stage, run S33").
+* Runs E16 to E19, S34 and S35, the reset pulse fix of release 1.5 as a
+  metal-only change on spares, its review, bench and trials, and the
+  release run: "Runs E16 to E19, S34 and S35: Release 1.5", with the worst
+  paths of the change ("Worst paths, run S35").
