@@ -14,7 +14,6 @@ include flow/dft.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/spare_eco.mk
-include flow/eco_reset.mk
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -51,7 +50,7 @@ check-tracks: $(LKC_BUILD)/5_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest signoff-eco
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc

@@ -3,6 +3,7 @@
   "files": [
     "rtl/lkc_sync.sv",
     "rtl/lkc_reset_sync.sv",
+    "rtl/lkc_reset_level.sv",
     "rtl/lkc_clock_gate.sv",
     "rtl/lkc_sram_2p.sv",
     "rtl/lkc_sram_1p.sv",

@@ -49,6 +49,7 @@ module lkc #(
   logic fifo_rd_rst_n;
   logic core_rst_in_ring_n;
   logic ring_rst_in_core_n;
+  logic smp_rst_in_core_n;
 
   // Either reset clears both FIFO sides
   assign fifo_rst_n = rst_smp_n && rst_core_n;
@@ -81,18 +82,23 @@ module lkc #(
     .rst_n_out (fifo_rd_rst_n)
   );
 
-  lkc_reset_sync u_reset_core_in_ring (
-    .clk       (clk_ring),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_in_ring_n)
+  // Resets read as data in another domain
+  lkc_reset_level u_reset_core_in_ring (
+    .clk     (clk_ring),
+    .rst_n   (rst_core_n),
+    .level_n (core_rst_in_ring_n)
   );
 
-  lkc_reset_sync u_reset_ring_in_core (
-    .clk       (clk_core),
-    .rst_n     (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_in_core_n)
+  lkc_reset_level u_reset_ring_in_core (
+    .clk     (clk_core),
+    .rst_n   (rst_ring_n),
+    .level_n (ring_rst_in_core_n)
+  );
+
+  lkc_reset_level u_reset_smp_in_core (
+    .clk     (clk_core),
+    .rst_n   (rst_smp_n),
+    .level_n (smp_rst_in_core_n)
   );
 
   // ==========================================================================
@@ -106,19 +112,21 @@ module lkc #(
   logic [11:0] fifo_q;
 
   lkc_sample_fifo u_sample_fifo (
-    .clk_smp   (clk_smp),
-    .wr_rst_n  (fifo_wr_rst_n),
-    .smp_valid (smp_valid),
-    .smp_start (smp_start),
-    .smp_i     (smp_i),
-    .smp_q     (smp_q),
-    .overflow  (fifo_overflow),
-    .clk_core  (clk_core),
-    .rd_rst_n  (fifo_rd_rst_n),
-    .out_valid (fifo_valid),
-    .out_start (fifo_start),
-    .out_i     (fifo_i),
-    .out_q     (fifo_q)
+    .clk_smp      (clk_smp),
+    .wr_rst_n     (fifo_wr_rst_n),
+    .smp_valid    (smp_valid),
+    .smp_start    (smp_start),
+    .smp_i        (smp_i),
+    .smp_q        (smp_q),
+    .overflow     (fifo_overflow),
+    .clk_core     (clk_core),
+    .rd_rst_n     (core_rst_n),
+    .rd_clear_n   (smp_rst_in_core_n),
+    .active_rst_n (fifo_rd_rst_n),
+    .out_valid    (fifo_valid),
+    .out_start    (fifo_start),
+    .out_i        (fifo_i),
+    .out_q        (fifo_q)
   );
 
   // ==========================================================================

@@ -13,6 +13,8 @@ module lkc_sample_fifo (
 
   input  logic        clk_core,
   input  logic        rd_rst_n,
+  input  logic        rd_clear_n,
+  input  logic        active_rst_n,
   output logic        out_valid,
   output logic        out_start,
   output logic [11:0] out_i,
@@ -119,16 +121,13 @@ module lkc_sample_fifo (
   end
 
   // Entries
-  always_ff @(posedge clk_smp or negedge wr_rst_n) begin
-    if (!wr_rst_n)
-      stored_start <= '0;
-    else if (write_enable)
-      stored_start[write_binary[INDEX_WIDTH-1:0]] <= sample_start;
-  end
-
+  // No reset: the read side reads an entry only after it is written anew,
+  // and a clear here would reach the read side at any time.
   always_ff @(posedge clk_smp) begin
-    if (write_enable)
+    if (write_enable) begin
+      stored_start[write_binary[INDEX_WIDTH-1:0]]  <= sample_start;
       stored_sample[write_binary[INDEX_WIDTH-1:0]] <= {sample_i, sample_q};
+    end
   end
 
   // ==========================================================================
@@ -156,20 +155,33 @@ module lkc_sample_fifo (
   assign deliver          = pop && (aligned || entry_start);
   assign read_binary_next = read_binary + 1'b1;
 
-  // Entries before the first start after a reset are read and discarded
+  // Active state for the write side
+  // Cleared at once by either reset and set only after the clear below has
+  // ended, so the write side never sees a read side that is still to clear.
+  always_ff @(posedge clk_core or negedge active_rst_n) begin
+    if (!active_rst_n)
+      read_active <= 1'b0;
+    else
+      read_active <= rd_clear_n;
+  end
+
+  // Entries before the first start after a reset are read and discarded.
+  // A sample reset clears this side only at clock edges (rd_clear_n), so
+  // out_valid, the step of the FFT, never changes between edges.
   always_ff @(posedge clk_core or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      read_active <= 1'b0;
       read_binary <= '0;
       read_gray   <= '0;
       aligned     <= 1'b0;
       out_valid   <= 1'b0;
       out_start   <= 1'b0;
-      out_i       <= 12'd0;
-      out_q       <= 12'd0;
+    end else if (!rd_clear_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      aligned     <= 1'b0;
+      out_valid   <= 1'b0;
+      out_start   <= 1'b0;
     end else begin
-      read_active <= 1'b1;
-
       if (pop) begin
         read_binary <= read_binary_next;
         read_gray   <= read_binary_next ^ (read_binary_next >> 1);
@@ -180,11 +192,16 @@ module lkc_sample_fifo (
 
       out_valid <= deliver;
       out_start <= deliver && entry_start;
+    end
+  end
 
-      if (deliver) begin
-        out_i <= stored_sample[read_binary[INDEX_WIDTH-1:0]][23:12];
-        out_q <= stored_sample[read_binary[INDEX_WIDTH-1:0]][11:0];
-      end
+  always_ff @(posedge clk_core or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      out_i <= 12'd0;
+      out_q <= 12'd0;
+    end else if (rd_clear_n && deliver) begin
+      out_i <= stored_sample[read_binary[INDEX_WIDTH-1:0]][23:12];
+      out_q <= stored_sample[read_binary[INDEX_WIDTH-1:0]][11:0];
     end
   end
 

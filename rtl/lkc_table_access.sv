@@ -229,6 +229,7 @@ module lkc_table_access (
 
   logic        request_sync;
   logic        request_ok;
+  logic        served;
   logic        pending;
   logic [1:0]  pending_op;
   logic [7:0]  pending_word;
@@ -251,17 +252,19 @@ module lkc_table_access (
   logic [7:0]  served_period;
   logic [7:0]  estimate_period;
 
+  // No reset: the request is seen through a core reset, so that an access
+  // served before it is acknowledged until the ring node has taken it.
   lkc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (access_req),
     .q     (request_sync)
   );
 
-  assign request_ok      = request_sync && ring_rst_in_core_n;
+  assign request_ok      = request_sync;
   assign ahead_position  = step_index + 8'(READ_AHEAD);
   assign ahead_word      = bitrev(ahead_position);
   assign pending_code    = (pending_op == OP_WRITE_C);
@@ -307,11 +310,11 @@ module lkc_table_access (
     end
   end
 
-  // Request, acknowledge
+  // Request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending           <= 1'b0;
-      access_ack        <= 1'b0;
+      served            <= 1'b0;
       stopped_read_pin  <= 1'b0;
       stopped_read_dout <= 1'b0;
       stopped_read_done <= 1'b0;
@@ -319,7 +322,9 @@ module lkc_table_access (
       stopped_read_pin  <= stopped_read;
       stopped_read_dout <= stopped_read_pin;
       stopped_read_done <= stopped_read_dout;
-      if (!pending && !access_ack && request_ok && !stopped_read_pin && !stopped_read_dout
+      served            <= serve_inverse || serve_code || serve_estimate || (serve_stopped && !stopped_read)
+                           || stopped_read_done;
+      if (!pending && !served && !access_ack && request_ok && !stopped_read_pin && !stopped_read_dout
           && !stopped_read_done) begin
         pending <= 1'b1;
       end else if (pending && !request_ok) begin
@@ -327,18 +332,28 @@ module lkc_table_access (
       end else if (serve_inverse || serve_code || serve_estimate || serve_stopped) begin
         pending <= 1'b0;
       end
-      if (access_ack && !request_sync) begin
-        access_ack <= 1'b0;
-      end else if (serve_inverse || serve_code || serve_estimate || (serve_stopped && !stopped_read)
-                   || stopped_read_done) begin
-        access_ack <= 1'b1;
-      end
+    end
+  end
+
+  // Acknowledge
+  // It rises one edge after the service, from a register that a core reset
+  // clears, so a core reset at the service edge either leaves the access
+  // unacknowledged, to be served again, or finds the results loaded. It
+  // has no core reset, since the ring node may already be taking the
+  // results; a ring reset clears it at clock edges.
+  always_ff @(posedge clk) begin
+    if (!ring_rst_in_core_n) begin
+      access_ack <= 1'b0;
+    end else if (access_ack && !request_sync) begin
+      access_ack <= 1'b0;
+    end else if (served) begin
+      access_ack <= 1'b1;
     end
   end
 
   // Copy of the ring holding registers, taken when the request is accepted
   always_ff @(posedge clk) begin
-    if (!pending && !access_ack && request_ok) begin
+    if (!pending && !served && !access_ack && request_ok) begin
       pending_op   <= access_op;
       pending_word <= access_addr;
       pending_data <= access_data;
@@ -594,26 +609,21 @@ module lkc_table_access (
   // Results
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_re     <= '0;
-      result_im     <= '0;
-      result_period <= '0;
-      result_flag   <= 1'b0;
-    end else begin
-      if (serve_inverse || serve_code || serve_estimate || serve_stopped) begin
-        result_period <= served_period;
-      end
-      if (serve_estimate) begin
-        result_re   <= flag_4 ? estimate_write_re : '0;
-        result_im   <= flag_4 ? estimate_write_im : '0;
-        result_flag <= flag_4;
-      end else if (stopped_read) begin
-        result_flag <= estimate_valid;
-      end else if (stopped_read_done) begin
-        result_re <= result_flag ? stopped_re : '0;
-        result_im <= result_flag ? stopped_im : '0;
-      end
+  // No reset: they are held from the service until the ring node has
+  // taken them, through a core reset too.
+  always_ff @(posedge clk) begin
+    if (serve_inverse || serve_code || serve_estimate || serve_stopped) begin
+      result_period <= served_period;
+    end
+    if (serve_estimate) begin
+      result_re   <= flag_4 ? estimate_write_re : '0;
+      result_im   <= flag_4 ? estimate_write_im : '0;
+      result_flag <= flag_4;
+    end else if (stopped_read) begin
+      result_flag <= estimate_valid;
+    end else if (stopped_read_done) begin
+      result_re <= result_flag ? stopped_re : '0;
+      result_im <= result_flag ? stopped_im : '0;
     end
   end
 

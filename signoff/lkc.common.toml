@@ -111,18 +111,22 @@ reason = "single bits and Gray pointers into two-flop synchronisers: estimate-va
 scheme = "reset"
 from   = ["rst_ring_n"]
 to     = ["u_reset_ring.meta", "u_reset_ring.released", "u_reset_ring_in_core.meta", "u_reset_ring_in_core.released"]
-reason = "ring reset pin into its reset synchronisers"
+reason = "ring reset pin into its reset synchroniser and into the catch stage of its level in the core domain, which two plain stages follow, so the core reads it only at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_smp_n"]
-to     = ["u_reset_fifo_read.meta", "u_reset_fifo_read.released", "u_reset_fifo_write.meta", "u_reset_fifo_write.released"]
-reason = "sample reset pin into the FIFO's reset synchronisers on both sides"
+to     = ["u_reset_fifo_read.meta", "u_reset_fifo_read.released", "u_reset_fifo_write.meta", "u_reset_fifo_write.released",
+          "u_reset_smp_in_core.meta", "u_reset_smp_in_core.released"]
+reason = "sample reset pin into the write side's reset synchroniser, the read side's active flag synchroniser and the catch stage of its level in the core domain, which two plain stages follow, so the FIFO read side and the FFT step see it only at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "u_sample_fifo.read_active"]
-reason = "core reset pin into its reset synchronisers; the read side's active state clears the write side"
+to     = ["u_reset_core.meta", "u_reset_core.released", "u_reset_fifo_read.meta", "u_reset_fifo_read.released",
+          "u_reset_fifo_write.meta", "u_reset_fifo_write.released", "u_reset_core_in_ring.meta", "u_reset_core_in_ring.released",
+          "u_sample_fifo.u_sync_read_active.meta"]
+reason = "core reset pin into its reset synchronisers and into the catch stage of its level in the ring domain, which two plain stages follow, so the ring node decides on it only at clock edges; the read side's active flag into the write side's synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +137,7 @@ reason = "FIFO words, read only after the synchronised write pointer shows them 
 scheme = "qualified"
 from   = ["u_canceller.u_table_access.result_period", "u_canceller.u_table_access.result_flag",
           "u_canceller.u_table_access.result_re", "u_canceller.u_table_access.result_im"]
-reason = "read results held stable while the acknowledge is high, taken after the synchronised acknowledge"
+reason = "access results loaded at the service, one core edge before the acknowledge rises, and held through a core reset until the synchronised acknowledge has been taken and the request has fallen"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,5 +14,28 @@ synth = "build/$build/synth.v"
 odb   = "build/$build/final.odb"
 gds   = "build/$build/final.gds"
 
-# The committed views in views/ are those of the latest release, which is
-# a change on this database: its own configuration compares them.
+# Hand-off views
+# Committed in views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/lkc.lef"
+built     = "build/$build/handoff/lkc.lef"
+
+[[rebuilt]]
+committed = "views/lkc_*.lib"
+built     = "build/$build/handoff/lkc_*.lib"
+
+[[rebuilt]]
+committed = "views/lkc_*.sdc"
+built     = "build/$build/handoff/lkc_*.sdc"
+
+[[rebuilt]]
+committed = "views/lkc_pins.txt"
+built     = "build/$build/handoff/lkc_pins.txt"
+
+[[rebuilt]]
+committed = "views/lkc_scan.def"
+built     = "build/$build/handoff/lkc_scan.def"
+
+[[rebuilt]]
+committed = "views/lkc_spares.txt"
+built     = "build/$build/handoff/lkc_spares.txt"
