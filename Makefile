@@ -7,7 +7,7 @@ SIGNOFF  = signoff run signoff/lkc.toml
 
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state four-state-netlist four-state-selftest lock model-test bench mutants early size gatesim check-tracks twiddle clean
 .PHONY: clock-tree-report exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
-.PHONY: stage-slack wire-rc check-spares check-spares-selftest
+.PHONY: stage-slack wire-rc check-spares check-spares-selftest reset-crossing-sim reset-crossing-selftest
 
 include flow/flow.mk
 include flow/dft.mk
@@ -19,7 +19,7 @@ include flow/spare_eco.mk
 # Landing checks
 # ---------------------------------------------------------------------------
 
-check: lock model-test multiplier-bench bench mutants place check-floorplan check-tracks early size stitch check-scan scan-sim
+check: lock model-test multiplier-bench bench mutants reset-crossing-sim place check-floorplan check-tracks early size stitch check-scan scan-sim
 
 lock:
 	signoff validate signoff/lkc.limits.toml
@@ -44,13 +44,33 @@ gatesim: $(LKC_BUILD)/1_synth.v
 check-tracks: $(LKC_BUILD)/5_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_reserved_tracks.tcl
 
+# Resets read in another domain change there only at clock edges
+reset-crossing-sim:
+	sh scripts/reset_crossing_sim.sh build/reset_crossing
+
+# Release 1.5's RTL reads the other domains' resets between edges, so every
+# check must fail on it
+RESET_CROSSING_OLD = build/reset_crossing_selftest
+
+reset-crossing-selftest:
+	rm -rf $(RESET_CROSSING_OLD)
+	git clone -q . $(RESET_CROSSING_OLD)/release_1.5
+	cd $(RESET_CROSSING_OLD)/release_1.5 && git checkout -q 16f57ba && git apply eco/reset_pulse_rtl.patch
+	@if sh scripts/reset_crossing_sim.sh $(RESET_CROSSING_OLD)/sim $(RESET_CROSSING_OLD)/release_1.5 \
+	    > $(RESET_CROSSING_OLD)/run.log 2>&1; then \
+	    echo "FAIL  reset crossing check passed release 1.5's RTL"; exit 1; \
+	fi
+	@test "$$(grep -c '^RESET-CROSSING FAIL ' $(RESET_CROSSING_OLD)/run.log)" -eq 6 || \
+	    { echo "FAIL  reset crossing check did not fail all six checks on release 1.5's RTL"; exit 1; }
+	@echo "reset crossing check fails all six checks on release 1.5's RTL"
+
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest reset-crossing-selftest
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc
