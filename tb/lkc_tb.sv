@@ -400,8 +400,12 @@ module lkc_tb;
     entry.applied = 1'b1;
   endfunction
 
-  // Runs one period of n bins (positions 0..n-1) held in model_fft_*
-  function automatic void model_period(input int n, input bit enable, input bit freeze, input int shift);
+  // Runs one period of n bins (positions 0..n-1) held in model_fft_*. A
+  // period that a core reset cut short is run on to `extent` positions, so
+  // that the estimate of a bin served before the reset but never emitted
+  // is known too.
+  function automatic void model_period(input int n, input bit enable, input bit freeze, input int shift,
+                                       input int extent = 0);
     int     slot;
     int     k;
     bit     flag;
@@ -445,7 +449,7 @@ module lkc_tb;
 
     // bins
     all_wrote = 1'b1;
-    for (int p = 0; p < n; p++) begin
+    for (int p = 0; p < (extent > n ? extent : n); p++) begin
       foreach (writes[i])
         if (writes[i].resolved && !writes[i].applied && writes[i].epoch == model_epoch &&
             writes[i].period == model_count && bitrev(writes[i].word) <= p)
@@ -799,6 +803,7 @@ module lkc_tb;
 
   class observed_period;
     bit      core_reset;
+    bit      cut;
     int      frame;
     int      bin_count;
     realtime boundary;
@@ -827,6 +832,7 @@ module lkc_tb;
   int      saturated_bins  = 0;
   int      periods_checked = 0;
   int      matched_last    = -1;
+  realtime bin_left [256];
 
   function automatic void close_period();
     if (current != null)
@@ -876,6 +882,8 @@ module lkc_tb;
     core_cycle++;
     if (!rst_core_n || core_reset_fell) begin
       if (!core_in_reset) begin
+        if (current != null)
+          current.cut = 1'b1;
         close_period();
         current = new;
         current.core_reset = 1'b1;
@@ -958,6 +966,7 @@ module lkc_tb;
           current.out_re[current.bin_count] = sign_extend(longint'(bin_i), 16);
           current.out_im[current.bin_count] = sign_extend(longint'(bin_q), 16);
           current.last_bin = tick_time;
+          bin_left[bitrev(current.bin_count)] = $realtime;
           current.bin_count++;
           if (current.bin_count == 256)
             close_period();
@@ -989,6 +998,16 @@ module lkc_tb;
 
   estimate_result results [$];
 
+  // Model estimate of one word in one period, kept for a read that
+  // completes after a core reset has cleared the model's history
+  int kept_word   = -1;
+  int kept_epoch  = -1;
+  int kept_period = -1;
+  bit kept_ready  = 1'b0;
+  int kept_re     = 0;
+  int kept_im     = 0;
+  bit kept_flag   = 1'b0;
+
   // An unresolved table write sent before the period's last bin may still land in it
   function automatic bit period_ready(observed_period entry);
     foreach (writes[i])
@@ -1006,7 +1025,7 @@ module lkc_tb;
       model_fft_re[p] = frame.y_re[p];
       model_fft_im[p] = frame.y_im[p];
     end
-    model_period(entry.bin_count, enable, freeze, shift);
+    model_period(entry.bin_count, enable, freeze, shift, entry.cut ? points : 0);
     bad = 0;
     for (int p = 0; p < entry.bin_count; p++) begin
       if (entry.out_re[p] != model_out_re[p] || entry.out_im[p] != model_out_im[p]) begin
@@ -1078,6 +1097,8 @@ module lkc_tb;
       end
       if (observed[0].frame >= 0)
         check_period(observed[0], enable, freeze, shift);
+      if (kept_word >= 0 && !kept_ready && kept_epoch == model_epoch && kept_period == model_count)
+        kept_ready = model_estimate(kept_word, kept_period, kept_re, kept_im, kept_flag);
       void'(observed.pop_front());
       check_results(1'b0);
     end
@@ -1636,18 +1657,19 @@ module lkc_tb;
   // With no sample stream, a table write that the node accepted before a
   // core reset is served when the core has counted 256 cycles without an
   // output step from the first edge at which it leaves reset. Its
-  // acknowledge rises at the 259th clk_core rising edge after rst_core_n
-  // rises in the functional mode, and at the 257th with test_mode high,
-  // also after a pulse that no clock edge sees. The node clears STATUS bit 2
-  // at the third clk_ring rising edge after that core edge. With the ring
-  // clock locked to five cycles per core cycle, back-to-back reads of STATUS
-  // see the bit clear one core cycle later for each core edge that the
-  // service comes late, so a single edge is resolved.
+  // acknowledge rises one edge after that service, at the 260th clk_core
+  // rising edge after rst_core_n rises in the functional mode and at the
+  // 258th with test_mode high, also after a pulse that no clock edge sees.
+  // The node clears STATUS bit 2 at the third clk_ring rising edge after
+  // that core edge. With the ring clock locked to five cycles per core
+  // cycle, back-to-back reads of STATUS see the bit clear one core cycle
+  // later for each core edge that the service comes late, so a single edge
+  // is resolved.
   localparam int HELD_FUNCTIONAL      = 0;
   localparam int HELD_TEST_LONG       = 1;
   localparam int HELD_TEST_PULSE      = 2;
-  localparam int HELD_EDGE_FUNCTIONAL = 259;
-  localparam int HELD_EDGE_TEST       = 257;
+  localparam int HELD_EDGE_FUNCTIONAL = 260;
+  localparam int HELD_EDGE_TEST       = 258;
   localparam int HELD_POLLS           = 16;
 
   int      release_count  = 0;
@@ -1865,7 +1887,389 @@ module lkc_tb;
     held_access_reset(HELD_TEST_LONG, 13);
     held_access_reset(HELD_TEST_PULSE, 11);
     estimate_read(21);
+    reset_pulse_points();
+    served_access_points();
     stop_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset pulse points
+  // --------------------------------------------------------------------------
+
+  // FFT output position of the last bin_tick. A bin leaves exactly LATENCY
+  // cycles after its bin_tick, so at each bin_first the position is the
+  // number of ticks that followed the first bin's own.
+  bit [LATENCY-1:0] recent_ticks  = '0;
+  int               tick_position = -1;
+  event             output_step;
+
+  always @(negedge clk_core) begin
+    recent_ticks = {recent_ticks[LATENCY-2:0], bin_tick};
+    if (bin_valid && bin_first)
+      tick_position = $countones(recent_ticks);
+    else if (bin_tick && tick_position >= 0)
+      tick_position = (tick_position + 1) % 256;
+    if (bin_tick)
+      -> output_step;
+  end
+
+  always @(negedge rst_core_n)
+    tick_position = -1;
+
+  // Returns at the falling clk_core edge after the output step of the
+  // given position
+  task automatic wait_output_step(input int target);
+    do
+      @(output_step);
+    while (tick_position != target);
+  endtask
+
+  localparam int PULSE_STEP     = 0;
+  localparam int PULSE_MIDDLE   = 1;
+  localparam int PULSE_FIRST    = 2;
+  localparam int PULSE_START    = 3;
+  localparam int PULSE_GAP      = 4;
+  localparam int PULSE_PENDING  = 5;
+  localparam int PULSE_SERVING  = 6;
+  localparam int PULSE_SERVED   = 7;
+  localparam int PULSE_ONE_EDGE = 8;
+  localparam int PULSE_POSITION = 200;
+
+  task automatic reset_pulse(input int point, input bit test);
+    string      name;
+    int         status;
+    int         value;
+    int         word;
+    bit [31:0]  mask;
+    table_write entry;
+    name = point == PULSE_STEP    ? "after an output step" :
+           point == PULSE_MIDDLE  ? "after the output step of position 128" :
+           point == PULSE_FIRST   ? "after the output step of position 0" :
+           point == PULSE_START   ? "after the step of a frame's first sample" :
+           point == PULSE_GAP     ? "after a cycle without an output step" :
+           point == PULSE_PENDING ? "with a C write pending in the core" :
+           point == PULSE_SERVING ? "in the cycle that serves a Cinv write" :
+           point == PULSE_SERVED  ? "in the cycle after the service of a Cinv write" :
+                                    "across one rising clk_core edge";
+    name  = $sformatf("%s, test_mode %0d", name, test);
+    word  = bitrev(PULSE_POSITION);
+    mask  = test ? 32'h0040_0040 : 32'h0004_0004;
+    entry = null;
+    test_mode   = test;
+    ring_locked = point == PULSE_SERVED;
+    wait_firsts(1);
+
+    // a table write that reaches the core long before its slot
+    if (point == PULSE_PENDING || point == PULSE_SERVING || point == PULSE_SERVED) begin
+      wait_output_step(40);
+      if (point == PULSE_PENDING)
+        send_load(TABLE_C, word, table_c[word] ^ mask, status, entry);
+      else
+        send_load(TABLE_CINV, word, table_cinv[word] ^ mask, status, entry);
+      if (status != ST_OK || entry == null)
+        fail($sformatf("core reset pulse %s: load answered %0d", name, status));
+    end
+
+    // point of the period
+    case (point)
+      PULSE_MIDDLE:
+        wait_output_step(128);
+      PULSE_FIRST:
+        wait_output_step(0);
+      PULSE_START:
+        wait_output_step(245);
+      PULSE_GAP: begin
+        wait_output_step(100);
+        do
+          @(negedge clk_core);
+        while (bin_tick);
+      end
+
+      // A Cinv write of position p is served in the cycle of the output
+      // step of position p-4, as its read-ahead, at the edge that ends that
+      // cycle. The pulse after the service follows that edge by 0.2 ns,
+      // before the ring node can see the acknowledge and complete the
+      // access.
+      PULSE_SERVING, PULSE_SERVED: begin
+        wait_output_step(PULSE_POSITION - 4);
+        if (point == PULSE_SERVED)
+          @(posedge clk_core);
+      end
+      default:
+        @(output_step);
+    endcase
+
+    // the reset, with the sample stream running on
+    note({"core reset pulse ", name});
+    excuse($realtime + 100.0);
+    #0.2;
+    rst_core_n <= 1'b0;
+    if (point == PULSE_ONE_EDGE) begin
+      @(negedge clk_core);
+      #0.2;
+    end else begin
+      #0.5;
+    end
+    rst_core_n <= 1'b1;
+
+    // served after the reset, in period 255 or at an unmarked step
+    if (entry != null) begin
+      wait_not_pending();
+      reg_read(REG_SERVED, value);
+      if (value != 255 && value != 0)
+        fail($sformatf("core reset pulse %s: SERVED_PERIOD %0d for the write accepted before it, expected 255 or 0",
+                       name, value));
+      resolve(entry, value);
+    end
+    ring_locked = 1'b0;
+    wait_firsts(2);
+  endtask
+
+  // Every point in both modes, with the stream running
+  task automatic reset_pulse_points();
+    for (int point = PULSE_STEP; point <= PULSE_ONE_EDGE; point++) begin
+      reset_pulse(point, 1'b1);
+      reset_pulse(point, 1'b0);
+    end
+    test_mode = 1'b0;
+    wait_firsts(1);
+    estimate_read(bitrev(PULSE_POSITION));
+    check_register(REG_STATUS, 8'h01, 8'h1d);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset after the service of an access
+  // --------------------------------------------------------------------------
+
+  // The core serves an estimate read of word k at the edge that ends cycle 4
+  // of the step of bin k, and a C write at the edge that ends cycle 1, both
+  // counted from the step's bin_tick. Its acknowledge rises one edge later.
+  // A core reset after the service must leave the access acknowledged, and
+  // the node completes it with the results of that service. Only a reset
+  // before the node has taken the acknowledge may instead lead to a second
+  // service after the reset, whose results are then returned.
+  localparam int  SERVED_READ_WORD = 85;
+  localparam int  SERVED_LOAD_WORD = 45;
+  localparam int  SERVED_LEAD      = 140;
+  localparam real SERVED_PULSE     = 11.0;
+
+  // Pulses rst_core_n `offset` core cycles after the service edge, which
+  // ends the given cycle of the step of the position
+  task automatic pulse_after_service(input int position, input int cycle, input real offset,
+                                     output realtime service, output realtime reset_at);
+    int      whole;
+    realtime edges [$];
+    whole = int'($floor(offset));
+    wait_output_step(position);
+    repeat (cycle + 1 + whole) begin
+      @(posedge clk_core);
+      edges.push_back($realtime);
+    end
+    service = edges[edges.size() - 1] - real'(whole) * (edges[1] - edges[0]);
+    #((offset - real'(whole)) * (edges[1] - edges[0]));
+    reset_at = $realtime;
+    excuse($realtime + 200.0);
+    rst_core_n <= 1'b0;
+    #(SERVED_PULSE);
+    rst_core_n <= 1'b1;
+  endtask
+
+  task automatic served_read_reset(input real offset);
+    string          name;
+    int             word;
+    int             position;
+    int             period;
+    int             epoch;
+    int             status;
+    int             data;
+    int             value;
+    int             served;
+    int             value_re;
+    int             value_im;
+    bit             flag;
+    realtime        accepted;
+    realtime        service;
+    realtime        reset_at;
+    realtime        taken;
+    realtime        ready_at;
+    realtime        left_at;
+    estimate_result result;
+    word     = SERVED_READ_WORD;
+    position = bitrev(word);
+    name     = $sformatf("estimate read of word %0d, core reset %0.1f core cycles after its service, test_mode %0d",
+                         word, offset, test_mode);
+
+    // a period with the estimate valid
+    do begin
+      @(first_seen);
+      @(negedge clk_core);
+    end while (model_count_seen() < 1);
+    period      = model_count_seen();
+    epoch       = resets_seen;
+    kept_word   = word;
+    kept_epoch  = epoch;
+    kept_period = period;
+    kept_ready  = 1'b0;
+
+    // read accepted about 1 us before the slot, then the reset
+    wait_output_step(position - SERVED_LEAD);
+    ring_edges.delete();
+    ring_recording = 1'b1;
+    fork
+      begin
+        ring_packet(NODE_ID, OP_READ_EST, '{8'(word)}, status, data);
+        accepted = packet_end;
+      end
+      pulse_after_service(position, 4, offset, service, reset_at);
+    join
+    if (status != ST_OK) begin
+      fail($sformatf("%s: answered %0d", name, status));
+      ring_recording = 1'b0;
+      kept_word      = -1;
+      return;
+    end
+    if (accepted > service - 100.0)
+      fail($sformatf("%s: accepted at %0.1f ns, too close to the service at %0.1f ns", name, accepted, service));
+
+    // completion
+    value    = 0;
+    ready_at = 0.0;
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(REG_STATUS, value);
+      if (value[1]) begin
+        ready_at = packet_end;
+        left_at  = bin_left[word];
+        break;
+      end
+    end
+    ring_recording = 1'b0;
+    if (!value[1]) begin
+      fail($sformatf("%s: never completed", name));
+      kept_word = -1;
+      return;
+    end
+    flag = value[5];
+    reg_read(REG_SERVED, served);
+    value_re = 0;
+    value_im = 0;
+    for (int b = 0; b < 3; b++) begin
+      reg_read(REG_EST_RE + b, data);
+      value_re |= data << (8 * b);
+      reg_read(REG_EST_IM + b, data);
+      value_im |= data << (8 * b);
+    end
+    value_re = sign_extend(longint'(value_re), 24);
+    value_im = sign_extend(longint'(value_im), 24);
+    reg_read(REG_EST_ADDR, data);
+    if (data != word)
+      fail($sformatf("%s: EST_ADDR reads %0d", name, data));
+
+    // results of the service before the reset, or of a later one
+    kept_word = -1;
+    taken     = third_ring_edge(service + core_period);
+    if (!kept_ready) begin
+      fail($sformatf("%s: period %0d was never checked", name, period));
+      return;
+    end
+    if (!kept_flag)
+      fail($sformatf("%s: estimate-valid flag clear in period %0d", name, period));
+    if (taken < 0.0)
+      fail($sformatf("%s: no record of the ring edges after the acknowledge", name));
+    if (reset_at > service && served == period && flag == kept_flag && value_re == kept_re && value_im == kept_im) begin
+      note($sformatf("%s: completed with %0d,%0d flag %0d SERVED_PERIOD %0d from the service before the reset",
+                     name, value_re, value_im, flag, served));
+    end else if (reset_at < taken && left_at > reset_at && left_at < ready_at) begin
+      note($sformatf("%s: served again after the reset, in period %0d", name, served));
+      result          = new;
+      result.epoch    = epoch + 1;
+      result.word     = word;
+      result.period   = served;
+      result.value_re = value_re;
+      result.value_im = value_im;
+      result.flag     = flag;
+      results.push_back(result);
+    end else begin
+      fail($sformatf("%s: completed with %0d,%0d flag %0d SERVED_PERIOD %0d, expected %0d,%0d flag %0d SERVED_PERIOD %0d%s",
+                     name, value_re, value_im, flag, served, kept_re, kept_im, kept_flag, period,
+                     reset_at < taken ? " or a service after the reset" : ""));
+    end
+  endtask
+
+  task automatic served_load_reset(input real offset, input bit [31:0] value);
+    string      name;
+    int         word;
+    int         position;
+    int         period;
+    int         epoch;
+    int         status;
+    int         served;
+    realtime    service;
+    realtime    reset_at;
+    table_write entry;
+    word     = SERVED_LOAD_WORD;
+    position = bitrev(word);
+    name     = $sformatf("C write of word %0d, core reset %0.1f core cycles after its service, test_mode %0d",
+                         word, offset, test_mode);
+
+    // a period counted apart from the reset values 0 and 255
+    do begin
+      @(first_seen);
+      @(negedge clk_core);
+    end while (model_count_seen() < 1);
+    period = model_count_seen();
+    epoch  = resets_seen;
+
+    wait_output_step(position - SERVED_LEAD);
+    fork
+      send_load(TABLE_C, word, value, status, entry);
+      pulse_after_service(position, 1, offset, service, reset_at);
+    join
+    if (status != ST_OK || entry == null) begin
+      fail($sformatf("%s: answered %0d", name, status));
+      return;
+    end
+    if (packet_end > service - 100.0)
+      fail($sformatf("%s: accepted at %0.1f ns, too close to the service at %0.1f ns", name, packet_end, service));
+
+    // The reset comes after the write has reached the macro, so the model
+    // takes it in the period of the service whatever the node returns.
+    wait_not_pending();
+    reg_read(REG_SERVED, served);
+    entry.period   = period;
+    entry.epoch    = epoch;
+    entry.resolved = 1'b1;
+    if (served != period)
+      fail($sformatf("%s: SERVED_PERIOD %0d, expected %0d", name, served, period));
+    else
+      note($sformatf("%s: SERVED_PERIOD %0d", name, served));
+  endtask
+
+  // Resets over the service and the ring edges that take the acknowledge
+  task automatic served_access_points();
+    real       read_tests [4] = '{0.5, 1.5, 4.5, 9.5};
+    real       load_tests [2] = '{1.5, 9.5};
+    bit [31:0] value;
+    reg_write(REG_SHIFT, 2, ST_OK);
+    wait_firsts(2);
+    for (int step = -3; step <= 14; step++)
+      served_read_reset(real'(step) + 0.5);
+    value = table_c[SERVED_LOAD_WORD];
+    for (int step = 1; step <= 19; step++) begin
+      value ^= 32'h0120_0210;
+      served_load_reset(real'(step) + 0.5, value);
+    end
+
+    test_mode = 1'b1;
+    foreach (read_tests[i])
+      served_read_reset(read_tests[i]);
+    foreach (load_tests[i]) begin
+      value ^= 32'h0120_0210;
+      served_load_reset(load_tests[i], value);
+    end
+    test_mode = 1'b0;
+    wait_firsts(2);
+    estimate_read(SERVED_READ_WORD);
+    check_register(REG_STATUS, 8'h01, 8'h1d);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1961,7 +2365,64 @@ module lkc_tb;
     table_load(TABLE_CINV, 37, table_cinv[37] ^ 32'h0100_0100);
     wait_firsts(2);
     estimate_read(37);
+    ring_pulse_points();
     stop_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset pulse between core edges
+  // --------------------------------------------------------------------------
+
+  // A ring reset pulse that no clk_core edge sees must still give the next
+  // period enable 0, freeze 0 and a = 4. After an even number of OK writes
+  // of CONTROL and SHIFT the qualifier toggle is back at its reset value,
+  // so the reset itself shows the core no toggle.
+  task automatic ring_reset_pulse(input bit test, input int writes, input real start, input real width);
+    realtime       pulse_at;
+    control_change change;
+    test_mode = test;
+    @(first_seen);
+    reg_write(REG_CONTROL, 1, ST_OK);
+    for (int i = 1; i < writes; i++)
+      reg_write(REG_SHIFT, 3, ST_OK);
+
+    // one period cancelled with the new bits, the pulse in the next
+    wait_firsts(2);
+    wait_output_step(100);
+    note($sformatf("ring reset pulse of %0.1f ns, %0.1f ns after a rising clk_core edge, test_mode %0d, %0d writes",
+                   width, start, test, writes));
+    @(posedge clk_core);
+    #(start);
+    pulse_at   = $realtime;
+    ring_check = 1'b0;
+    rst_ring_n <= 1'b0;
+    #(width);
+    rst_ring_n <= 1'b1;
+    ring_control = 0;
+    ring_shift   = 4;
+    change = add_change(pulse_at);
+    change.latest = pulse_at + 6.0 * core_period;
+    change.known  = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    ring_check = 1'b1;
+    check_register(REG_CONTROL, 0);
+    check_register(REG_SHIFT, 4);
+
+    // bins leave as Y, and the estimate stays as the last enabled period left it
+    wait_firsts(2);
+    estimate_read(96);
+  endtask
+
+  task automatic ring_pulse_points();
+    ring_reset_pulse(1'b1, 2, 2.0, 1.9);
+    ring_reset_pulse(1'b1, 2, 0.3, 1.9);
+    ring_reset_pulse(1'b1, 2, 2.3, 1.9);
+    ring_reset_pulse(1'b1, 2, 5.1, 1.9);
+    ring_reset_pulse(1'b1, 2, 3.0, 0.3);
+    ring_reset_pulse(1'b1, 2, 4.5, 2.3);
+    ring_reset_pulse(1'b1, 3, 2.3, 1.9);
+    ring_reset_pulse(1'b0, 2, 2.3, 1.9);
+    test_mode = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
