@@ -25,7 +25,8 @@ to A26. The table keeps every case that held, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are
 those of tb/lkc_tb.sv, named by their plusarg. The reset pulse fix of
 release 1.5 was reviewed the same way, which gave the cases P1 to P5, and
-its first release run the case P6. A cover marked "not run yet" names a
+its first release run the case P6. The reset crossings mended in release
+1.6 gave the cases Q1 to Q4. A cover marked "not run yet" names a
 check that exists in the plan but has not been run on the design at the
 commit that the README names.
 
@@ -594,21 +595,25 @@ commit that the README names.
      - The equivalence check (resets) and the fanout check of the change's
        sign-off run.
    * - P5
-     - medium
-     - Found by the same review outside the fix, and not reproduced in a
-       simulation: an estimate read served at edge P with ``rst_core_n``
-       falling in the same core cycle. Where a ring edge falls in between,
-       ``u_sync_ack`` catches the short acknowledge, and the ring node
-       completes the access from the result registers that the reset has
-       just cleared (SERVED_PERIOD 0, estimate 0, flag 0), and the access
-       is not served again.
-     - Open. Proposed for the next base-layer release: keep the result
-       registers and the acknowledge out of the core's asynchronous
-       reset, or qualify the completion with ``core_rst_in_ring_n``. No
-       spare change is planned.
-     - None yet. The bench avoids the window on purpose (its reset pulse
-       point 8 holds the ring clock), since its model would judge such an
-       access on the wrong side of the reset.
+     - high
+     - A core reset that begins between the first ``clk_ring`` edge that
+       samples the acknowledge of any served table access and the third
+       ``clk_ring`` edge after the acknowledge rose (about 2 to 12 core
+       cycles at 25 MHz) cleared the acknowledge and the result registers,
+       so the ring node completed the access from cleared results: an
+       estimate read returned zero with STATUS bit 5 clear, and any access
+       returned SERVED_PERIOD 0. Where the node had not yet seen the
+       acknowledge, the core took the access again while the ring
+       completed it. Reproduced in simulation at the rated clocks, for a
+       READ_EST of word 85 and a LOAD_C.
+     - The request synchroniser, the acknowledge and the result registers
+       have no core reset. The results are loaded at the service and the
+       acknowledge rises one edge later from ``served``, which the core
+       reset clears, and both hold until the request is seen low
+       (specification, section 2.2).
+     - Run reset_core, at the rated ring clock: a READ_EST and a LOAD_C
+       with ``rst_core_n`` pulsed at every point from before the service
+       to past the third ring edge after it; fails on release 1.5.
    * - P6
      - medium
      - Release run S34: the build of the change defined its own rule for
@@ -621,3 +626,69 @@ commit that the README names.
        its files.
      - Trial E19 (the corrected build on S34's release 1.4 database) and
        the release run S35.
+   * - Q1
+     - high
+     - With ``test_mode`` high, a ``rst_ring_n`` pulse that no
+       ``clk_core`` edge sees, after an even number of CONTROL and SHIFT
+       writes answered OK, left the core's control bits in force: the
+       core read the ring reset only as the pin's level at its edges, and
+       the reset returned the qualifier toggle to the value that the core
+       had last seen. CONTROL and SHIFT read 0x00 and 0x04 while every
+       later period was cancelled with enable 1 and a = 3.
+     - The core reads the ring reset through ``lkc_reset_level``, whose
+       catch stage the pin clears at once, so any pulse holds the level
+       low at one edge at least, in both modes. The pending bits take the
+       reset values at edges while it is low.
+     - Run reset_ring: pulses of 0.3 to 2.3 ns between two core edges
+       with ``test_mode`` high after two writes; fails on release 1.5.
+       make reset-crossing-sim: the level changes only at core edges and
+       is seen low after every pulse.
+   * - Q2
+     - high
+     - A sample reset alone cleared the FIFO read side's ``out_valid``,
+       the step of every FFT register, at once through the read side's
+       reset synchroniser, so registers at different ends of that net and
+       of the clock tree could take different steps at one edge. Where
+       the position of an SRAM delay took a step that its pin register did
+       not, the fill and drain slots stayed apart and every later bin of
+       the channel was wrong until a core reset, with nothing in STATUS.
+       A simulation without delays cannot show it, and no check covered
+       it.
+     - The read side is cleared by the core reset and, at core edges, by
+       the sample reset's level (``u_reset_smp_in_core``). Its active flag
+       is set only after that clear, and the stored start bits keep no
+       reset.
+     - The crossing entry of ``rst_smp_n`` names every stage that the pin
+       reaches, which the crossings check of each sign-off run judges.
+       make reset-crossing-sim: ``out_valid`` and ``out_start`` change
+       only at core edges for a sample reset at 40 points of a core cycle
+       in both modes; fails on release 1.5.
+   * - Q3
+     - high
+     - The ring node used the core reset, asserted at once through its
+       reset synchroniser, as data in its decision of a table access, so
+       the status byte, the request, the holding registers and the result
+       flags could take different decisions at one ring edge: a write
+       reported accepted and never made, a mixed word written at a mixed
+       address, or a read completed with the previous results.
+     - The node reads the core reset through ``lkc_reset_level``, so its
+       decision changes only at ring edges. CORE_RESET is now answered
+       from the third ring edge after ``rst_core_n`` falls up to the
+       fourth after it rises (Interface Specification, section 6).
+     - The crossing entry of ``rst_core_n`` names every stage that the pin
+       reaches, which the crossings check judges. make
+       reset-crossing-sim: the node's view changes only at ring edges and
+       is seen low after every pulse; fails on release 1.5.
+   * - Q4
+     - medium
+     - Found by reading, not reproduced: a core reset that asserts inside
+       the setup or hold window of the edge that serves a table write can
+       leave the address pin register of C or Cinv with a mix of its bits
+       before and after the reset (the step and the index that select it
+       are cleared at once) while the write enable is set, so one word of
+       the table at another address is overwritten.
+     - Open. A fix must take the address of a write from registers that
+       the reset does not reach at that edge, or write one edge after the
+       decision from registers that hold it.
+     - None. A simulation without delays cannot place the reset inside
+       the window.

@@ -356,6 +356,10 @@ synchroniser in the domain, so the domain leaves reset on the second
 rising edge of its own clock after the pin rises. The reset pins have no
 timing budget in the functional mode. With ``test_mode`` high the
 synchronisers are bypassed and each pin acts on its registers directly.
+Where another domain reads a reset, it reads it through a synchroniser in
+both modes, so the reset acts there at that domain's clock edges, two to
+three edges after the pin falls and four to five after it rises, also
+after a pulse that no edge sees (Block Specification, section 2.2).
 
 After power-up the SoC brings the block up as follows.
 
@@ -385,14 +389,15 @@ below.
                 after the next ``smp_start``. Tables, estimates and control bits stay.
    rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused with
                 CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is cleared, so
-                the estimate restarts from zero. Bins resume as after a sample reset. In release 1.5 this
-                holds for a reset of any length, a pulse that no ``clk_core`` edge sees included, in both
-                modes. Release 1.4 needs the reset held low across a rising ``clk_core`` edge when
-                ``test_mode`` is high.
+                the estimate restarts from zero. Bins resume as after a sample reset. A table access that
+                the core has already served completes with its own results, and one not yet served is
+                served after the reset. This holds for a reset of any length, a pulse that no
+                ``clk_core`` edge sees included, in both modes.
    rst_ring_n   ``ring_out_valid`` stays low, so the node forwards no packet while the reset lasts and the
                 ring is broken at this copy. At the next period boundary the core takes the reset
                 values (enable 0, freeze 0, a = 4), so the bins leave uncancelled until the SoC writes
-                CONTROL and SHIFT again. A table access that the core has not yet served is cancelled.
+                CONTROL and SHIFT again, in both modes and for a pulse of any length. A table access that
+                the core has not yet served is cancelled.
    ============ ========================================================================================
 
 8. Scan

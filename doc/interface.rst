@@ -68,8 +68,9 @@ and dropping goes on to the next start. Samples that arrive while either
 side of the FIFO is in reset, or before the write side has seen the read
 side leave reset, are dropped without setting the overflow bit. The sample
 pins are registered first, so a sample reaches the FIFO one ``clk_smp``
-cycle after it is presented, and ``smp_start`` without ``smp_valid`` is
-ignored.
+cycle after it is presented and makes its step in the FFT at the fourth
+rising ``clk_core`` edge after that, the fifth where the synchroniser
+takes a cycle more. ``smp_start`` without ``smp_valid`` is ignored.
 
 3.2 Bins
 --------
@@ -93,6 +94,9 @@ followed by at least one cycle with it low. Its first byte is the header,
 whose bits 7 to 4 are the node number and bits 3 to 0 the operation.
 The second byte is the address. Each operation has a fixed length, given
 below, and its last byte is a status byte that the sender sets to 0x00.
+A table access is accepted or refused, and a register write takes effect,
+at the rising ``clk_ring`` edge that puts the status byte on
+``ring_out_data``, from the state just before that edge.
 
 .. table:: Operations
 
@@ -172,10 +176,12 @@ The registers are 8 bits wide. Reset values apply at a ring reset.
    0x0A    EST_ADDR         ro    0x00    word k of the last estimate read
    ======= ================ ===== ======= ======================================================================
 
-Bits 0, 3 and 4 of STATUS are seen in the ring domain through
-synchronisers, two to three ring cycles late, and bits 7 and 6 read as
-zero. A write to CONTROL or SHIFT reaches the core within about 100 ns and
-takes effect at the first bin of the next period that starts after that.
+Bits 0 and 4 of STATUS are seen in the ring domain through
+synchronisers, two to three ring cycles late, bit 3 follows ``rst_core_n``
+as section 6 gives, and bits 7 and 6 read as zero. A write to CONTROL or SHIFT reaches the core at the third rising
+``clk_core`` edge after the ``clk_ring`` edge that puts its status byte
+out, the fourth where the synchroniser takes a cycle more, and takes effect
+from the first period whose first ``bin_tick`` comes after that edge.
 
 A table access completes when the node sees the core's acknowledge.
 Result ready is cleared when any table access is accepted and set when an
@@ -234,24 +240,30 @@ Each domain can be reset alone. The outcome is as follows.
    ============== ===========================================================================================
    Reset          Outcome
    ============== ===========================================================================================
-   rst_smp_n      The FIFO pointers and stored start bits are cleared on both sides. The FIFO accepts no
-                  sample until both sides are out of reset. The core sees no sample, discards samples up to
-                  the next smp_start, and a period cut short is not marked. Core and ring state stay.
+   rst_smp_n      The FIFO pointers are cleared on both sides, the read side at ``clk_core`` edges. The
+                  FIFO accepts no sample until both sides are out of reset. The core sees no further
+                  sample after a few steps of old ones, discards samples up to the next smp_start, and a
+                  period cut short is not marked. Core and ring state stay.
    rst_core_n     The FIFO is cleared on both sides and accepts no sample. The FFT, canceller pipeline,
                   period count and estimate-valid flag are cleared. The tables C, Cinv and E keep their
                   contents. bin_valid, bin_first and bin_tick are low, and bin_i and bin_q are zero up to
-                  the first bin. The ring node refuses table accesses with CORE_RESET. An access accepted
-                  before the reset is served after it ends. With no sample stream, a table write accepted
-                  before the reset is acknowledged at the 259th rising clk_core edge after rst_core_n
-                  rises in the functional mode, and at the 257th with test_mode high, also after a pulse
-                  that no clk_core edge sees; SERVED_PERIOD then reads 255 (Block Specification, section
-                  2.2). A pulse that no clk_core edge sees has the outcome of a longer reset in either mode,
-                  and the stream can go on after it with no further reset. Release 1.4 differs here: with
-                  test_mode high, such a pulse right after an output step leaves the FFT wrong until a reset
-                  that an edge sees, so in release 1.4 rst_core_n must be held low across a rising clk_core
-                  edge before the block is to run.
+                  the first bin. The ring node refuses table accesses with CORE_RESET, and STATUS bit 3
+                  reads 1, for status bytes put out from the third rising clk_ring edge after rst_core_n
+                  falls up to the fourth after it rises, each one edge later where a synchroniser stage
+                  takes a cycle more, in both modes, also after a pulse that no edge sees. An access accepted before the reset and not yet served is served after it ends.
+                  An access served before the reset completes once, with the results of that service.
+                  With no sample stream, a table write accepted before the reset is acknowledged at the
+                  260th rising clk_core edge after rst_core_n rises in the functional mode, and at the
+                  258th with test_mode high, also after a pulse that no clk_core edge sees; SERVED_PERIOD
+                  then reads 255 (Block Specification, section 2.2). A pulse that no clk_core edge sees
+                  has the outcome of a longer reset in either mode, and the stream can go on after it
+                  with no further reset.
    rst_ring_n     ring_out_valid is low and the registers take their reset values. A table access in
                   flight is cancelled if the core has not yet served it. After the reset the node answers
                   BUSY until the core confirms that the link is idle. The core keeps its control bits until
-                  the next period boundary and then takes the reset values (enable 0, freeze 0, a = 4).
+                  the next period boundary and then takes the reset values (enable 0, freeze 0, a = 4):
+                  from the third rising clk_core edge after rst_ring_n falls, the fourth where the
+                  synchroniser takes a cycle more, the next period whose first bin_tick comes after that
+                  edge runs with the reset values, in both modes, also after a pulse that no clk_core
+                  edge sees.
    ============== ===========================================================================================

@@ -154,28 +154,82 @@ are 3% of each period for setup and 50 ps for hold.
 Each domain has an active-low reset port beside its clock (``rst_core_n``,
 ``rst_smp_n``, ``rst_ring_n``). Every reset is asserted asynchronously and
 released through a two-stage reset synchroniser (``lkc_reset_sync``) in the
-domain that uses it. When ``test_mode`` is high the synchroniser is
+domain that it clears. When ``test_mode`` is high the synchroniser is
 bypassed, so that the reset is controlled from its pin in test.
 
-The following synchronised resets are made in the top level.
+A reset that another domain reads as data reaches that domain through
+``lkc_reset_level`` instead. Its catch stage is cleared by the pin at once
+and released through two stages, and two plain stages follow it, so the
+level changes only at rising edges of the reading clock, in both modes. A
+pulse that no edge sees still holds the level low at one edge at least. No
+register reads a reset of another domain, or of its own, between clock
+edges, except as stated for the SRAM pin registers below.
 
-.. table:: Synchronised resets
+The following resets are made in the top level.
+
+.. table:: Synchronised resets and reset levels
 
    ==================== ========= ===================================== ===========================================
-   Signal               Domain    Asserted while                        Used by
+   Signal               Domain    Low while                             Used by
    ==================== ========= ===================================== ===========================================
-   core_rst_n           core      ``rst_core_n`` low                    FFT, canceller, table access
-   ring_rst_n           ring      ``rst_ring_n`` low                    ring node
-   fifo_wr_rst_n        sample    ``rst_smp_n`` or ``rst_core_n`` low   FIFO write side
-   fifo_rd_rst_n        core      ``rst_smp_n`` or ``rst_core_n`` low   FIFO read side
-   core_rst_in_ring_n   ring      ``rst_core_n`` low                    ring node (refuses table accesses)
-   ring_rst_in_core_n   core      ``rst_ring_n`` low                    canceller (control bits take reset values)
+   core_rst_n           core      ``rst_core_n`` low                    FFT, canceller, table access, FIFO read
+                                                                        side (asynchronous reset)
+   ring_rst_n           ring      ``rst_ring_n`` low                    ring node (asynchronous reset)
+   fifo_wr_rst_n        sample    ``rst_smp_n`` or ``rst_core_n`` low   FIFO write side (asynchronous reset)
+   fifo_rd_rst_n        core      ``rst_smp_n`` or ``rst_core_n`` low   FIFO read side's active flag
+                                                                        (asynchronous reset)
+   core_rst_in_ring_n   ring      ``rst_core_n`` low, as a level        ring node decisions and STATUS bit 3
+   ring_rst_in_core_n   core      ``rst_ring_n`` low, as a level        pending control bits and the acknowledge
+   smp_rst_in_core_n    core      ``rst_smp_n`` low, as a level         FIFO read side (clear at clock edges)
    ==================== ========= ===================================== ===========================================
+
+A level falls at the second rising edge of its clock after the pin falls
+and rises at the fourth after the pin rises, where no edge meets a pin
+change, as in a simulation without delays. In silicon either can take one
+edge more.
+
+Sample reset. The FIFO read side is cleared by the core reset and, at
+``clk_core`` edges, while ``smp_rst_in_core_n`` is low. Its ``out_valid``,
+which steps every FFT register, therefore never changes between edges.
+Its active flag (``read_active``) is cleared at once by either reset and
+set again only at the first edge after that clear, and the write side
+writes only after it has seen the flag set, so both pointers start from
+zero together. Between the reset and the clear the read side can see the
+write pointer jump to zero through its synchroniser and make up to three
+steps of old samples. They fall into the period that the reset cuts
+short, which is never marked. The stored start bits have no reset,
+since an entry is read only after it is written again.
+
+Ring reset. While ``ring_rst_in_core_n`` is low the pending control bits
+hold the reset values (section 6.4) and the acknowledge is held low. The
+ring node's own registers are cleared at once.
+
+Core reset in the ring domain. The node decides CORE_RESET from
+``core_rst_in_ring_n`` alone, so every register of the node takes the
+same decision. A table access whose status byte is put out at the third
+rising ``clk_ring`` edge after ``rst_core_n`` falls, up to the fourth
+after it rises, is refused with CORE_RESET, and STATUS bit 3 reads 1 over
+the same edges.
+
+Table access across a core reset. The request synchroniser, the
+acknowledge (``access_ack``) and the result registers (``result_re``,
+``result_im``, ``result_period``, ``result_flag``) have no core reset. The
+results are loaded at the service, and the acknowledge rises at the next
+edge from the register ``served``, which the core reset clears. A core
+reset that comes before that edge leaves the access unacknowledged, so it
+is served again after the reset. Once the acknowledge is high, it and the
+results hold through a core reset until the request is seen low, so the
+ring node completes the access once, with the results of the service
+that it acknowledges.
 
 Registers that drive SRAM address, data and enable pins have no
 asynchronous reset. They are cleared synchronously to ``clk_core``, so an
 asynchronous reset assertion never changes an SRAM input inside its hold
-window. The stored tables survive a core reset.
+window. The stored tables survive a core reset. A core reset that asserts
+inside the setup or hold window of the edge that serves a table write
+can still leave the address pin register of C or Cinv with a mix of its
+bits before and after the reset while the write enable is set (design
+review, case Q4).
 
 At power-up the SRAM pin registers hold arbitrary values until the first
 ``clk_core`` edge inside the core reset clears them. Where no edge falls
@@ -222,17 +276,14 @@ at edge 1. A pulse on ``rst_core_n`` that no ``clk_core`` edge sees low
 clears the same registers at once, since the reset is asynchronous. With
 ``test_mode`` high they then advance first at the first edge after the
 pulse, and in the functional mode the synchroniser still holds
-``core_rst_n`` low up to edge 2. The FIFO read side (``fifo_rd_rst_n``)
-leaves reset at the same edge as the core domain when ``rst_smp_n`` is
-already high. In the ring domain ``core_rst_in_ring_n`` rises at the second
-rising ``clk_ring`` edge after the pin in the functional mode, and with the
-pin when ``test_mode`` is high. Until then the ring node refuses table
-accesses with CORE_RESET and STATUS bit 3 reads 1.
+``core_rst_n`` low up to edge 2. The active flag of the FIFO read side
+rises at edge 3 in the functional mode when ``rst_smp_n`` is already high.
 
 Where the core domain leaves reset, its registers hold the values below.
 The last column gives where each value shows at the ports, or that it
-shows at none. Registers without a reset (data words, waiting words, the
-copy of an access, the SRAM pin registers) are not listed.
+shows at none. Registers without a core reset (data words, waiting words,
+the copy of an access, the SRAM pin registers, the request synchroniser,
+the acknowledge and the access results) are not listed.
 
 .. table:: Core domain where it leaves reset
 
@@ -269,9 +320,9 @@ copy of an access, the SRAM pin registers) are not listed.
    Period count and flag   ``period_count`` 255; ``estimate_valid`` 0;       STATUS bit 0 reads 0; an access served before the
                            ``period_complete`` 0                             first marked bin returns SERVED_PERIOD 255, and
                                                                              the first period is counted 0
-   Access handshake        request synchroniser 0; ``pending`` 0;            an access accepted before the reset and not yet
-                           ``access_ack`` 0; ``stopped_read_pin``,           served keeps STATUS bit 2 set through the reset
-                           ``stopped_read_dout``, ``stopped_read_done`` 0    and is served once after it
+   Access handshake        ``pending``, ``served`` 0; ``stopped_read_pin``,  an access accepted before the reset and not yet
+                           ``stopped_read_dout``, ``stopped_read_done`` 0    acknowledged keeps STATUS bit 2 set through the
+                                                                             reset and is served once after it
    Idle counter            ``idle_count`` 0                                  with no output step, the edge at which that
                                                                              access is acknowledged (below), and the ring
                                                                              edge at which STATUS bit 2 clears
@@ -282,8 +333,6 @@ copy of an access, the SRAM pin registers) are not listed.
                            ``inverse_stopped_dout``,
                            ``inverse_stopped_hit`` 0; ``ahead_pin_slot``,
                            ``ahead_slot`` 0; ``last_ahead_position`` 0
-   Access results          ``result_re``, ``result_im``, ``result_period``,  none: every completion after the reset follows a
-                           ``result_flag`` 0                                 service that loads them
    Canceller pipeline      ``bin_stage``, ``first_stage``, ``enable_stage``  ``bin_valid`` and ``bin_first`` low up to the
                            1 to 6 clear; ``writes_1``, ``writes_2``,         first marked bin
                            ``flag_1`` 0; ``shift_1``, ``shift_2`` 0
@@ -292,21 +341,19 @@ copy of an access, the SRAM pin registers) are not listed.
    ======================= ================================================= ==================================================
 
 A table access held across a core reset. The ring domain keeps the
-request of an access that it accepted before the reset, so an access that
-the core had not served is taken again after it: the synchronised request
-is seen at the second advancing edge and the access is pending from the
-third. ``out_step`` is clear, so the idle counter counts from the first
-advancing edge, and with no output step it reaches 256 at the 256th. The
-access is then served as a stopped-stream access at the next edge, in
-period 255. The acknowledge of a table write rises at that edge, which is
-edge 259 in the functional mode and edge 257 with ``test_mode`` high. With
+request of an access that it accepted before the reset, and the core's
+request synchroniser keeps showing it, so an access that the core had
+not served is pending from the first advancing edge. ``out_step`` is
+clear, so the idle counter counts from the first advancing edge, and with
+no output step it reaches 256 at the 256th. The access is then served as
+a stopped-stream access at the next edge, in period 255, and the
+acknowledge of a table write rises one edge later, which is edge 260 in
+the functional mode and edge 258 with ``test_mode`` high. With
 ``test_mode`` high this holds after a pulse that no edge sees as well,
 also when the last edge before the pulse had an output step, since the
 pulse clears ``out_step``. The acknowledge of an estimate read rises three
-edges later (edges 262 and 260). How the ring node shows the acknowledge
-is given in the Interface Specification, section 4.3. Run reset_core
-checks edges 259 and 257 in both modes and after such a pulse, and
-SERVED_PERIOD 255.
+edges later (edges 263 and 261). How the ring node shows the acknowledge
+is given in the Interface Specification, section 4.3.
 
 A pulse that no edge sees with ``test_mode`` high does not clear the SRAM
 pin registers of the FFT delays, whose clear is synchronous. They keep
@@ -324,16 +371,6 @@ with no further reset. In the functional mode ``core_rst_n`` stays low
 up to edge 2, so the pin registers are cleared before the core advances
 and ``armed`` changes nothing. The canceller's tables are not affected,
 since their read-ahead landing flags are cleared by the reset itself.
-
-Release 1.4, whose RTL is the one in ``rtl/``, has no ``armed``. There
-the read of edge 1 lands in a slot at edge 2 and moves the fill pointer
-one slot ahead of the drain pointer, and the FFT emits wrong outputs
-until a core reset that a ``clk_core`` edge sees. For release 1.4 a core
-reset after which the block is to run must hold ``rst_core_n`` low
-across a rising ``clk_core`` edge. Release 1.5 adds ``armed`` by a
-metal-only change on spare cells (section 7.2), and the patch of that
-change is the RTL of the next base-layer release. Run reset_pulse covers
-both modes.
 
 2.3 Modes
 ---------
@@ -635,9 +672,10 @@ The ring node (``lkc_ring_node``) joins the SoC's register ring at 25 MHz.
 Every byte is forwarded with a fixed delay of two ring cycles. Packets
 addressed to another node pass unchanged. For its own packets the node
 fills the data byte of a register read and the status byte of every
-packet in place. A table access is accepted or refused at its status byte,
-and only an accepted access copies its address and data into the holding
-registers. The packet format, the registers and the status codes are in
+packet in place. A table access is accepted or refused, and a register
+write takes effect, at the ring edge that puts the status byte out
+(Interface Specification, section 4.1), and only an accepted access copies
+its address and data into the holding registers. The packet format, the registers and the status codes are in
 the Interface Specification, section 4.
 
 6.2 Table access
@@ -647,12 +685,13 @@ Table loads and estimate reads pass through holding registers in the ring
 domain and a four-phase request and acknowledge handshake to the core
 (``lkc_table_access``), so no ring packet waits on the core. The holding
 registers have no reset. The core accepts a request when the synchronised
-request is high, the ring is not in reset, nothing is pending and its
-acknowledge is low. It then copies the operation, address and data into
-its own registers, so a ring reset can never write a reset value into a
-table. A pending access is dropped when the request falls or the ring
-reset is seen before it is served. The acknowledge rises in the cycle
-after the access is served and falls when the request is seen low.
+request is high, nothing is pending or just served, and its acknowledge is
+low. It then copies the operation, address and data into its own
+registers, so a ring reset can never write a reset value into a table. A
+pending access is dropped when the synchronised request falls before it
+is served. The acknowledge rises at the edge after the service edge and
+falls when the request is seen low, or at an edge where the ring reset
+level is low (section 2.2).
 
 ``lkc_table_access`` serves the access to word k in the pipeline's own
 slot for bin k.
@@ -674,7 +713,7 @@ to one of the four words waiting for the next bins reloads that waiting
 register too, so every bin whose ``bin_tick`` comes after the service uses
 the new word. A stopped-stream estimate read uses port A but loads its own
 result register, so the waiting words stay intact. Its acknowledge rises
-four cycles after the service. Ring accesses therefore need no free cycle,
+at the fourth edge after the service edge. Ring accesses therefore need no free cycle,
 complete within one period even at one bin per core cycle, and never
 address a word that port B writes in the same cycle. An estimate read
 waits while only unmarked steps flow, since it needs its own bin; the
@@ -717,9 +756,9 @@ leaves the value unchanged. The core copies the bits into a pending
 register once the synchronised qualifier changes. At the first bin of each
 period the pending bits become the period's bits.
 
-While the ring domain is in reset the pending bits are held at the reset
-values (enable 0, freeze 0, a = 4), and the current period keeps its bits
-until the next first bin. After a core reset alone the pending and period
+While the ring reset level ``ring_rst_in_core_n`` is low (section 2.2) the
+pending bits are held at the reset values (enable 0, freeze 0, a = 4), and
+the current period keeps its bits until the next first bin. After a core reset alone the pending and period
 bits start at the reset values, and in the first cycle after the reset the
 pending bits are loaded from the ring registers without waiting for a
 toggle, because the ring side keeps its bits.
@@ -931,42 +970,6 @@ release's final database, described in "Metal-only changes on spare
 cells" (eco/). The list of
 spares with their masters, places and input nets is written from the
 final database as a hand-off view (``lkc_spares.txt``).
-
-7.2 Metal-only change of release 1.5
-------------------------------------
-
-Release 1.5 is release 1.4 with the reset pulse fix of section 2.2 made
-on spares in Metal1 to Metal5 and their vias. Synthesis of the patched
-RTL shares one ``armed`` register between the two delays, as it already
-shares ``landing`` and the read enable, so the change needs one register
-and one gate. Both come from group 13, the group nearest the shared
-``landing`` register, which lies 74 um (mux) and 85 um (flop) from it,
-beside the south-west delay macro whose enables it shares.
-
-.. table:: Spares used by release 1.5
-
-   ================== ===================== =====================================================
-   Spare              Master                Function in release 1.5
-   ================== ===================== =====================================================
-   ``spare_g13_flop`` ``sg13g2_sdfrbpq_1``  register ``armed`` (in the synthesized netlist
-                                            ``u_fft.u_stage1.g_sram.u_delay_bf2ii.armed``), data
-                                            input tied high, reset on the core reset net of
-                                            ``fill_slot``, on chain 2 before ``bf2i_line[697]``
-   ``spare_g13_mux``  ``sg13g2_mux2_1``     ``landing``'s next state: the buffered read enable
-                                            while ``armed`` is set, its own tie-low input
-                                            otherwise
-   ================== ===================== =====================================================
-
-The flop keeps its name and its core clock pin, which was a sink of the
-tree from the start, so the tree does not change, and the equivalence
-check pairs it with the synthesized register by its logic. The chains of the core domain hold
-665, 665, 665, 664, 664 and 664 flops. Every other spare stays free, and
-the spare list of release 1.5 marks the two cells as used. ``make
-check-spares`` still finds every cell within reach of a complete group
-as placed, and gives the reach of the unused groups as well. With group
-13 in use, 162 of 42,784 cells have no unused complete group within
-150 um (trial E18), so a later change near ``landing`` takes the next
-groups out.
 
 8. Power grid and clock tree
 ============================

@@ -52,31 +52,20 @@ cell.
 2. Reset pulse fix of release 1.5
 =================================
 
-``reset_pulse_rtl.patch`` adds the register ``armed`` to
-``lkc_sram_delay``, so that nothing lands in a read-ahead slot from the
-first edge after a core reset, and ``reset_pulse_tb.patch`` adds the
-reset pulse points to the bench's run reset_core, selected by
-``+pulse``, since the sign-off bench holds twelve runs at most. Both
-apply to copies in the change's build folder, and ``rtl/`` and ``tb/``
-stay those of release 1.4 (Gangtok-LKC Block Specification, sections
-2.2 and 7.2). ``reset_pulse.eco`` makes the change on spare group 13:
-the flop holds ``armed`` and the mux gives ``landing`` its next state.
-
-.. table:: Targets of the reset pulse fix
-
-   ======================== ==========================================================================
-   Target                   Result
-   ======================== ==========================================================================
-   ``eco-reset-src``        patched copies of rtl/ and tb/ and their design description
-   ``eco-reset-synth``      the patched RTL synthesized with the release's settings
-   ``eco-reset``            the change on the release's final database (``build/lkc_eco_reset``)
-   ``eco-reset-handoff``    the views of release 1.5 from the changed database
-   ``eco-reset-checks``     the project's checks on the changed database and netlist
-   ``eco-reset-signoff``    sign-off of the change (``signoff/lkc_eco_reset.toml``)
-   ======================== ==========================================================================
-
-``make signoff`` builds release 1.4 and signs it off, then makes the
-change, writes its views, runs its checks and signs it off.
+Release 1.5 made the reset pulse fix of the FFT delays (register
+``armed`` in ``lkc_sram_delay``) on spare group 13 of release 1.4.
+From release 1.6 on the register is in ``rtl/`` and the bench runs the
+reset pulse points always, so the layout needs no such change. The
+files of the change stay here and run at commit 16f57ba, whose
+``make signoff`` builds release 1.4, makes the change and signs it off:
+``reset_pulse_rtl.patch`` and ``reset_pulse_tb.patch`` (applied to
+copies in the change's build folder), ``reset_pulse.eco`` (the change
+list), ``flow/eco_reset.mk`` (the make targets ``eco-reset-src``,
+``eco-reset-synth``, ``eco-reset``, ``eco-reset-handoff``,
+``eco-reset-checks`` and ``eco-reset-signoff``) and
+``signoff/lkc_eco_reset.toml``. The Makefile of release 1.6 does not
+include ``flow/eco_reset.mk``, and neither CI nor ``make signoff`` runs
+them.
 
 3. Trial
 ========

@@ -2,6 +2,9 @@
 # eco_reset.mk  reset pulse fix as a metal-only change of release 1.4
 # ===========================================================================
 
+# Runs at commit 16f57ba (release 1.5), on release 1.4's database. From
+# release 1.6 on the fix is in rtl/, and no make target reaches this file.
+
 # The fix is a patch of the RTL and the bench, applied to copies in the
 # change's build folder. rtl/ and tb/ stay those of release 1.4, from
 # which the start database is built.

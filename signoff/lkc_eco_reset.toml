@@ -2,6 +2,9 @@
 # lkc_eco_reset.toml  sign-off of the reset pulse fix on spares
 # ===========================================================================
 
+# Runs at commit 16f57ba (release 1.5), on release 1.4's database. From
+# release 1.6 on the fix is in rtl/, and no make target reaches this file.
+
 include = ["signoff/lkc.limits.toml", "signoff/lkc.common.toml"]
 design  = "$eco_build/design.json"
 
