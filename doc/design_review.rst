@@ -230,7 +230,8 @@ commit that the README names.
        counter then starts one edge late. The specification (section 2.2)
        now states that a table write held across the reset is
        acknowledged at the 257th clk_core edge after rst_core_n rises in
-       that case, and the interface (section 4.3) when the ring node
+       that case (258th from release 1.6, whose acknowledge rises one edge
+       after the service), and the interface (section 4.3) when the ring node
        shows it.
      - Run reset_core, pulse phase: a Cinv write is accepted, the sample
        stream is cut, and rst_core_n pulses low for 0.5 ns right after an
@@ -238,7 +239,7 @@ commit that the README names.
        per core cycle, STATUS is read once per core cycle around the
        acknowledge; the mutant acknowledges at edge 258 and fails the run
        ("acknowledged at core edge 258 after rst_core_n rose, expected
-       257").
+       257"; one edge later for each from release 1.6).
    * - M3
      - low
      - Mutant: the test_mode select of the core reset synchroniser
@@ -249,13 +250,15 @@ commit that the README names.
        mode. The specification (section 2.2) now states the edges (the
        core advances first at edge 3 in the functional mode and at edge 1
        with test_mode high) and the acknowledge of a table write held
-       across the reset (edges 259 and 257), which the ring node shows at
+       across the reset (edges 259 and 257, and 260 and 258 from release
+       1.6), which the ring node shows at
        a fixed ring edge after it. A zero-delay simulation still cannot
        show the metastable release that the synchroniser prevents.
      - Run reset_core, three phases with a Cinv write held across a core
        reset and STATUS read once per core cycle: the functional mode
        (the mutant acknowledges at edge 257, expected 259), test_mode high
-       with a reset across edges, and the pulse (edge 259, expected 257).
+       with a reset across edges, and the pulse (edge 259, expected 257);
+       each edge is one later from release 1.6.
    * - V1
      - medium
      - With test_mode high, a core reset pulse that no clk_core edge sees,
@@ -268,10 +271,11 @@ commit that the README names.
        ``lkc_sram_delay``, cleared by every core reset and set at every
        edge after it, keeps ``landing`` clear at edge 1, so the read of
        the last step lands in no slot (specification, sections 2.2 and
-       7.2). It is made on spare group 13 by a metal-only change, and the
-       patch is the RTL of the next base-layer release. Release 1.4 keeps
+       7.2 of that release). It was made on spare group 13 by a metal-only
+       change, and from release 1.6 it is in ``rtl/``. Release 1.4 keeps
        the limit, which its documents state.
-     - Run reset_core with +pulse: core reset pulses at nine points of the
+     - Run reset_core (with +pulse in release 1.5, always from release
+       1.6): core reset pulses at nine points of the
        period in both modes, with the stream running on and every marked
        bin compared with the reference. It fails on release 1.4's RTL, its
        synthesized netlist and run S33's final netlist, and passes on the
@@ -548,11 +552,12 @@ commit that the README names.
        register later than in release 1.3 (1.512 against 1.414 ns at
        slow, 0.755 against 0.686 ns at fast), beyond the 1.50 and
        0.727 ns that release 1.4 aimed at.
-     - Open after three attempts (S29, S30, K20 with the spare flops at
-       level 1 of the tree), with the tree builder held; the whole tree
-       is later from level 4 on.
-     - make clock-tree-report on every release run; listed in
-       signoff/pending and the README.
+     - Missed by releases 1.4 and 1.5 after three attempts (S29, S30,
+       K20 with the spare flops at level 1 of the tree). Release 1.6
+       meets both with the same builder, from the placement of its new
+       netlist: 1.471 and 0.719 ns, and 6.60 mW of clock network power
+       against 6.6 mW. No change was aimed at them.
+     - make clock-tree-report and the sign-off power run of S36.
    * - P1
      - high
      - The reset pulse change as first drawn left the spare flop's data
@@ -579,7 +584,8 @@ commit that the README names.
        run tells the release 1.4 RTL from the patched one, and a mutant
        equal to the frozen design would survive.
      - The bench patch adds the reset pulse points to run reset_core
-       (+pulse), since the sign-off bench holds twelve runs at most.
+       (+pulse), since the sign-off bench holds twelve runs at most. From
+       release 1.6 the run holds them always.
      - That run fails on release 1.4 and passes on the patched RTL and
        both netlists of the change; mutants and coverage on the patched
        RTL.

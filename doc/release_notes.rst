@@ -6,35 +6,30 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.5 of ``lkc`` is release 1.4 with one fix of function made in
-Metal1 to Metal5 and their vias on two spare cells: a core reset pulse
-that no ``clk_core`` edge sees now leaves the FFT in step, in both modes
-(review case V1). The base layers, the outline, the pins, the grid and
-the clock tree are those of release 1.4. Release 1.5 is commit
-16f57ba, and release 1.4 stays commit f8298a4. A release is named by
-its commit. Every figure below is from run S35, one ``make -k signoff
-ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S35`` from a clean
-checkout of commit 16f57ba  in an empty build folder, which built
-release 1.4 again, signed it off, made the change on its final database
-and signed the change off, unless another run is named. Its verdicts,
-with the figures recorded rather than compared, are:
+Release 1.6 of ``lkc`` is a new layout of the RTL with the resets of one
+domain mended where another domain, or registers that the reset does not
+clear, read them (review cases P5 and Q1 to Q3), and with release 1.5's
+reset pulse fix in the RTL. The outline, the pins, the grid and the macro
+places are those of release 1.5. Release 1.6 is commit eb61964. A release
+is named by its commit. Every figure below is from run S36, one ``make -k
+signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S36`` from a clean
+checkout of commit eb61964 in an empty build folder, unless another run is
+named. Its verdict, with the figures recorded rather than compared, is:
 
 ::
 
-   SIGNOFF PASS lkc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF PASS lkc_eco_reset: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
 
 and ``--release`` on the same results, which compares the recorded
 figures too, gives:
 
 ::
 
-   SIGNOFF PASS lkc: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS lkc_eco_reset: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The fix, its review, the trials E16 to E19 and the release runs are
-recorded in "Runs E16 to E19, S34 and S35: Release 1.5" in runs/, and the
-worst paths of the change in "Worst paths, run S35".
+The mend, its tests, the trial C1 and the release run are recorded in
+"Runs C1 and S36: Release 1.6" in runs/, and the worst paths in "Worst
+paths, run S36".
 
 1. Release history
 ==================
@@ -81,24 +76,105 @@ off each.
                                  on spare group 13 of release 1.4: register ``armed`` on
                                  the spare flop, ``landing``'s next state through the
                                  spare mux; base layers, outline and pins of 1.4
+   1.6     eb61964  C1, S36      resets of one domain read by another only at clock edges,
+                                 the access handshake and results through a core reset,
+                                 the reset pulse fix in the RTL; new layout in the
+                                 outline and pins of 1.1; latest core register 1.512 to
+                                 1.471 ns at slow
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.4 (and 1.5) holds 42,434 standard cells of logic after routing and 1,406
-spare and tie cells of spares, about 29% more
+Release 1.6 holds 42,248 standard cells of logic after routing and 1,406
+spare and tie cells of spares, about 28% more
 than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.5
+2. Changes in release 1.6
+=========================
+
+Release 1.6 changes the RTL and the bench, and the flow builds the block
+again in the outline, pins, grid and macro places of release 1.5
+(sections 2.2, 6.1, 6.2 and 6.4 of the specification, and section 6 of
+the interface specification):
+
+* ``lkc_reset_level`` gives a reset to another domain as a level: a
+  catch stage that the pin clears at once and releases through two
+  stages, and two plain stages after it. The ring node reads the core
+  reset this way, and the core reads the ring and sample resets this
+  way, so each changes there only at that domain's clock edges, in both
+  modes, and a pulse of any length is seen.
+* The FIFO read side is cleared by the core reset and, at ``clk_core``
+  edges, by the sample reset's level, so ``out_valid``, the step of the
+  whole FFT, never changes between edges. Its active flag is cleared at
+  once by either reset and set only after that clear. The stored start
+  bits have no reset.
+* The request synchroniser, the acknowledge and the access results have
+  no core reset. The acknowledge rises one edge after the service, from
+  the register ``served``, which the core reset clears. The held write
+  of the specification's section 2.2 is acknowledged at edges 260 and
+  258 (259 and 257 before).
+* The register ``armed`` of release 1.5's fix is in ``lkc_sram_delay``,
+  and run reset_core runs its nine pulse points always.
+* Run reset_core sweeps 11 ns core reset pulses over the service of a
+  READ_EST and a LOAD_C at the rated 25 MHz ring clock, in both modes,
+  and run reset_ring pulses ``rst_ring_n`` between two core edges with
+  ``test_mode`` high after an even number of writes. Both fail on
+  release 1.5's RTL. ``make reset-crossing-sim`` checks that the signals
+  read in another domain change only at its clock edges, and fails on
+  release 1.5's RTL in all six checks.
+* The crossing entries name every stage that each reset pin reaches,
+  and the results' entry gives their new hold.
+* ``make signoff`` builds and signs off this release alone. The reset
+  pulse change of release 1.5 (``flow/eco_reset.mk``,
+  ``signoff/lkc_eco_reset.toml`` and its files in ``eco/``) runs at
+  commit 16f57ba.
+
+The following table compares the two releases.
+
+.. table:: Release 1.5 (run S35) and release 1.6 (run S36)
+
+   ======================================= ======================== ========================
+   Figure                                  1.5                      1.6
+   ======================================= ======================== ========================
+   setup WNS at slow, functional mode      +0.524 ns                +0.388 ns
+   hold WNS at fast, typical, slow         +0.076, +0.173,          +0.052, +0.141,
+                                           +0.198 ns                +0.164 ns
+   latest core register, slow / fast       1.512 / 0.755 ns         1.471 / 0.719 ns
+   register skew, slow / fast              0.448 / 0.268 ns         0.436 / 0.241 ns
+   registers (sign-off count)              4,430                    4,439
+   standard cells after routing, logic     42,434                   42,248
+   standard-cell area after routing        659,768 um2              657,364 um2
+   hold buffers                            615, 10,050 um2          449, 7,332 um2
+   clock tree cells                        676, 13,857 um2          677, 13,441 um2
+   wire length, vias                       1,786,573 um, 282,692    1,801,202 um, 282,157
+   workload power at typical, clock        25.31 mW, 6.65 mW        25.30 mW, 6.60 mW
+   static IR drop, worse rail              6.81 mV (0.57%)          6.34 mV (0.53%)
+   timing exceptions, excepted endpoints   12, 1,998                12, 1,486
+   DRC markers, router markers             0, 0                     0, 0
+   ======================================= ======================== ========================
+
+Release 1.4 aimed at a latest register of at most 1.50 ns at slow and
+0.727 ns at fast and at 6.6 mW of clock network power, which releases
+1.4 and 1.5 missed. Release 1.6 meets them with the tree builder and
+settings of release 1.4, from the placement of the new netlist; no
+change was aimed at them. Fewer endpoints are excepted (1,486 against
+1,998) under the same twelve exceptions; the endpoints were not compared
+one by one.
+
+What the SoC must change to take release 1.6 is given in section 9 of
+the Gangtok-LKC Integration Notes: the views, the core clock balance and
+the reset behaviour of section 7 there.
+
+3. Changes in release 1.5
 =========================
 
 Release 1.5 changes release 1.4's final database in Metal1 to Metal5
 and their vias only. ``rtl/``, ``tb/`` and the reference vectors are
 those of release 1.4, and the fix and its test are patches in ``eco/``
 that the build applies to copies (sections 2.2 and 7.2 of the
-specification):
+specification at commit 16f57ba):
 
 * ``eco/reset_pulse_rtl.patch`` adds the register ``armed`` to
   ``lkc_sram_delay``. A core reset clears it and every edge after the
@@ -148,11 +224,11 @@ S35.
    DRC markers, router markers             0, 0                     0, 0
    ======================================= ======================== ========================
 
-What the SoC must change to take release 1.5 is given in section 9 of
+What the SoC must change to take release 1.5 is given in section 10 of
 the Gangtok-LKC Integration Notes: the views, and nothing in its
 floorplan, grid or clock balance.
 
-3. Changes in release 1.4
+4. Changes in release 1.4
 =========================
 
 Release 1.4 (commit f8298a4, run S33) was signed off with ``SIGNOFF
@@ -180,7 +256,7 @@ sections 7.1 and 8 of the specification:
   list applied to the release's final database, the changed nets routed
   with every other wire held, then the antenna, route repair and
   minimum-area rounds, the finish and the GDS, and a sign-off run with a
-  ``[frozen]`` table. Trial E15 ran it on S33's database (section 11 of
+  ``[frozen]`` table. Trial E15 ran it on S33's database (section 12 of
   the Gangtok-LKC Integration Notes).
 * Timing models with the block's OCV of 5% in their setup and hold
   checks (``flow/model_ocv.tcl``), each pin's timing groups in a fixed
@@ -229,149 +305,135 @@ is that of the workload at typical.
 
 Release 1.4 aimed at a latest register of at most 1.50 ns at slow and
 0.727 ns at fast and at 6.6 mW of clock network power, and misses all
-three after three attempts (S29, S30 and K20, section 6).
+three after three attempts (S29, S30 and K20). Release 1.6 meets all
+three (section 2).
 
 What the SoC must change to take release 1.4 (the clock latencies, pin
 capacitances, the model rule, the antenna figures, the scan view and the
-spare list) is given in section 10 of the Gangtok-LKC Integration Notes.
+spare list) is given in section 11 of the Gangtok-LKC Integration Notes.
 
-4. Views delivered
+5. Views delivered
 ==================
 
-``make eco-reset-handoff`` writes every view of release 1.5 from the
-changed database into ``build/lkc_eco_reset/handoff/``. The text views
-are committed in ``views/``, written from trial E18's database (the same
-change on the same start), and the ``rebuilt`` check of the change's
-sign-off run found them equal to the views that run S35 built. The views
-are listed below with how each differs from release 1.4.
+``make handoff`` writes every view of release 1.6 from the routed
+database into ``build/lkc/handoff/``. The text views are committed in
+``views/``, written by trial C1 from commit 0d83d5a, whose flow inputs
+are those of commit eb61964, and the ``rebuilt`` check of run S36 found
+them equal to the views that it built. Every view is new against
+release 1.5, since the netlist and layout are.
 
-.. table:: Views of release 1.5
+.. table:: Views of release 1.6
 
-   ===================== ========================================================= ============ ==============================
-   View                  Contents                                                  Committed    Against release 1.4
-   ===================== ========================================================= ============ ==============================
-   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)   nine nets routed again; base
-                         the run's DRC and LVS checked it                                       layers unchanged
-   lkc.lef               abstract: outline, pins on their layers with antenna      views/       unchanged
+   ===================== ========================================================= ============
+   View                  Contents                                                  Committed
+   ===================== ========================================================= ============
+   lkc.gds               layout with the SRAM layouts and the filler merged, as    no (built)
+                         the run's DRC and LVS checked it
+   lkc.lef               abstract: outline, pins on their layers with antenna      views/
                          figures, obstructions inside the outline, 538 reserved
                          Metal5 tracks open, 37 TopMetal1 supply pins (19 VDD,
                          18 VSS)
-   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/       arcs and checks within 1.0 ps
-   lkc_typ.lib,          and fast, with the clock tree latency on each clock                    (``scan_out[2]``); latencies
-   lkc_fast.lib                                                                                 unchanged
-   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/       as the functional models
+   lkc_slow.lib,         timing models of the functional mode at slow, typical     views/
+   lkc_typ.lib,          and fast, with the clock tree latency on each clock
+   lkc_fast.lib
+   lkc_shift_slow.lib,   timing models of the scan shift mode at the same corners  views/
    lkc_shift_typ.lib,
    lkc_shift_fast.lib
-   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/       unchanged
+   lkc_func.sdc,         constraints of both modes with the port budgets resolved  views/
    lkc_shift.sdc
-   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/       ``spare_g13_flop`` on chain 2
-                         pins, shift clock and edge of each chain                               (665 flops)
-   lkc_spares.txt        spare cells: name, master, place, orientation, free or    views/       column of use; two spares
-                         used, and the net on each input                                        used
-   lkc.v                 final netlist                                             no (built)   two spares connected
-   lkc.spef,             parasitics at nominal, max and min RC                     no (built)   nine nets and their
-   lkc_slow.spef,                                                                               neighbours
+   lkc_scan.def          scan chains: ports, flops in shift order with their scan  views/
+                         pins, shift clock and edge of each chain
+   lkc_spares.txt        spare cells: name, master, place, orientation, free or    views/
+                         used (all free), and the net on each input
+   lkc.v                 final netlist                                             no (built)
+   lkc.spef,             parasitics at nominal, max and min RC                     no (built)
+   lkc_slow.spef,
    lkc_fast.spef
-   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/       unchanged
-   ===================== ========================================================= ============ ==============================
+   lkc_pins.txt          pin order with edge, layer and centre of each pin         views/
+   ===================== ========================================================= ============
 
-The views of release 1.4 are those in ``views/`` at commit f8298a4.
-``make handoff-readback`` read every view back on the changed database:
-the abstract and each of the six models in OpenROAD, against the
-database's outline, pins, reserved tracks and clock latency, the GDS in
-KLayout against the abstract's outline and pins, and the scan view
-against the chains traced in the final netlist (4,430 flops on eight
-chains). Every part passed on S35's changed database.
+The views of release 1.5 are those in ``views/`` at commit 16f57ba.
+``make handoff-readback`` read every view back on S36's database: the
+abstract and each of the six models in OpenROAD, against the database's
+outline, pins, reserved tracks and clock latency, the GDS in KLayout
+against the abstract's outline and pins, and the scan view against the
+chains traced in the final netlist (4,439 flops on eight chains). Every
+part passed.
 
-5. Exit criteria
+6. Exit criteria
 ================
 
-The exit criteria of the specification hold on the changed database of
-run S35, as listed below. Release 1.4's database of the same run gives
-the figures of run S33.
+The exit criteria of the specification hold on the final database of
+run S36, as listed below.
 
-.. table:: Exit criteria on run S35 (release 1.5)
+.. table:: Exit criteria on run S36 (release 1.6)
 
    ================================================ =================================================
    Criterion                                        Result
    ================================================ =================================================
    No clock-trunk wire below Metal4                 0 of 121 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 18,743 Metal5 shapes on or beside 538 tracks,
+   No shape on a reserved Metal5 track              0 of 19,406 Metal5 shapes on or beside 538 tracks,
                                                     every track blocked for the router (exit report)
-   Padding on every cell with six or more signal    all 4,628 cells, spare flops and muxes included,
+   Padding on every cell with six or more signal    all 4,646 cells, spare flops and muxes included,
    pins                                             have one free site on each side (exit report)
-   Core clock insertion delay, slow and fast, at    1.512 ns slow, 0.755 ns fast (clock tree check),
+   Core clock insertion delay, slow and fast, at    1.471 ns slow, 0.719 ns fast (clock tree check),
    most 2.7 ns                                      the same in the timing models
-   Bit-exact agreement with the reference model     every bench run passes on the patched RTL and on
-   and bin latency within 7 cycles                  the synthesized and final netlists of the change,
-                                                    run reset_core with its pulse points included;
-                                                    latency 7 cycles
+   Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
+   and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
    ================================================ =================================================
 
-6. Known limits
+7. Known limits
 ===============
 
 signoff/pending holds no row that the sign-off command reads. It lists
 these open items of the project, and these limits stay:
 
-* Clock latency and clock power. Release 1.4 aimed at the latest
-  register at 1.50 ns at slow and 0.727 ns at fast and at 6.6 mW of
-  clock network power. S33 gives 1.512 ns, 0.755 ns and 6.65 mW. Three
-  attempts missed: S29 (spares placed after global placement, 1.515 and
-  0.718 ns, 6.50 mW, but 12 cells out of reach of a group), S30 (spares
-  fixed before it, 1.512 and 0.755 ns) and K20 (spare flops joined at
-  level 1 of the tree, 1.518 and 0.747 ns at detailed route). The whole
-  tree is later than in release 1.3 from level 4 on, with the spares
-  fixed in the placement, and the tree builder is held by this release.
-  The 88 spare flops take 0.506 mW of internal power, since their clock
-  pins toggle.
 * The installed OpenROAD's ``check_antennas`` reads no partial metal or
-  cut area of a macro pin (``make lef-antenna-harness`` fails: the ratio
-  at ``scan_in[0]`` is 139.87 with and without them, 260.12 with the
-  block's metal drawn). An SoC checked with that tool needs the margin
-  or diode that section 1 of the integration notes gives.
-* The ECO stage writes every wire again as separate paths before it
-  routes, since the router misreads an extracted database. Its
-  minimum-area round keeps the start's patches and the router's own
-  rectangles on the nets that it routes again, which the release flow's
-  stage drops and draws again. The changed GDS holds no rectangle twice
-  on Metal1 to Metal5. The 37 TopMetal1 supply pins are drawn twice on
-  layer 126/0 by the DEF-to-GDS map, in release 1.4 as well.
+  cut area of a macro pin (``make lef-antenna-harness`` fails on S36's
+  abstract: the ratio at ``scan_in[1]`` is 132.40 with and without them,
+  267.61 by the figures and 267.60 with the block's metal drawn). An SoC
+  checked with that tool needs the margin or diode that section 1 of
+  the integration notes gives.
+* Case Q4 of the design review stays open: a core reset that asserts
+  inside the setup or hold window of the edge that serves a table write
+  can store that word of C or Cinv at a mixed address. It was found by
+  reading, and no simulation without delays can place the reset there.
+* A core reset in the one core cycle between the service of an access
+  and its acknowledge leaves it unacknowledged, and it is served again
+  after the reset; an estimate read then returns zero with STATUS bit 5
+  clear, since the reset clears the estimate-valid flag.
+* Between a sample reset and the clear of the FIFO read side the FFT can
+  take up to three steps of old samples, which fall into the period cut
+  short and are never marked.
+* The reset crossing simulation runs without delays, so it shows where
+  a signal read in another domain changes, not what two registers take
+  at one edge, and it covers four signals.
 * The route repair stage finds four kinds of fault: a jog that turns back
   within the layer's spacing, a zero extension at a turn, a gap between
   one net's own shapes under the layer's spacing, and a net that the
   extraction reads as open. Another kind would reach the sign-off
   routing, DRC or parasitics check unrepaired.
-* The global route estimate of release 1.3's targets stays as in 1.3:
-  S33 reads +0.242 ns at global route against +0.524 ns extracted.
-* The register skew of the core clock is 0.448 ns at slow (0.362 ns in
+* The global route estimate of release 1.3's targets: S36 reads +0.359 ns
+  at global route against +0.388 ns extracted, and 71 of the 100 worst
+  extracted endpoints are within 0.15 ns of their global route slack.
+* The register skew of the core clock is 0.436 ns at slow (0.362 ns in
   release 1.3). The builder places no delay buffers and leaves the skew
   to the timing repair.
-* The block holds 42,434 standard cells of logic after routing, filler
+* The block holds 42,248 standard cells of logic after routing, filler
   and spares not counted, against the 33,000 instances planned, at the
   lowest ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives
   what holds the count there.
 * The IR drop figures are estimates that rest on the assumed feed of one
   TopMetal2 strap per rail at the north edge (run F2, on the release 1.1
-  grid). S33 gives 6.47 mV (0.54%) on VDD and 6.81 mV (0.57%) on VSS. The
+  grid). S36 gives 6.07 mV (0.51%) on VDD and 6.34 mV (0.53%) on VSS. The
   SoC's own drop down to the feed points is the SoC's to compute within
   its 1.5%.
-* Release 1.4 keeps case V1: with ``test_mode`` high, a core reset
-  pulse that no ``clk_core`` edge sees right after an output step leaves
-  the FFT wrong until a reset that an edge sees. Release 1.5 fixes it.
-* Case P5 of the design review stays open: a core reset in the core
-  cycle that serves an estimate read can let the ring node complete
-  that access from cleared result registers. It was found by reading,
-  not reproduced, and no spare change is planned.
-* The reset pulse points are not swept against the ``clk_smp`` and
-  ``clk_ring`` edges (one seed, one pulse width of 0.5 ns), and a pulse
-  during a ring packet, with an estimate read pending, or on a stopped
-  stream is not run.
 * In the functional mode ``scan_out`` follows the last flop of each
   chain, seven of which have no reset, so the four-state check on a
   netlist counts its unknowns and does not judge them.
-* The sign-off bench holds twelve runs at most, so the pulse points
-  extend run reset_core rather than form a run of their own.
+* The sign-off bench holds twelve runs at most, so the reset pulse
+  points and the reset sweeps extend runs reset_core and reset_ring
+  rather than form runs of their own.
 * The multiplier proof covers ``lkc_complex_multiplier`` alone.
 * The timing models carry no growth of the clock latency with the
   transition at ``clk_core`` (measured on run S6 only: +0.053 ns at slow
@@ -382,10 +444,10 @@ these open items of the project, and these limits stay:
   which the patch stage mends, and why it passes over them was not
   found.
 * The release check leaves the kit's extra DRC rules out for a block of
-  over 10,000 cells. They ran in the whole sign-off run of S33 with no
+  over 10,000 cells. They ran in the whole sign-off run of S36 with no
   marker.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
 Release 1.3 (commit b3a2302, tag v1.3, run S28) was signed off with
@@ -481,10 +543,10 @@ after the detailed route) and changed no cell.
 
 What the SoC must change to take release 1.3 (the clock latencies, pin
 capacitances, the timing models, the resolved constraints, the scan view
-and the abstract) is given in section 12 of the Gangtok-LKC Integration
+and the abstract) is given in section 13 of the Gangtok-LKC Integration
 Notes.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
@@ -576,10 +638,10 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 13 of the Gangtok-LKC Integration Notes.
+section 14 of the Gangtok-LKC Integration Notes.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
 testbench and the reference vectors of release 1.0.1 and recovered area.
@@ -663,17 +725,16 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 14 of the Gangtok-LKC Integration Notes. The views were those
-listed in section 4, and ``make handoff-readback`` passed on every one
+section 15 of the Gangtok-LKC Integration Notes. The views were those
+listed in section 5, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or
 beside a reserved track among 19,602 Metal5 shapes, all 4,540 cells with
 six or more signal pins padded, and a core insertion delay of 2.015 ns
 at slow and 0.966 ns at fast.
 
-Release 1.1 carried the limits of section 6 except the first three,
-which come with the tree of release 1.2. Where S23's figures differ from
-those of section 6, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
+Release 1.1 carried the limits of the flow that section 7 gives. Where
+S23's figures differ, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
 VSS. The router left 40,141 pieces on Metal2 to Metal4 under the minimum
 area (34,527, 4,450 and 1,164), and the patch stage mended every one in
 its first round. The core insertion delay had grown from 1.611 ns in
@@ -683,7 +744,7 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-10. Release 1.0.1
+11. Release 1.0.1
 =================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the

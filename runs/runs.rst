@@ -87,6 +87,11 @@ with the build corrected, to test the build, and signed it off without
 --record. S35 is the release run of 1.5: it built release 1.4 again from
 a clean checkout and made the change on it, and its row gives the
 change's figures.
+C1 built release 1.6's RTL from a clean checkout of the named commit,
+with the bench and views of release 1.5, and failed its sign-off only in
+the bench, the views and one recorded figure. S36 is the release run of
+1.6: it built the same final DEF as C1 from a clean checkout in an empty
+build folder.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -180,6 +185,8 @@ replaces by buffers.
    S34   571adb8  1.4 only, stopped +0.524   0.000    +0.076    0          0         1,143,812
    E19   16f57ba  ECO on S34        +0.524   0.000    +0.076    0          0         1,143,812
    S35   16f57ba  GDS+ECO, sign-off +0.524   0.000    +0.076    0          0         1,143,812
+   C1    0d83d5a  GDS, sign-off     +0.388   0.000    +0.052    0          0         1,141,408
+   S36   eb61964  GDS, sign-off     +0.388   0.000    +0.052    0          0         1,141,408
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -236,3 +243,7 @@ Each run's record is named by its title.
   metal-only change on spares, its review, bench and trials, and the
   release run: "Runs E16 to E19, S34 and S35: Release 1.5", with the worst
   paths of the change ("Worst paths, run S35").
+* Runs C1 and S36, the reset crossings mended in release 1.6, their
+  tests, the trial and the release run: "Runs C1 and S36: Release 1.6",
+  with the worst paths of S36 ("Worst paths, run S36") and its slack by
+  stage ("Setup slack by stage, run S36").
