@@ -44,15 +44,11 @@ module lkc #(
 
   logic core_rst_n;
   logic ring_rst_n;
-  logic fifo_rst_n;
   logic fifo_wr_rst_n;
-  logic fifo_rd_rst_n;
   logic core_rst_in_ring_n;
   logic ring_rst_in_core_n;
-  logic smp_rst_in_core_n;
-
-  // Either reset clears both FIFO sides
-  assign fifo_rst_n = rst_smp_n && rst_core_n;
+  logic smp_rst_level_n;
+  logic core_rst_level_n;
 
   lkc_reset_sync u_reset_core (
     .clk       (clk_core),
@@ -68,18 +64,12 @@ module lkc #(
     .rst_n_out (ring_rst_n)
   );
 
+  // A core reset clears both FIFO sides
   lkc_reset_sync u_reset_fifo_write (
     .clk       (clk_smp),
-    .rst_n     (fifo_rst_n),
+    .rst_n     (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (fifo_wr_rst_n)
-  );
-
-  lkc_reset_sync u_reset_fifo_read (
-    .clk       (clk_core),
-    .rst_n     (fifo_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_rd_rst_n)
   );
 
   // Resets read as data in another domain
@@ -95,10 +85,19 @@ module lkc #(
     .level_n (ring_rst_in_core_n)
   );
 
-  lkc_reset_level u_reset_smp_in_core (
-    .clk     (clk_core),
+  // Resets read as data in their own domain
+  // The FIFO pointers take the sample reset as data, and the table write
+  // pins the core reset, so both reach them as levels.
+  lkc_reset_level u_reset_smp_level (
+    .clk     (clk_smp),
     .rst_n   (rst_smp_n),
-    .level_n (smp_rst_in_core_n)
+    .level_n (smp_rst_level_n)
+  );
+
+  lkc_reset_level u_reset_core_level (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .level_n (core_rst_level_n)
   );
 
   // ==========================================================================
@@ -114,6 +113,7 @@ module lkc #(
   lkc_sample_fifo u_sample_fifo (
     .clk_smp      (clk_smp),
     .wr_rst_n     (fifo_wr_rst_n),
+    .wr_clear_n   (smp_rst_level_n),
     .smp_valid    (smp_valid),
     .smp_start    (smp_start),
     .smp_i        (smp_i),
@@ -121,8 +121,6 @@ module lkc #(
     .overflow     (fifo_overflow),
     .clk_core     (clk_core),
     .rd_rst_n     (core_rst_n),
-    .rd_clear_n   (smp_rst_in_core_n),
-    .active_rst_n (fifo_rd_rst_n),
     .out_valid    (fifo_valid),
     .out_start    (fifo_start),
     .out_i        (fifo_i),
@@ -184,6 +182,7 @@ module lkc #(
   ) u_canceller (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .rst_level_n        (core_rst_level_n),
     .scan_en            (scan_en),
     .fft_step           (fft_step),
     .fft_bin            (fft_bin),

@@ -7,6 +7,7 @@ module lkc_canceller #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_level_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -62,6 +63,7 @@ module lkc_canceller #(
   lkc_table_access u_table_access (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_level_n        (rst_level_n),
     .step               (fft_step),
     .step_bin           (fft_bin),
     .step_first         (fft_first),

@@ -258,17 +258,21 @@ module lkc_fft #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_step  <= 1'b0;
       out_bin   <= 1'b0;
       out_first <= 1'b0;
-      out_index <= '0;
     end else begin
-      out_step  <= step;
       out_bin   <= step && mark;
       out_first <= step && mark && emit_first;
-      if (step) begin
-        out_index <= output_position;
-      end
+    end
+  end
+
+  // No reset: the table write pins take the step and its index, and a core
+  // reset must reach them only at clock edges. The step falls one edge
+  // after the FIFO's out_valid, and the index is read only with a step.
+  always_ff @(posedge clk) begin
+    out_step <= step;
+    if (step) begin
+      out_index <= output_position;
     end
   end
 

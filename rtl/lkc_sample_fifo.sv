@@ -5,6 +5,7 @@
 module lkc_sample_fifo (
   input  logic        clk_smp,
   input  logic        wr_rst_n,
+  input  logic        wr_clear_n,
   input  logic        smp_valid,
   input  logic        smp_start,
   input  logic [11:0] smp_i,
@@ -13,8 +14,6 @@ module lkc_sample_fifo (
 
   input  logic        clk_core,
   input  logic        rd_rst_n,
-  input  logic        rd_clear_n,
-  input  logic        active_rst_n,
   output logic        out_valid,
   output logic        out_start,
   output logic [11:0] out_i,
@@ -54,7 +53,7 @@ module lkc_sample_fifo (
   );
 
   // Writing waits for the read side to leave reset, so both pointers start
-  // from zero together after a reset of either domain.
+  // from zero together after a core reset.
   lkc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -66,6 +65,8 @@ module lkc_sample_fifo (
   );
 
   // Input register
+  // A sample reset clears it at clock edges only (wr_clear_n), since the
+  // pointers, which it does not clear, take it as data.
   logic        sample_valid;
   logic        sample_start;
   logic [11:0] sample_i;
@@ -73,6 +74,9 @@ module lkc_sample_fifo (
 
   always_ff @(posedge clk_smp or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      sample_valid <= 1'b0;
+      sample_start <= 1'b0;
+    end else if (!wr_clear_n) begin
       sample_valid <= 1'b0;
       sample_start <= 1'b0;
     end else begin
@@ -98,19 +102,29 @@ module lkc_sample_fifo (
   assign write_enable      = keep && !full;
   assign write_binary_next = write_binary + 1'b1;
 
+  // Pointers
+  // Only a core reset clears them, together with the read side. A sample
+  // reset leaves both pointers running, so the read side never sees the
+  // write pointer jump and reads only entries written since its own reset.
   always_ff @(posedge clk_smp or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-      overflow     <= 1'b0;
-      dropping     <= 1'b0;
-    end else begin
-      if (write_enable) begin
-        write_binary <= write_binary_next;
-        write_gray   <= write_binary_next ^ (write_binary_next >> 1);
-      end
+    end else if (write_enable) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
 
-      // Drop up to the next start
+  // Drop up to the next start, also after a sample reset
+  always_ff @(posedge clk_smp or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      overflow <= 1'b0;
+      dropping <= 1'b0;
+    end else if (!wr_clear_n) begin
+      overflow <= 1'b0;
+      dropping <= 1'b1;
+    end else begin
       if (keep && full) begin
         overflow <= 1'b1;
         dropping <= 1'b1;
@@ -156,26 +170,17 @@ module lkc_sample_fifo (
   assign read_binary_next = read_binary + 1'b1;
 
   // Active state for the write side
-  // Cleared at once by either reset and set only after the clear below has
-  // ended, so the write side never sees a read side that is still to clear.
-  always_ff @(posedge clk_core or negedge active_rst_n) begin
-    if (!active_rst_n)
+  always_ff @(posedge clk_core or negedge rd_rst_n) begin
+    if (!rd_rst_n)
       read_active <= 1'b0;
     else
-      read_active <= rd_clear_n;
+      read_active <= 1'b1;
   end
 
-  // Entries before the first start after a reset are read and discarded.
-  // A sample reset clears this side only at clock edges (rd_clear_n), so
-  // out_valid, the step of the FFT, never changes between edges.
+  // Entries before the first start after a core reset are read and
+  // discarded. A sample reset does not reach this side.
   always_ff @(posedge clk_core or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      read_binary <= '0;
-      read_gray   <= '0;
-      aligned     <= 1'b0;
-      out_valid   <= 1'b0;
-      out_start   <= 1'b0;
-    end else if (!rd_clear_n) begin
       read_binary <= '0;
       read_gray   <= '0;
       aligned     <= 1'b0;
@@ -199,7 +204,7 @@ module lkc_sample_fifo (
     if (!rd_rst_n) begin
       out_i <= 12'd0;
       out_q <= 12'd0;
-    end else if (rd_clear_n && deliver) begin
+    end else if (deliver) begin
       out_i <= stored_sample[read_binary[INDEX_WIDTH-1:0]][23:12];
       out_q <= stored_sample[read_binary[INDEX_WIDTH-1:0]][11:0];
     end

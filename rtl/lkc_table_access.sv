@@ -5,6 +5,7 @@
 module lkc_table_access (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_level_n,
 
   // FFT output register (cycle 0)
   input  logic               step,
@@ -59,20 +60,6 @@ module lkc_table_access (
   endfunction
 
   // ==========================================================================
-  // Synchronous clear of the SRAM pin registers
-  // ==========================================================================
-
-  logic clear;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear <= 1'b1;
-    end else begin
-      clear <= 1'b0;
-    end
-  end
-
-  // ==========================================================================
   // Local step pipeline, cycles 1 to 4
   // ==========================================================================
 
@@ -101,7 +88,6 @@ module lkc_table_access (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_1   <= 1'b0;
       bin_1    <= 1'b0;
       bin_2    <= 1'b0;
       bin_3    <= 1'b0;
@@ -116,12 +102,10 @@ module lkc_table_access (
       flag_2   <= 1'b0;
       flag_3   <= 1'b0;
       flag_4   <= 1'b0;
-      index_1  <= '0;
       index_2  <= '0;
       index_3  <= '0;
       index_4  <= '0;
     end else begin
-      step_1   <= step;
       bin_1    <= step && step_bin;
       bin_2    <= bin_1;
       bin_3    <= bin_2;
@@ -136,11 +120,16 @@ module lkc_table_access (
       flag_2   <= flag_1;
       flag_3   <= flag_2;
       flag_4   <= flag_3;
-      index_1  <= step_index;
       index_2  <= index_1;
       index_3  <= index_2;
       index_4  <= index_3;
     end
+  end
+
+  // No reset, like the step itself: both feed the code table's write pins
+  always_ff @(posedge clk) begin
+    step_1  <= step;
+    index_1 <= step_index;
   end
 
   // ==========================================================================
@@ -281,8 +270,8 @@ module lkc_table_access (
   // Stopped stream
   assign stopped = (idle_count == 9'(IDLE_LIMIT));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_level_n) begin
       idle_count <= '0;
     end else if (step) begin
       idle_count <= '0;
@@ -313,7 +302,6 @@ module lkc_table_access (
   // Request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending           <= 1'b0;
       served            <= 1'b0;
       stopped_read_pin  <= 1'b0;
       stopped_read_dout <= 1'b0;
@@ -324,14 +312,24 @@ module lkc_table_access (
       stopped_read_done <= stopped_read_dout;
       served            <= serve_inverse || serve_code || serve_estimate || (serve_stopped && !stopped_read)
                            || stopped_read_done;
-      if (!pending && !served && !access_ack && request_ok && !stopped_read_pin && !stopped_read_dout
-          && !stopped_read_done) begin
-        pending <= 1'b1;
-      end else if (pending && !request_ok) begin
-        pending <= 1'b0;
-      end else if (serve_inverse || serve_code || serve_estimate || serve_stopped) begin
-        pending <= 1'b0;
-      end
+    end
+  end
+
+  // Pending access
+  // The core reset clears it as a level, at clock edges only, since the
+  // table write pins take it. An access that is pending or served while
+  // the level is still high is served again after the reset, because
+  // served is cleared at once.
+  always_ff @(posedge clk) begin
+    if (!rst_level_n) begin
+      pending <= 1'b0;
+    end else if (!pending && !served && !access_ack && request_ok && !stopped_read_pin && !stopped_read_dout
+                 && !stopped_read_done) begin
+      pending <= 1'b1;
+    end else if (pending && !request_ok) begin
+      pending <= 1'b0;
+    end else if (serve_inverse || serve_code || serve_estimate || serve_stopped) begin
+      pending <= 1'b0;
     end
   end
 
@@ -382,7 +380,7 @@ module lkc_table_access (
 
   // SRAM pins
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_level_n) begin
       inverse_enable_pin <= 1'b0;
       inverse_write_pin  <= 1'b0;
       inverse_addr_pin   <= '0;
@@ -488,7 +486,7 @@ module lkc_table_access (
 
   // SRAM pins
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_level_n) begin
       estimate_read_pin       <= 1'b0;
       estimate_read_addr_pin  <= '0;
       estimate_write_pin      <= 1'b0;
@@ -569,7 +567,7 @@ module lkc_table_access (
   logic        code_slot_dout;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_level_n) begin
       code_enable_pin <= 1'b0;
       code_write_pin  <= 1'b0;
       code_addr_pin   <= '0;
