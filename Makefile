@@ -44,25 +44,53 @@ gatesim: $(LKC_BUILD)/1_synth.v
 check-tracks: $(LKC_BUILD)/5_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_reserved_tracks.tcl
 
-# Resets read in another domain change there only at clock edges
-reset-crossing-sim:
-	sh scripts/reset_crossing_sim.sh build/reset_crossing
+# Resets read in another domain, and the sample and core resets read as data
+# in their own, change there only at clock edges
+RESET_CROSSING_BUILD = build/reset_crossing
 
-# Release 1.5's RTL reads the other domains' resets between edges, so every
-# check must fail on it
+reset-crossing-sim:
+	sh scripts/reset_crossing_sim.sh $(RESET_CROSSING_BUILD)
+
+# Release 1.5's RTL reads every reset between edges, so every check must
+# fail on it. Release 1.6's RTL reads the other domains' resets at edges but
+# lets the sample and core resets change the FIFO write side and the table
+# pin inputs between edges, so only those two checks must fail there. Both
+# releases name the watched signals as the bench's FIFO_RESET_GATE expects.
 RESET_CROSSING_OLD = build/reset_crossing_selftest
+
+# Line of one check in both modes: release, verdict pattern, check
+define reset_crossing_expect
+@for mode in functional test_mode; do \
+    grep "^RESET-CROSSING [A-Z]* $(3), $$mode:" $(RESET_CROSSING_OLD)/release_$(1).log || \
+        { echo "FAIL  no line for $(3), $$mode on release $(1)'s RTL"; exit 1; }; \
+    grep -q "^RESET-CROSSING $(2) $(3), $$mode:" $(RESET_CROSSING_OLD)/release_$(1).log || \
+        { echo "FAIL  $(3), $$mode on release $(1)'s RTL is not $(2)"; exit 1; }; \
+done
+endef
 
 reset-crossing-selftest:
 	rm -rf $(RESET_CROSSING_OLD)
 	git clone -q . $(RESET_CROSSING_OLD)/release_1.5
 	cd $(RESET_CROSSING_OLD)/release_1.5 && git checkout -q 16f57ba && git apply eco/reset_pulse_rtl.patch
-	@if sh scripts/reset_crossing_sim.sh $(RESET_CROSSING_OLD)/sim $(RESET_CROSSING_OLD)/release_1.5 \
-	    > $(RESET_CROSSING_OLD)/run.log 2>&1; then \
-	    echo "FAIL  reset crossing check passed release 1.5's RTL"; exit 1; \
-	fi
-	@test "$$(grep -c '^RESET-CROSSING FAIL ' $(RESET_CROSSING_OLD)/run.log)" -eq 6 || \
-	    { echo "FAIL  reset crossing check did not fail all six checks on release 1.5's RTL"; exit 1; }
-	@echo "reset crossing check fails all six checks on release 1.5's RTL"
+	git clone -q . $(RESET_CROSSING_OLD)/release_1.6
+	cd $(RESET_CROSSING_OLD)/release_1.6 && git checkout -q eb61964
+	@for release in 1.5 1.6; do \
+	    if sh scripts/reset_crossing_sim.sh $(RESET_CROSSING_OLD)/sim_$$release $(RESET_CROSSING_OLD)/release_$$release \
+	        -DFIFO_RESET_GATE > $(RESET_CROSSING_OLD)/release_$$release.log 2>&1; then \
+	        echo "FAIL  reset crossing check passed release $$release's RTL"; exit 1; \
+	    fi; \
+	done
+	$(call reset_crossing_expect,1.5,FAIL,sample reset to FIFO read side)
+	$(call reset_crossing_expect,1.5,FAIL,core reset to ring node)
+	$(call reset_crossing_expect,1.5,FAIL,ring reset to core)
+	$(call reset_crossing_expect,1.5,FAIL,sample reset to FIFO write side)
+	$(call reset_crossing_expect,1.5,FAIL,core reset to table write pins)
+	$(call reset_crossing_expect,1.6,PASS,sample reset to FIFO read side)
+	$(call reset_crossing_expect,1.6,PASS,core reset to ring node)
+	$(call reset_crossing_expect,1.6,PASS,ring reset to core)
+	$(call reset_crossing_expect,1.6,FAIL,sample reset to FIFO write side)
+	$(call reset_crossing_expect,1.6,FAIL,core reset to table write pins)
+	@echo "reset crossing checks fail as expected on the RTL of releases 1.5 and 1.6"
 
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout

@@ -5,7 +5,14 @@
 
 set -u
 
-# Build folder, and the checkout whose RTL is run
+fail() {
+  echo "reset_crossing_sim: FAIL: $1" >&2
+  exit 1
+}
+
+# Build folder, the checkout whose RTL is run, and bench defines
+# An older release's RTL names some watched signals differently, and the
+# bench picks them by a define (-DFIFO_RESET_GATE for releases 1.5 and 1.6).
 HERE=$(cd "$(dirname "$0")/.." && pwd) || exit 1
 BUILD=${1:-$HERE/build/reset_crossing}
 ROOT=${2:-$HERE}
@@ -14,10 +21,17 @@ PDK_REF=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 SRAM=$PDK_REF/sg13g2_sram/verilog
 CELLS=$PDK_REF/sg13g2_stdcell/verilog
 
-fail() {
-  echo "reset_crossing_sim: FAIL: $1" >&2
-  exit 1
-}
+if [ $# -gt 2 ]; then
+  shift 2
+else
+  set --
+fi
+for define in "$@"; do
+  case $define in
+    -D?*) ;;
+    *)    fail "not a define: $define" ;;
+  esac
+done
 
 # ===========================================================================
 # Tools and inputs
@@ -57,8 +71,8 @@ BUILD=$(cd "$BUILD" && pwd)
 # Verilator runs the RTL as it stands. The object cache is switched off to
 # keep the build independent of the home folder.
 rm -rf "$BUILD/obj"
-OBJCACHE= verilator --binary --timing --assert \
-  -DFUNCTIONAL \
+OBJCACHE= verilator --binary --build-jobs 4 --timing --assert \
+  -DFUNCTIONAL "$@" \
   --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module lkc_reset_crossing_tb \
@@ -74,7 +88,7 @@ grep '%Error' "$BUILD/compile.log"
 # Run
 # ===========================================================================
 
-echo "reset_crossing_sim: RTL from $ROOT"
+echo "reset_crossing_sim: RTL from $ROOT${*:+ ($*)}"
 "$BUILD/obj/lkc_reset_crossing" > "$BUILD/sim.log" 2>&1
 status=$?
 grep '^RESET-CROSSING ' "$BUILD/sim.log"
