@@ -116,17 +116,16 @@ reason = "ring reset pin into its reset synchroniser and into the catch stage of
 [[crossing]]
 scheme = "reset"
 from   = ["rst_smp_n"]
-to     = ["u_reset_fifo_read.meta", "u_reset_fifo_read.released", "u_reset_fifo_write.meta", "u_reset_fifo_write.released",
-          "u_reset_smp_in_core.meta", "u_reset_smp_in_core.released"]
-reason = "sample reset pin into the write side's reset synchroniser, the read side's active flag synchroniser and the catch stage of its level in the core domain, which two plain stages follow, so the FIFO read side and the FFT step see it only at clock edges"
+to     = ["u_reset_smp_level.meta", "u_reset_smp_level.released"]
+reason = "sample reset pin into the catch stage of its level in the sample domain, which two plain stages follow, so the FIFO write side, whose pointers take it as data, sees it only at clk_smp edges; it reaches no other domain"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "u_sample_fifo.read_active"]
-to     = ["u_reset_core.meta", "u_reset_core.released", "u_reset_fifo_read.meta", "u_reset_fifo_read.released",
-          "u_reset_fifo_write.meta", "u_reset_fifo_write.released", "u_reset_core_in_ring.meta", "u_reset_core_in_ring.released",
+from   = ["rst_core_n", "u_fft.u_stage1.g_sram.u_delay_bf2ii.armed"]
+to     = ["u_reset_core.meta", "u_reset_core.released", "u_reset_fifo_write.meta", "u_reset_fifo_write.released",
+          "u_reset_core_in_ring.meta", "u_reset_core_in_ring.released", "u_reset_core_level.meta", "u_reset_core_level.released",
           "u_sample_fifo.u_sync_read_active.meta"]
-reason = "core reset pin into its reset synchronisers and into the catch stage of its level in the ring domain, which two plain stages follow, so the ring node decides on it only at clock edges; the read side's active flag into the write side's synchroniser"
+reason = "core reset pin into its reset synchronisers in the core and sample domains and into the catch stages of its levels in the ring and core domains, which two plain stages follow, so the ring node decides on it and the table write pins take it only at clock edges; the FIFO read side's active flag into the write side's synchroniser, which synthesis merges with the register armed of the first FFT delay, since both are cleared by the core reset and set at every edge after it"
 
 [[crossing]]
 scheme = "qualified"
