@@ -8,6 +8,7 @@ SIGNOFF  = signoff run signoff/lkc.toml
 .PHONY: check signoff signoff-run final-checks final-floorplan final-tracks final-chains final-scan-sim four-state four-state-netlist four-state-selftest lock model-test bench mutants early size gatesim check-tracks twiddle clean
 .PHONY: clock-tree-report exit-report exit-report-selftest scan-view-selftest ties-selftest route-faults-selftest instance-count worst-paths
 .PHONY: stage-slack wire-rc check-spares check-spares-selftest reset-crossing-sim reset-crossing-selftest
+.PHONY: late-sample-level-sim late-sample-level-selftest
 
 include flow/flow.mk
 include flow/dft.mk
@@ -19,7 +20,7 @@ include flow/spare_eco.mk
 # Landing checks
 # ---------------------------------------------------------------------------
 
-check: lock model-test multiplier-bench bench mutants reset-crossing-sim place check-floorplan check-tracks early size stitch check-scan scan-sim
+check: lock model-test multiplier-bench bench mutants reset-crossing-sim late-sample-level-sim place check-floorplan check-tracks early size stitch check-scan scan-sim
 
 lock:
 	signoff validate signoff/lkc.limits.toml
@@ -92,13 +93,37 @@ reset-crossing-selftest:
 	$(call reset_crossing_expect,1.6,FAIL,core reset to table write pins)
 	@echo "reset crossing checks fail as expected on the RTL of releases 1.5 and 1.6"
 
+# Run reset_smp with the sample reset's level one edge later than the RTL's
+# own, which silicon allows
+late-sample-level-sim:
+	sh scripts/late_sample_level_sim.sh build/late_sample_level
+
+# On release 1.6's RTL, whose FIFO read side took the level, a cut period is
+# marked and the run must fail
+LATE_LEVEL_OLD = build/late_sample_level_selftest
+
+late-sample-level-selftest:
+	rm -rf $(LATE_LEVEL_OLD)
+	git clone -q . $(LATE_LEVEL_OLD)/release_1.6
+	cd $(LATE_LEVEL_OLD)/release_1.6 && git checkout -q eb61964
+	@if sh scripts/late_sample_level_sim.sh $(LATE_LEVEL_OLD)/sim $(LATE_LEVEL_OLD)/release_1.6 \
+	    -DLKC_SAMPLE_LEVEL_NET=dut.smp_rst_in_core_n -DLKC_SAMPLE_LEVEL_STAGE=dut.u_reset_smp_in_core.seen \
+	    -DLKC_SAMPLE_LEVEL_CLOCK=clk_core > $(LATE_LEVEL_OLD)/run.log 2>&1; then \
+	    echo "FAIL  late sample level run passed release 1.6's RTL"; exit 1; \
+	fi
+	@grep -q '^late_sample_level_sim: RTL from' $(LATE_LEVEL_OLD)/run.log || \
+	    { echo "FAIL  late sample level run did not start on release 1.6's RTL"; exit 1; }
+	@grep -q 'was marked, but a sample reset dropped' $(LATE_LEVEL_OLD)/run.log || \
+	    { echo "FAIL  late sample level run did not find a marked cut period on release 1.6's RTL"; exit 1; }
+	@grep -c '^ERROR ' $(LATE_LEVEL_OLD)/run.log | sed 's/^/late sample level run fails on release 1.6 with ERROR lines: /'
+
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure, on the final database
-signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest reset-crossing-selftest
+signoff: signoff-run worst-paths stage-slack final-checks exit-report clock-tree-report handoff-readback scan-view-selftest ties-selftest route-faults-selftest check-spares-selftest model-compare model-compare-selftest multiplier-proof multiplier-proof-selftest picture four-state-selftest eco-trial-selftest reset-crossing-selftest late-sample-level-selftest
 
 signoff-run: $(LKC_BUILD)/final.gds $(LKC_BUILD)/final.odb handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/lkc

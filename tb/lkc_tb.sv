@@ -613,11 +613,14 @@ module lkc_tb;
     int      index;
     int      y_re [256];
     int      y_im [256];
+    longint  first_sample;
     longint  last_sample;
     realtime started;
     bit      required;
     bit      forbidden;
     bit      matched;
+    bit      lost;
+    bit      late;
   endclass
 
   sample_frame frames [$];
@@ -719,6 +722,7 @@ module lkc_tb;
     if (position == 0) begin
       building = new;
       building.started  = $realtime;
+      building.first_sample = samples_sent - 1;
       building.required  = start && $realtime >= excuse_until;
       building.forbidden = !start || restart_dropped;
       restart_dropped    = 1'b0;
@@ -742,6 +746,131 @@ module lkc_tb;
       frames.push_back(frame);
     end
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Samples dropped by a sample reset
+  // --------------------------------------------------------------------------
+
+  // Index of the sample presented at each recent rising clk_smp edge, or -1
+  realtime smp_edges   [$];
+  longint  smp_samples [$];
+
+  always @(posedge clk_smp) begin
+    smp_edges.push_back($realtime);
+    smp_samples.push_back(smp_valid ? samples_sent - 1 : -1);
+    if (smp_edges.size() > 64) begin
+      void'(smp_edges.pop_front());
+      void'(smp_samples.pop_front());
+    end
+  end
+
+  // The sample presented at the n-th rising clk_smp edge after time t, or -2
+  // where the record does not reach that edge
+  function automatic longint sample_after(input realtime t, input int n);
+    int seen;
+    seen = 0;
+    if (smp_edges.size() == 0 || smp_edges[0] >= t)
+      return -2;
+    foreach (smp_edges[i])
+      if (smp_edges[i] > t) begin
+        seen++;
+        if (seen == n)
+          return smp_samples[i];
+      end
+    return -2;
+  endfunction
+
+  // A frame that loses a sample is never marked, and the first frame that
+  // begins after the dropped ones must be. A frame that ends at a sample
+  // that may or may not be dropped, or whose successor may lose its start,
+  // can be marked whole, one frame late, or not at all. A frame whose
+  // successor enters fewer samples than the first bin needs can lose its
+  // emission to the misplaced start that follows.
+  function automatic void classify_frame(sample_frame frame, input longint maybe_from, input longint dropped_from,
+                                         input longint dropped_to);
+    longint last;
+    last = frame.first_sample + 255;
+    if (frame.first_sample > dropped_to)
+      return;
+    if (last >= dropped_from) begin
+      if (frame.matched && !frame.lost)
+        fail($sformatf("frame %0d was marked, but a sample reset dropped some of its samples", frame.index));
+      frame.lost      = 1'b1;
+      frame.forbidden = 1'b1;
+      frame.required  = 1'b0;
+    end else if (last + 1 >= maybe_from) begin
+      frame.required = 1'b0;
+      frame.late     = 1'b1;
+    end else if (maybe_from - last - 1 < 48) begin
+      frame.required = 1'b0;
+    end
+  endfunction
+
+  // The level of rst_smp_n clears the FIFO input register from the third
+  // rising clk_smp edge after the pin falls up to the fourth after it rises,
+  // and the write side then drops samples up to the next start. The sample
+  // presented at the second edge after the fall may be kept or dropped. With
+  // the level one edge late, every edge moves one on.
+  bit late_sample_level = 1'b0;
+
+  task automatic sample_reset_window(input realtime fall, input realtime rise);
+    int     late;
+    longint maybe_from;
+    longint dropped_from;
+    longint dropped_to;
+    late = late_sample_level ? 1 : 0;
+    while ($realtime <= rise)
+      @(posedge clk_smp);
+    repeat (5 + late) @(posedge clk_smp);
+    maybe_from   = sample_after(fall, 2 + late);
+    dropped_from = sample_after(fall, 3 + late);
+    dropped_to   = sample_after(rise, 4 + late);
+    if (maybe_from < 0 || dropped_from < 0 || dropped_to < 0) begin
+      fail($sformatf("sample reset at %0.3f ns: no sample recorded at the edges that the level clears", fall));
+      return;
+    end
+    foreach (frames[i])
+      classify_frame(frames[i], maybe_from, dropped_from, dropped_to);
+    if (building != null)
+      classify_frame(building, maybe_from, dropped_from, dropped_to);
+  endtask
+
+  // +late_sample_level makes the level reach the registers that it clears
+  // one clock edge after the design's own level does, as where a
+  // synchroniser stage takes a cycle more. The level net is forced to a
+  // copy of the level's inner stage taken through two bench flops, so the
+  // force does not feed back on itself. The force reaches inside the design
+  // and is compiled only with LKC_LATE_SAMPLE_LEVEL defined. The net, the
+  // stage and the clock can be named for another release's RTL.
+`ifdef LKC_LATE_SAMPLE_LEVEL
+`ifndef LKC_SAMPLE_LEVEL_NET
+`define LKC_SAMPLE_LEVEL_NET dut.smp_rst_level_n
+`endif
+`ifndef LKC_SAMPLE_LEVEL_STAGE
+`define LKC_SAMPLE_LEVEL_STAGE dut.u_reset_smp_level.seen
+`endif
+`ifndef LKC_SAMPLE_LEVEL_CLOCK
+`define LKC_SAMPLE_LEVEL_CLOCK clk_smp
+`endif
+
+  logic late_stage = 1'b1;
+  logic late_level = 1'b1;
+
+  always @(posedge `LKC_SAMPLE_LEVEL_CLOCK) begin
+    late_stage <= `LKC_SAMPLE_LEVEL_STAGE;
+    late_level <= late_stage;
+  end
+
+  initial
+    if ($test$plusargs("late_sample_level")) begin
+      late_sample_level = 1'b1;
+      force `LKC_SAMPLE_LEVEL_NET = late_level;
+    end
+`else
+  initial
+    if ($test$plusargs("late_sample_level"))
+      fail("+late_sample_level needs the bench built with LKC_LATE_SAMPLE_LEVEL defined");
+`endif
 
   // ==========================================================================
   // Control bits as the core should see them
@@ -849,10 +978,15 @@ module lkc_tb;
     current.bin_count       = 0;
     current.boundary   = boundary;
     current.frame      = -1;
+    // A frame that lost samples fits only where no other frame does. A
+    // frame whose successor a sample reset may have dropped leaves one frame
+    // late, while the frame after that enters.
     best = -1;
     foreach (frames[i]) begin
       distance = samples_sent - frames[i].last_sample;
-      if (distance >= 12 && distance <= 48 && !frames[i].matched)
+      if (frames[i].late && distance > 256)
+        distance -= 256;
+      if (distance >= 12 && distance <= 48 && !frames[i].matched && (best < 0 || frames[best].lost || !frames[i].lost))
         best = i;
     end
     if (best < 0) begin
@@ -860,7 +994,9 @@ module lkc_tb;
       return;
     end
     frames[best].matched = 1'b1;
-    if (frames[best].forbidden)
+    if (frames[best].lost)
+      fail($sformatf("frame %0d was marked, but a sample reset dropped some of its samples", frames[best].index));
+    else if (frames[best].forbidden)
       fail($sformatf("frame %0d was marked, but it began at a wrap or in the first cycle after a reset",
                      frames[best].index));
     current.frame = best;
@@ -1311,9 +1447,6 @@ module lkc_tb;
   task automatic do_estimate_read(input int word);
     int status;
     int data;
-    int value;
-    int period;
-    estimate_result result;
     for (int attempt = 0; attempt < 400; attempt++) begin
       do_ring_packet(NODE_ID, OP_READ_EST, '{8'(word)}, status, data);
       if (status == ST_OK)
@@ -1327,6 +1460,15 @@ module lkc_tb;
       fail("estimate read never accepted");
       return;
     end
+    do_collect_estimate(word);
+  endtask
+
+  // Waits for the result of an accepted estimate read and keeps it for the check
+  task automatic do_collect_estimate(input int word);
+    int data;
+    int value;
+    int period;
+    estimate_result result;
     value = 0;
     for (int poll = 0; poll < 200; poll++) begin
       do_reg_read(REG_STATUS, value);
@@ -1411,6 +1553,7 @@ module lkc_tb;
   localparam int CMD_LOAD      = 7;
   localparam int CMD_ESTIMATE  = 8;
   localparam int CMD_POLL      = 9;
+  localparam int CMD_RESULT    = 10;
 
   bit         command_pending  = 1'b0;
   int         command_kind     = 0;
@@ -1444,6 +1587,7 @@ module lkc_tb;
         CMD_LOAD:      do_table_load(command_table, command_address, command_value, command_flag);
         CMD_ESTIMATE:  do_estimate_read(command_address);
         CMD_POLL:      do_status_polls(command_address);
+        CMD_RESULT:    do_collect_estimate(command_address);
         default:       fail("unknown ring command");
       endcase
       command_pending = 1'b0;
@@ -1522,6 +1666,11 @@ module lkc_tb;
   task automatic estimate_read(input int word);
     command_address = word;
     ring_command(CMD_ESTIMATE);
+  endtask
+
+  task automatic collect_estimate(input int word);
+    command_address = word;
+    ring_command(CMD_RESULT);
   endtask
 
   task automatic status_polls(input int count);
@@ -1651,31 +1800,41 @@ module lkc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Table write held across a core reset
+  // Table access held across a core reset
   // --------------------------------------------------------------------------
 
-  // With no sample stream, a table write that the node accepted before a
-  // core reset is served when the core has counted 256 cycles without an
-  // output step from the first edge at which it leaves reset. Its
-  // acknowledge rises one edge after that service, at the 260th clk_core
-  // rising edge after rst_core_n rises in the functional mode and at the
-  // 258th with test_mode high, also after a pulse that no clock edge sees.
+  // With no sample stream, a table access that the node accepted before a
+  // core reset is pending again from edge 5 after rst_core_n rises, when
+  // the core reset level has ended, and is served when the idle counter has
+  // counted 256 cycles without an output step from there. The acknowledge
+  // of a write rises one edge after that service, at the 262nd clk_core
+  // rising edge after rst_core_n rises, and that of an estimate read at the
+  // 265th, in both modes and also after a pulse that no clock edge sees.
   // The node clears STATUS bit 2 at the third clk_ring rising edge after
   // that core edge. With the ring clock locked to five cycles per core
   // cycle, back-to-back reads of STATUS see the bit clear one core cycle
   // later for each core edge that the service comes late, so a single edge
   // is resolved.
-  localparam int HELD_FUNCTIONAL      = 0;
-  localparam int HELD_TEST_LONG       = 1;
-  localparam int HELD_TEST_PULSE      = 2;
-  localparam int HELD_EDGE_FUNCTIONAL = 260;
-  localparam int HELD_EDGE_TEST       = 258;
-  localparam int HELD_POLLS           = 16;
+  localparam int HELD_FUNCTIONAL = 0;
+  localparam int HELD_TEST_LONG  = 1;
+  localparam int HELD_TEST_PULSE = 2;
+  localparam int HELD_EDGE_WRITE = 262;
+  localparam int HELD_EDGE_READ  = 265;
+  localparam int HELD_POLLS      = 16;
 
   int      release_count  = 0;
   realtime release_edges  [$];
   bit      ring_recording = 1'b0;
   realtime ring_edges     [$];
+
+  // Last two rising clk_core edges
+  realtime core_edge        = 0.0;
+  realtime core_edge_before = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_before = core_edge;
+    core_edge        = $realtime;
+  end
 
   // Rising clk_core edges counted from the last rise of rst_core_n
   always @(posedge rst_core_n) begin
@@ -1709,9 +1868,11 @@ module lkc_tb;
     return -1.0;
   endfunction
 
-  task automatic held_access_reset(input int kind, input int word);
+  task automatic held_access_reset(input int kind, input int word, input bit estimate = 1'b0);
     string      name;
+    string      access;
     int         status;
+    int         data;
     int         value;
     int         expected_edge;
     int         seen_edge;
@@ -1725,17 +1886,26 @@ module lkc_tb;
     name = kind == HELD_FUNCTIONAL ? "in the functional mode" :
            kind == HELD_TEST_LONG  ? "with test_mode high" :
                                      "with test_mode high and a pulse shorter than a core cycle";
-    expected_edge = kind == HELD_FUNCTIONAL ? HELD_EDGE_FUNCTIONAL : HELD_EDGE_TEST;
+    access        = estimate ? "estimate read" : "write";
+    expected_edge = estimate ? HELD_EDGE_READ : HELD_EDGE_WRITE;
 
     // bins flowing, the ring clock locked to the core clock
     test_mode   = kind != HELD_FUNCTIONAL;
     ring_locked = 1'b1;
     wait_firsts(1);
 
-    // a Cinv write accepted long before its slot
-    send_load(TABLE_CINV, word, table_cinv[word] ^ 32'h0040_0040, status, entry);
-    if (status != ST_OK || entry == null) begin
-      fail($sformatf("load before the core reset %s answered %0d", name, status));
+    // a Cinv write or an estimate read accepted long before its slot
+    if (estimate)
+      ring_packet(NODE_ID, OP_READ_EST, '{8'(word)}, status, data);
+    else
+      send_load(TABLE_CINV, word, table_cinv[word] ^ 32'h0040_0040, status, entry);
+    // Nested, since Verilator 5.046 takes this null test as true inside &&
+    if (!estimate) begin
+      if (entry == null)
+        status = ST_NONE;
+    end
+    if (status != ST_OK) begin
+      fail($sformatf("%s before the core reset %s answered %0d", access, name, status));
       test_mode   = 1'b0;
       ring_locked = 1'b0;
       return;
@@ -1798,23 +1968,26 @@ module lkc_tb;
             seen_edge = n + 1;
         end
       if (seen_edge > 0)
-        fail($sformatf("core reset %s: the write held across it was acknowledged at core edge %0d after rst_core_n rose, expected %0d",
-                       name, seen_edge, expected_edge));
+        fail($sformatf("core reset %s: the %s held across it was acknowledged at core edge %0d after rst_core_n rose, expected %0d",
+                       name, access, seen_edge, expected_edge));
       else
-        fail($sformatf("core reset %s: the write held across it was not acknowledged near core edge %0d after rst_core_n rose (first clear read %0d of %0d)",
-                       name, expected_edge, first_clear, HELD_POLLS));
+        fail($sformatf("core reset %s: the %s held across it was not acknowledged near core edge %0d after rst_core_n rose (first clear read %0d of %0d)",
+                       name, access, expected_edge, first_clear, HELD_POLLS));
     end
 
-    // served as a stopped-stream access in period 255
+    // served as a stopped-stream access in period 255, a read with the
+    // estimate-valid flag clear
     wait_not_pending();
-    reg_read(REG_SERVED, value);
-    if (value != 255)
-      fail($sformatf("core reset %s: SERVED_PERIOD %0d for the write held across it, expected 255", name, value));
-    resolve(entry, value);
+    if (estimate) begin
+      collect_estimate(word);
+    end else begin
+      reg_read(REG_SERVED, value);
+      if (value != 255)
+        fail($sformatf("core reset %s: SERVED_PERIOD %0d for the write held across it, expected 255", name, value));
+      resolve(entry, value);
+    end
 
-    // A pulse that no clock edge sees leaves the read-ahead slots of the FFT
-    // delays out of step after an output step (specification, section 2.2),
-    // so a reset across clock edges follows before the stream restarts
+    // A reset across clock edges follows the pulse before the stream restarts
     if (kind == HELD_TEST_PULSE) begin
       @(negedge clk_core);
       rst_core_n <= 1'b0;
@@ -1882,13 +2055,17 @@ module lkc_tb;
     estimate_read(37);
     check_register(REG_STATUS, 8'h01, 8'h1d);
 
-    // a table write held across a core reset in each mode
+    // a table access held across a core reset in each mode
     held_access_reset(HELD_FUNCTIONAL, 21);
     held_access_reset(HELD_TEST_LONG, 13);
     held_access_reset(HELD_TEST_PULSE, 11);
+    held_access_reset(HELD_FUNCTIONAL, 7, 1'b1);
+    held_access_reset(HELD_TEST_PULSE, 3, 1'b1);
     estimate_read(21);
     reset_pulse_points();
     served_access_points();
+    first_sample_points();
+    write_reset_points();
     stop_stream();
   endtask
 
@@ -2273,6 +2450,315 @@ module lkc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // First sample after a core reset
+  // --------------------------------------------------------------------------
+
+  // The FIFO write side leaves a core reset at the second rising clk_smp
+  // edge after rst_core_n rises, or at the rise with test_mode high, and
+  // the read side's active flag rises at core edge 3, or edge 1 with
+  // test_mode high. The write side sees the flag through two stages, so the
+  // first sample that it writes is the one presented at the second clk_smp
+  // edge after the later of the two. A frame start is placed at that edge,
+  // where its frame must be marked, or at the edge before it, where the
+  // frame must be lost and the next one marked.
+  real FIRST_PHASES [3] = '{1.3, 3.7, 6.1};
+
+  // The n-th edge after time t of a clock with an edge at `known`
+  function automatic realtime edge_after(input realtime known, input realtime period, input realtime t, input int n);
+    longint first;
+    longint step;
+    longint edge_ps;
+    first   = picoseconds(known);
+    step    = picoseconds(period);
+    edge_ps = first + step * ((picoseconds(t) - first) / step);
+    while (edge_ps <= picoseconds(t))
+      edge_ps += step;
+    return real'(edge_ps + step * (n - 1)) / 1000.0;
+  endfunction
+
+  // Distance from time t to the nearest edge of a clock
+  function automatic real edge_distance(input realtime known, input realtime period, input realtime t);
+    real after;
+    after = edge_after(known, period, t, 1) - t;
+    return after < period - after ? after : period - after;
+  endfunction
+
+  task automatic first_sample_reset(input bit test, input real phase, input bit kept);
+    string   name;
+    string   place;
+    realtime step;
+    realtime rise;
+    realtime write_side;
+    realtime flag;
+    realtime taken;
+    realtime start;
+    test_mode = test;
+    place     = kept ? "at" : "just before";
+    name      = $sformatf("frame start %s the first sample written after a core reset, release %0.1f ns after a clk_smp edge, test_mode %0d",
+                          place, phase, test);
+    wait_firsts(1);
+    wait_position(100);
+
+    // the reset, with the stream running on
+    @(negedge clk_core);
+    excuse($realtime);
+    rst_core_n <= 1'b0;
+    repeat (4) @(negedge clk_core);
+
+    // a release that meets no edge, and no flag edge that meets a clk_smp edge
+    @(posedge clk_smp);
+    step = core_edge - core_edge_before;
+    rise = $realtime + phase;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      write_side = test ? rise : edge_after(smp_edges[$], smp_period, rise, 2);
+      flag       = edge_after(core_edge, step, rise, test ? 1 : 3);
+      if (edge_distance(core_edge, step, rise) > 0.1 && edge_distance(smp_edges[$], smp_period, rise) > 0.1 &&
+          edge_distance(smp_edges[$], smp_period, flag) > 0.1)
+        break;
+      rise += 0.5;
+    end
+    taken = edge_after(smp_edges[$], smp_period, write_side > flag ? write_side : flag, 1);
+    start = kept ? edge_after(smp_edges[$], smp_period, taken, 1) : taken;
+
+    // the release, and the start presented at that edge, which is driven at
+    // the falling edge before it and may come before the release
+    fork
+      begin
+        #(rise - $realtime);
+        rst_core_n <= 1'b1;
+      end
+      begin
+        while (picoseconds($realtime) < picoseconds(start - smp_period))
+          @(posedge clk_smp);
+        restart_frame   = 1'b1;
+        restart_dropped = !kept;
+        @(posedge clk_smp);
+        if (picoseconds($realtime) != picoseconds(start))
+          fail($sformatf("%s: start presented at %0.3f ns, not at %0.3f ns", name, $realtime, start));
+        if (!kept)
+          excuse($realtime);
+      end
+    join
+    note(name);
+    wait_firsts(2);
+  endtask
+
+  task automatic first_sample_points();
+    for (int test = 1; test >= 0; test--)
+      foreach (FIRST_PHASES[i]) begin
+        first_sample_reset(test, FIRST_PHASES[i], 1'b1);
+        first_sample_reset(test, FIRST_PHASES[i], 1'b0);
+      end
+    test_mode = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset at the service of a table write
+  // --------------------------------------------------------------------------
+
+  // A C write of word k is served at the edge that ends cycle 1 of the step
+  // of position bitrev(k), a Cinv write at the edge that ends the cycle of
+  // the step of position bitrev(k) - 4, and a stopped-stream write at the
+  // fourth rising clk_core edge after the clk_ring edge that accepts it (two
+  // synchroniser stages, the pending copy, the service). The acknowledge
+  // rises at the next edge. A reset that falls before that edge leaves the
+  // write to be served again after the reset, and SERVED_PERIOD gives the
+  // period count that the reset left: 255 with the stream stopped, 0 or 255
+  // with it running. A reset after that edge leaves the period of the
+  // service. At the acknowledge edge itself either may happen.
+  //
+  // The write, enable and address pins of C and Cinv take the core reset
+  // only at clock edges, so the write stores the pending word at the
+  // pending address. A mixed address from a reset inside the setup or hold
+  // window of the service edge cannot show in a simulation without delays.
+  // The runs check that each write completes once and, through the bins of
+  // the later periods, that every word of both tables holds what the model
+  // holds.
+  localparam int WRITE_WORD_C    = 77;
+  localparam int WRITE_WORD_CINV = 105;
+  localparam int WRITE_POINTS    = 11;
+
+  real       WRITE_CYCLES [WRITE_POINTS] = '{-1.25, -0.25, 0.0, 0.0, 0.0, 0.5, 1.0, 1.0, 1.0, 1.5, 2.5};
+  int        WRITE_PS     [WRITE_POINTS] = '{0, 0, -1, 0, 1, 0, -1, 0, 1, 0, 0};
+  real       WRITE_WIDTHS [2]            = '{0.6, 18.0};
+  bit [31:0] write_value  [2];
+
+  // Bytes put out on the ring in a row, and the rising clk_ring edge that
+  // put out the last of them
+  int      bytes_out     = 0;
+  realtime byte_out_edge = 0.0;
+  event    byte_out;
+
+  always @(posedge clk_ring) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.001;
+    bytes_out     = ring_out_valid ? bytes_out + 1 : 0;
+    byte_out_edge = edge_time;
+    -> byte_out;
+  end
+
+  function automatic longint picoseconds(input realtime t);
+    return longint'($floor(t * 1000.0 + 0.5));
+  endfunction
+
+  task automatic write_reset(input int table_id, input bit stopped, input int point);
+    string      name;
+    string      table_name;
+    string      stream;
+    string      sign;
+    int         word;
+    int         period;
+    int         epoch;
+    int         status;
+    int         served;
+    int         value;
+    bit         again;
+    bit         either;
+    bit         prior;
+    real        width;
+    realtime    step;
+    realtime    accept;
+    realtime    service;
+    realtime    fall;
+    realtime    rise;
+    table_write entry;
+    word       = table_id == TABLE_C ? WRITE_WORD_C : WRITE_WORD_CINV;
+    width      = WRITE_WIDTHS[(point + table_id + int'(test_mode)) % 2];
+    table_name = table_id == TABLE_C ? "C" : "Cinv";
+    stream     = stopped ? " with the stream stopped" : "";
+    sign       = WRITE_PS[point] < 0 ? "-" : "+";
+    name       = $sformatf("%s write of word %0d%s, core reset of %0.1f ns %0.2f core cycles %s%0d ps after its service, test_mode %0d",
+                           table_name, word, stream, width, WRITE_CYCLES[point], sign,
+                           WRITE_PS[point] < 0 ? -WRITE_PS[point] : WRITE_PS[point], test_mode);
+    write_value[table_id] ^= {16'(32'h0400 + 32'h40 * point), 16'(32'h0300 + 32'h80 * point)};
+
+    // a period counted apart from 0 and 255, then the stream stopped for
+    // more than 256 cycles or the step 140 positions before the slot
+    do begin
+      @(first_seen);
+      @(negedge clk_core);
+    end while (model_count_seen() < 1);
+    if (stopped) begin
+      stop_stream();
+      repeat (300) @(posedge clk_core);
+      wait_ring_phase(RESTART_PHASE);
+    end else begin
+      wait_output_step(bitrev(word) - SERVED_LEAD);
+    end
+    period  = model_count_seen();
+    epoch   = resets_seen;
+    step    = 0.0;
+    service = 0.0;
+    fall    = 0.0;
+    rise    = 0.0;
+
+    // the write, and the reset placed against its service edge
+    fork
+      send_load(table_id, word, write_value[table_id], status, entry);
+      begin
+        if (stopped) begin
+          do
+            @(byte_out);
+          while (bytes_out != 7);
+          accept  = byte_out_edge;
+          step    = core_edge - core_edge_before;
+          if (picoseconds(core_edge) == picoseconds(accept))
+            fail($sformatf("%s: the clk_ring edge that accepts the write meets a clk_core edge", name));
+          service = (core_edge > accept ? core_edge : core_edge + step) + 3.0 * step;
+        end else begin
+          wait_output_step(table_id == TABLE_C ? bitrev(word) : bitrev(word) - 4);
+          step    = core_edge - core_edge_before;
+          service = core_edge + (table_id == TABLE_C ? 2.0 : 1.0) * step;
+        end
+        fall = service + WRITE_CYCLES[point] * step + 0.001 * WRITE_PS[point];
+        if (picoseconds(fall) > picoseconds($realtime)) begin
+          #(fall - $realtime);
+          excuse($realtime + 200.0);
+          rst_core_n <= 1'b0;
+          #(width);
+          rst_core_n <= 1'b1;
+          rise = $realtime;
+        end
+      end
+    join
+    if (rise == 0.0) begin
+      fail($sformatf("%s: the reset could not be placed", name));
+      return;
+    end
+    if (status != ST_OK || entry == null) begin
+      fail($sformatf("%s: answered %0d", name, status));
+      return;
+    end
+    if (!stopped && packet_end > service - 100.0)
+      fail($sformatf("%s: accepted at %0.1f ns, too close to the service at %0.1f ns", name, packet_end, service));
+
+    // completed once, with the period of the service before the reset or
+    // of the one after it
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(REG_STATUS, value);
+      if (value[1])
+        fail($sformatf("%s: STATUS %02h shows a result ready", name, value));
+      if (!value[2])
+        break;
+    end
+    if (value[2]) begin
+      fail($sformatf("%s: never completed", name));
+      return;
+    end
+    reg_read(REG_SERVED, served);
+    again  = picoseconds(fall) < picoseconds(service + step);
+    either = picoseconds(fall) == picoseconds(service + step);
+    prior  = served == period;
+    if (served != period && served != 255 && (stopped || served != 0))
+      fail($sformatf("%s: SERVED_PERIOD %0d, expected %0d or, served again after the reset, %s", name, served,
+                     period, stopped ? "255" : "0 or 255"));
+    else if (!either && again && prior && period != 255)
+      fail($sformatf("%s: completed with SERVED_PERIOD %0d of the service before the reset, expected a service after it",
+                     name, served));
+    else if (!either && !again && !prior)
+      fail($sformatf("%s: completed with SERVED_PERIOD %0d, expected %0d of the service before the reset",
+                     name, served, period));
+    else
+      note($sformatf("%s: SERVED_PERIOD %0d", name, served));
+
+    // Every later bin uses the new word. A write served before the reset
+    // belongs to the period of its service, except with the stream stopped,
+    // where the model takes it at the first period after the reset.
+    if (prior && !stopped) begin
+      entry.period   = period;
+      entry.epoch    = epoch;
+      entry.resolved = 1'b1;
+    end else begin
+      resolve(entry, stopped ? 255 : served);
+    end
+    stream_on = 1'b1;
+  endtask
+
+  // Every point in both modes, with the stream running and stopped
+  task automatic write_reset_points();
+    write_value[TABLE_C]    = table_c[WRITE_WORD_C];
+    write_value[TABLE_CINV] = table_cinv[WRITE_WORD_CINV];
+    for (int test = 1; test >= 0; test--) begin
+      test_mode = test;
+      for (int point = 0; point < WRITE_POINTS; point++) begin
+        write_reset(TABLE_C, 1'b0, point);
+
+        // the Cinv service edge ends the cycle that shows its step, so the
+        // reset comes at most half a cycle before it
+        if (WRITE_CYCLES[point] > -0.5)
+          write_reset(TABLE_CINV, 1'b0, point);
+        write_reset(TABLE_C, 1'b1, point);
+        write_reset(TABLE_CINV, 1'b1, point);
+      end
+    end
+    test_mode = 1'b0;
+    wait_firsts(3);
+    estimate_read(WRITE_WORD_C);
+    check_register(REG_STATUS, 8'h01, 8'h1d);
+  endtask
+
+  // --------------------------------------------------------------------------
   // reset_smp
   // --------------------------------------------------------------------------
 
@@ -2297,7 +2783,138 @@ module lkc_tb;
     estimate_read(100);
     check_register(REG_STATUS, 8'h01, 8'h1d);
     wait_firsts(1);
+
+    // pulses shorter than a clk_smp cycle, then resets at a frame's end
+    short_sample_pulses(1'b1);
+    short_sample_pulses(1'b0);
+    last_sample_resets(1'b1);
+    last_sample_resets(1'b0);
+    test_mode = 1'b0;
+    estimate_read(100);
+    check_register(REG_STATUS, 8'h01, 8'h1d);
     stop_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short sample reset pulses
+  // --------------------------------------------------------------------------
+
+  // Each pulse falls 0.2 to 1.2 ns after a rising clk_core edge and rises
+  // before the next rising edges of clk_core and clk_smp, so no clk_smp edge
+  // sees it low and every pulse drops samples from the same distance after
+  // the sample that it lands on. Pulse j lands on a frame position equal to
+  // t(j) = j(j+1)/2 modulo 16. FIFO pointers that run on through the resets
+  // then move on by c + t(j) from pulse j - 1 to pulse j for some fixed c,
+  // and pointers that a reset clears stand at c + j at pulse j, so either
+  // way the write pointer meets each of its 16 values twice in 32 pulses.
+  // The read pointer trails it by the fill of the FIFO, which changes with
+  // the clock phases, and 48 pulses let it meet every value too. The pulses
+  // land late and early in a frame by turns, 2.7 to 3.5 us apart, so every
+  // other gap holds a complete period.
+  localparam int SHORT_PULSES = 48;
+
+  task automatic short_sample_pulses(input bit test);
+    longint  previous;
+    longint  target;
+    realtime cycle_start;
+    realtime fall;
+    realtime rise;
+    real     room;
+    real     delay;
+    real     width;
+    int      place;
+    int      value;
+    test_mode = test;
+    wait_firsts(1);
+    previous = -1;
+    for (int j = 0; j < SHORT_PULSES; j++) begin
+
+      // the clk_smp cycle before the sample at that frame position
+      place = (j % 2 == 0 ? 176 : 48) + 16 * ((j / 2) % 3) + (j * (j + 1) / 2) % 16;
+      @(posedge clk_smp);
+      target = samples_sent - position + place;
+      while (target < (previous < 0 ? samples_sent + 16 : previous + 250))
+        target += 256;
+      if (previous >= 0 && target > previous + 500)
+        fail($sformatf("sample reset pulse %0d comes %0d samples after the one before", j, target - previous));
+      previous = target;
+      do
+        @(posedge clk_smp);
+      while (samples_sent != target);
+      cycle_start = $realtime;
+
+      // the pulse, inside that cycle
+      @(posedge clk_core);
+      delay = 0.2 + 1.0 * (0.381 * j - $floor(0.381 * j));
+      width = 0.3 + 2.0 * (0.618 * j - $floor(0.618 * j));
+      room  = cycle_start + smp_period - 0.05 - $realtime;
+      if (delay + width > room) begin
+        width = room - delay < 0.3 ? 0.3 : room - delay;
+        delay = room - width;
+      end
+      #(delay);
+      fall = $realtime;
+      rst_smp_n <= 1'b0;
+      #(width);
+      rise = $realtime;
+      rst_smp_n <= 1'b1;
+      sample_reset_window(fall, rise);
+
+      // the overflow bit stays clear
+      repeat (24) @(posedge clk_smp);
+      reg_read(REG_STATUS, value);
+      if (value[4])
+        fail($sformatf("STATUS %02h after a sample reset pulse of %0.3f ns, %0.3f ns after a rising clk_core edge, test_mode %0d: overflow set",
+                       value, width, delay, test));
+    end
+    note($sformatf("%0d sample reset pulses, test_mode %0d", SHORT_PULSES, test));
+    wait_firsts(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sample reset at the end of a frame
+  // --------------------------------------------------------------------------
+
+  // The first clk_smp edge after the fall presents frame position 251 to 255
+  // or the next frame's position 0, the fall comes at four points of the
+  // cycle before it, and the pulse lasts 0.2 to 40 ns, so the frame's 256th
+  // sample is written by some pulses and dropped by others. The pulses are
+  // three frames apart, so the first frame after the dropped ones leaves
+  // whole before the next pulse.
+  real LAST_PHASES [4] = '{0.35, 2.9, 5.3, 7.7};
+  real LAST_WIDTHS [4] = '{0.2, 4.6, 13.3, 40.0};
+
+  task automatic last_sample_resets(input bit test);
+    longint  target;
+    realtime fall;
+    realtime rise;
+    real     width;
+    int      value;
+    test_mode = test;
+    wait_firsts(1);
+    for (int offset = -4; offset <= 1; offset++) begin
+      for (int point = 0; point < 4; point++) begin
+        width = LAST_WIDTHS[(point + offset + 4) % 4];
+        @(posedge clk_smp);
+        target = samples_sent - position + 767 + offset;
+        do
+          @(posedge clk_smp);
+        while (samples_sent != target);
+        #(LAST_PHASES[point]);
+        fall = $realtime;
+        rst_smp_n <= 1'b0;
+        #(width);
+        rise = $realtime;
+        rst_smp_n <= 1'b1;
+        sample_reset_window(fall, rise);
+        reg_read(REG_STATUS, value);
+        if (value[4])
+          fail($sformatf("STATUS %02h after a sample reset of %0.1f ns at frame position %0d, test_mode %0d: overflow set",
+                         value, width, (255 + offset) % 256, test));
+      end
+    end
+    note($sformatf("sample resets at the end of a frame, test_mode %0d", test));
+    wait_firsts(2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2528,11 +3145,6 @@ module lkc_tb;
   localparam int  RESTART_FIRST = 32;
   localparam int  RESTART_LIMIT = 8;
   localparam real RESTART_PHASE = 2.0;
-
-  realtime core_edge = 0.0;
-
-  always @(posedge clk_core)
-    core_edge = $realtime;
 
   // Returns at a ring falling edge whose successor comes 0 to 0.3 ns after
   // the given core clock phase. That phase moves by 0.29 ns every two ring
