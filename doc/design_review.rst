@@ -26,7 +26,8 @@ the specification, and the test or run that covers it. Bench runs are
 those of tb/lkc_tb.sv, named by their plusarg. The reset pulse fix of
 release 1.5 was reviewed the same way, which gave the cases P1 to P5, and
 its first release run the case P6. The reset crossings mended in release
-1.6 gave the cases Q1 to Q4. A cover marked "not run yet" names a
+1.6 gave the cases Q1 to Q4, and those mended in release 1.7 the cases
+Q5 and Q6. A cover marked "not run yet" names a
 check that exists in the plan but has not been run on the design at the
 commit that the README names.
 
@@ -660,10 +661,9 @@ commit that the README names.
        the channel was wrong until a core reset, with nothing in STATUS.
        A simulation without delays cannot show it, and no check covered
        it.
-     - The read side is cleared by the core reset and, at core edges, by
-       the sample reset's level (``u_reset_smp_in_core``). Its active flag
-       is set only after that clear, and the stored start bits keep no
-       reset.
+     - A sample reset reaches neither the read side nor the pointers
+       (case Q6). Only the core reset clears them, together with the FFT,
+       and the stored start bits keep no reset.
      - The crossing entry of ``rst_smp_n`` names every stage that the pin
        reaches, which the crossings check of each sign-off run judges.
        make reset-crossing-sim: ``out_valid`` and ``out_start`` change
@@ -687,14 +687,71 @@ commit that the README names.
        is seen low after every pulse; fails on release 1.5.
    * - Q4
      - medium
-     - Found by reading, not reproduced: a core reset that asserts inside
-       the setup or hold window of the edge that serves a table write can
-       leave the address pin register of C or Cinv with a mix of its bits
-       before and after the reset (the step and the index that select it
-       are cleared at once) while the write enable is set, so one word of
-       the table at another address is overwritten.
-     - Open. A fix must take the address of a write from registers that
-       the reset does not reach at that edge, or write one edge after the
-       decision from registers that hold it.
-     - None. A simulation without delays cannot place the reset inside
-       the window.
+     - Found by reading: a core reset that asserts inside the setup or
+       hold window of the edge that serves a table write could leave the
+       address pin register of C or Cinv with a mix of its bits before
+       and after the reset (the step and the index that select it were
+       cleared at once) while the write enable was set, so one word of
+       the table at another address was overwritten.
+     - The pending access, the idle counter and the SRAM pin registers of
+       C, Cinv and E take the core reset through the level
+       ``core_rst_level_n`` at clock edges, and the step, its index and
+       their local copies have no reset, so every input of the write
+       enable, enable and address pin registers of C and Cinv changes only
+       at clock edges (specification, section 2.2).
+     - The crossing entry of ``rst_core_n`` names the catch stage of
+       ``u_reset_core_level``, which the crossings check judges. make
+       reset-crossing-sim, check "core reset to table write pins": 252
+       core reset pulses per mode, each at a LOAD_C or LOAD_CINV waiting
+       for its service edge; the pin inputs change only at core edges;
+       fails on release 1.6. Run reset_core: LOAD_C and LOAD_CINV with
+       ``rst_core_n`` falling from 1.25 core cycles before to 2.5 after
+       the service edge (86 cases, 1 ps either side of the service and
+       acknowledge edges, pulses of 0.6 and 18 ns, stream running and
+       stopped, both modes); each write completes once and every word of
+       C and Cinv is right. It passes on release 1.6 as well, since a
+       simulation without delays cannot place the reset inside the
+       window.
+   * - Q5
+     - high
+     - With ``test_mode`` high, an ``rst_smp_n`` pulse between two core
+       edges cleared the write side and the read side's active flag at
+       once, and the flag was set again at the next core edge, before the
+       sample reset's level had cleared the read side. The write side,
+       its pointer at 0, then saw the read pointer's old value, found the
+       FIFO full and set the overflow bit (STATUS bit 4) and the drop
+       state. The same follows in the functional mode where the level
+       takes the one edge more that silicon allows.
+     - A sample reset clears neither pointer, neither pointer
+       synchroniser nor the active flag. The write side takes it through
+       ``u_reset_smp_level`` at ``clk_smp`` edges, which clears its input
+       register and overflow bit and sets the drop state.
+     - Run reset_smp: 48 ``rst_smp_n`` pulses per mode between two core
+       edges (0.2 to 1.2 ns after the edge, 0.3 to 2.3 ns wide), at which
+       the read pointer meets all 16 values; STATUS bit 4 reads 0 after
+       every pulse. On release 1.6 bit 4 is set after 1 of 48 pulses with
+       ``test_mode`` high, and after 3 of 48 in each mode with the level
+       one edge late.
+   * - Q6
+     - high
+     - A sample reset set the write pointer to zero at once, and the read
+       side saw the jump through its synchroniser before its clear. Where
+       the sample reset's level reached the read side one edge after the
+       write pointer, which silicon allows, the read side stepped the
+       entry after the last written one into the FFT, a sample written
+       eight samples earlier. A period one to three samples short of its
+       end was completed by such steps and marked, and its wrong bins
+       left with ``bin_valid`` and ``bin_first`` set.
+     - As Q5: the write pointer runs on through a sample reset, so the
+       read side steps only entries written since its own reset, and a
+       period that loses a sample has fewer than 256 before the next
+       start and is not marked.
+     - Run reset_smp: ``rst_smp_n`` falling at frame positions 251 to 255
+       and 0, at four phases, 0.2 to 40 ns wide (24 points per mode); no
+       bin of a cut period leaves, and the next complete period is marked
+       and bit-exact. make late-sample-level-sim runs it with the sample
+       reset's level one edge late, and make late-sample-level-selftest
+       finds a cut period marked on release 1.6 in that run. make
+       reset-crossing-sim, check "sample reset to FIFO write side":
+       ``write_enable`` changes only at ``clk_smp`` edges for 252 pulses
+       per mode; fails on release 1.6.

@@ -335,24 +335,27 @@ while packets pass.
 
 Each clock domain has its own active-low reset pin (``rst_smp_n``,
 ``rst_core_n``, ``rst_ring_n``), which the SoC can assert at any time and
-without a running clock. Assertion clears the domain's registers at once,
-except the registers at the SRAM pins, which are cleared on the core clock
-edges while the core reset lasts. Release passes through a two-stage
+without a running clock. The core and ring resets clear their domain's
+registers at once, except the registers at the SRAM pins and those that
+the table writes take, which are cleared on the core clock edges while
+the core reset lasts. Their release passes through a two-stage
 synchroniser in the domain, so the domain leaves reset on the second
-rising edge of its own clock after the pin rises. The reset pins have no
-timing budget in the functional mode. With ``test_mode`` high the
-synchronisers are bypassed and each pin acts on its registers directly.
-Where another domain reads a reset, it reads it through a synchroniser in
-both modes, so the reset acts there at that domain's clock edges, two to
-three edges after the pin falls and four to five after it rises, also
-after a pulse that no edge sees (Block Specification, section 2.2).
+rising edge of its own clock after the pin rises. The sample reset acts
+only at ``clk_smp`` edges, on the FIFO's write side. The reset pins have
+no timing budget in the functional mode. With ``test_mode`` high the
+synchronisers are bypassed and the core and ring pins act on their
+registers directly. Where a reset is read as a level, in another domain
+or by the sample FIFO and the table writes in its own, it acts at that
+clock's edges, two to three edges after the pin falls and four to five
+after it rises, in both modes, also after a pulse that no edge sees
+(Block Specification, section 2.2).
 
 After power-up the SoC brings the block up as follows.
 
 1. Hold the three reset pins low until the three clocks run.
 2. Release them in any order. The FIFO takes samples only when both the
-   sample and the core domain are out of reset, and the core discards
-   samples up to the next ``smp_start``.
+   sample and the core domain are out of reset, and discards samples up
+   to the next ``smp_start``.
 3. Once the core and ring domains are out of reset, load C and Cinv
    through the ring and write CONTROL and SHIFT. A table load while the
    core is in reset is refused with CORE_RESET, and after a ring reset the
@@ -372,12 +375,13 @@ below.
    ============ ========================================================================================
    rst_smp_n    The period cut short gives no bins, and the bins of the period before it, which leave only
                 while samples enter, can be cut short too. Bins resume from the first complete period
-                after the next ``smp_start``. Tables, estimates and control bits stay.
+                after the next ``smp_start``. STATUS bit 4 is cleared and is not set by the reset.
+                Tables, estimates and control bits stay.
    rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused with
                 CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is cleared, so
                 the estimate restarts from zero. Bins resume as after a sample reset. A table access that
-                the core has already served completes with its own results, and one not yet served is
-                served after the reset. This holds for a reset of any length, a pulse that no
+                the core has already served completes with its own results, and one not yet served, or
+                served at the last core edge before the reset or during it, is served after the reset. This holds for a reset of any length, a pulse that no
                 ``clk_core`` edge sees included, in both modes.
    rst_ring_n   ``ring_out_valid`` stays low, so the node forwards no packet while the reset lasts and the
                 ring is broken at this copy. At the next period boundary the core takes the reset

@@ -64,9 +64,14 @@ samples. A sample that finds the FIFO full is dropped, the sticky overflow
 bit (STATUS bit 4) is set, and the write side then drops samples up to the
 next ``smp_start``. The sticky bit is cleared only by a reset of the sample
 or core domain. A start sample that finds the FIFO full is dropped as well,
-and dropping goes on to the next start. Samples that arrive while either
-side of the FIFO is in reset, or before the write side has seen the read
-side leave reset, are dropped without setting the overflow bit. The sample
+and dropping goes on to the next start. Samples are dropped without
+setting the overflow bit from the fall of ``rst_core_n`` until the write
+side has seen the read side leave that reset, and after a sample reset.
+The write side takes ``rst_smp_n`` at rising ``clk_smp`` edges: the
+samples presented from the third edge after it falls up to the fourth
+after it rises are dropped, one edge later each where a synchroniser
+stage takes a cycle more, also after a pulse that no edge sees, and so is
+every sample after them up to the next ``smp_start``. The sample
 pins are registered first, so a sample reaches the FIFO one ``clk_smp``
 cycle after it is presented and makes its step in the FFT at the fourth
 rising ``clk_core`` edge after that, the fifth where the synchroniser
@@ -240,24 +245,29 @@ Each domain can be reset alone. The outcome is as follows.
    ============== ===========================================================================================
    Reset          Outcome
    ============== ===========================================================================================
-   rst_smp_n      The FIFO pointers are cleared on both sides, the read side at ``clk_core`` edges. The
-                  FIFO accepts no sample until both sides are out of reset. The core sees no further
-                  sample after a few steps of old ones, discards samples up to the next smp_start, and a
-                  period cut short is not marked. Core and ring state stay.
+   rst_smp_n      The FIFO write side drops samples up to the next smp_start (section 3.1) and clears
+                  STATUS bit 4. The FIFO pointers, the read side and the core are not reset: samples
+                  written before the reset still reach the FFT, a period that loses a sample is not
+                  marked, and bins resume from the first complete period after the next smp_start. The
+                  bins of the last complete period before the reset leave while later samples enter, so
+                  they leave a period late where the reset drops the whole next period, and are cut
+                  short where it drops part of it. Core and ring state stay.
    rst_core_n     The FIFO is cleared on both sides and accepts no sample. The FFT, canceller pipeline,
                   period count and estimate-valid flag are cleared. The tables C, Cinv and E keep their
                   contents. bin_valid, bin_first and bin_tick are low, and bin_i and bin_q are zero up to
-                  the first bin. The ring node refuses table accesses with CORE_RESET, and STATUS bit 3
-                  reads 1, for status bytes put out from the third rising clk_ring edge after rst_core_n
-                  falls up to the fourth after it rises, each one edge later where a synchroniser stage
-                  takes a cycle more, in both modes, also after a pulse that no edge sees. An access accepted before the reset and not yet served is served after it ends.
-                  An access served before the reset completes once, with the results of that service.
-                  With no sample stream, a table write accepted before the reset is acknowledged at the
-                  260th rising clk_core edge after rst_core_n rises in the functional mode, and at the
-                  258th with test_mode high, also after a pulse that no clk_core edge sees; SERVED_PERIOD
-                  then reads 255 (Block Specification, section 2.2). A pulse that no clk_core edge sees
-                  has the outcome of a longer reset in either mode, and the stream can go on after it
-                  with no further reset.
+                  the first bin. The ring node refuses a table access with CORE_RESET when its status byte
+                  is put out from the third rising clk_ring edge after rst_core_n falls up to the fourth
+                  after it rises, and a REG_READ of STATUS reads bit 3 as 1 when its status byte is taken
+                  over those edges, each one edge later where a synchroniser stage takes a cycle more, in
+                  both modes, also after a pulse that no edge sees. An access accepted before the reset
+                  and not yet served is served after it ends. An access served before the reset completes
+                  once, with the results of that service, except one served at the last rising clk_core
+                  edge before rst_core_n falls or later, which is served again after the reset. With no
+                  sample stream, a table write accepted before the reset is acknowledged at the 262nd
+                  rising clk_core edge after rst_core_n rises, in both modes and also after a pulse that
+                  no clk_core edge sees; SERVED_PERIOD then reads 255 (Block Specification, section 2.2).
+                  A pulse that no clk_core edge sees has the outcome of a longer reset in either mode,
+                  and the stream can go on after it with no further reset.
    rst_ring_n     ring_out_valid is low and the registers take their reset values. A table access in
                   flight is cancelled if the core has not yet served it. After the reset the node answers
                   BUSY until the core confirms that the link is idle. The core keeps its control bits until

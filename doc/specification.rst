@@ -154,18 +154,20 @@ are 3% of each period for setup and 50 ps for hold.
 ----------
 
 Each domain has an active-low reset port beside its clock (``rst_core_n``,
-``rst_smp_n``, ``rst_ring_n``). Every reset is asserted asynchronously and
-released through a two-stage reset synchroniser (``lkc_reset_sync``) in the
-domain that it clears. When ``test_mode`` is high the synchroniser is
-bypassed, so that the reset is controlled from its pin in test.
+``rst_smp_n``, ``rst_ring_n``). The core and ring resets are asserted
+asynchronously and released through a two-stage reset synchroniser
+(``lkc_reset_sync``) in the domain that they clear. When ``test_mode`` is
+high the synchroniser is bypassed, so that the reset is controlled from its
+pin in test. A core reset also clears the FIFO write side in the sample
+domain, through a synchroniser of its own.
 
-A reset that another domain reads as data reaches that domain through
-``lkc_reset_level`` instead. Its catch stage is cleared by the pin at once
-and released through two stages, and two plain stages follow it, so the
-level changes only at rising edges of the reading clock, in both modes. A
-pulse that no edge sees still holds the level low at one edge at least. No
-register reads a reset of another domain, or of its own, between clock
-edges, except as stated for the SRAM pin registers below.
+A reset that registers read as data without being cleared by it reaches
+them through ``lkc_reset_level`` instead, in another domain or in its own.
+Its catch stage is cleared by the pin at once and released through two
+stages, and two plain stages follow it, so the level changes only at
+rising edges of the reading clock, in both modes. A pulse that no edge
+sees still holds the level low at one edge at least. The sample reset
+reaches the block only in this way.
 
 The following resets are made in the top level.
 
@@ -177,12 +179,14 @@ The following resets are made in the top level.
    core_rst_n           core      ``rst_core_n`` low                    FFT, canceller, table access, FIFO read
                                                                         side (asynchronous reset)
    ring_rst_n           ring      ``rst_ring_n`` low                    ring node (asynchronous reset)
-   fifo_wr_rst_n        sample    ``rst_smp_n`` or ``rst_core_n`` low   FIFO write side (asynchronous reset)
-   fifo_rd_rst_n        core      ``rst_smp_n`` or ``rst_core_n`` low   FIFO read side's active flag
-                                                                        (asynchronous reset)
+   fifo_wr_rst_n        sample    ``rst_core_n`` low                    FIFO write side (asynchronous reset)
    core_rst_in_ring_n   ring      ``rst_core_n`` low, as a level        ring node decisions and STATUS bit 3
    ring_rst_in_core_n   core      ``rst_ring_n`` low, as a level        pending control bits and the acknowledge
-   smp_rst_in_core_n    core      ``rst_smp_n`` low, as a level         FIFO read side (clear at clock edges)
+   smp_rst_level_n      sample    ``rst_smp_n`` low, as a level         FIFO input register, overflow bit and drop
+                                                                        state (clear at clock edges)
+   core_rst_level_n     core      ``rst_core_n`` low, as a level        pending access, idle counter and the SRAM
+                                                                        pin registers of C, Cinv and E (clear at
+                                                                        clock edges)
    ==================== ========= ===================================== ===========================================
 
 A level falls at the second rising edge of its clock after the pin falls
@@ -190,17 +194,48 @@ and rises at the fourth after the pin rises, where no edge meets a pin
 change, as in a simulation without delays. In silicon either can take one
 edge more.
 
-Sample reset. The FIFO read side is cleared by the core reset and, at
-``clk_core`` edges, while ``smp_rst_in_core_n`` is low. Its ``out_valid``,
-which steps every FFT register, therefore never changes between edges.
-Its active flag (``read_active``) is cleared at once by either reset and
-set again only at the first edge after that clear, and the write side
-writes only after it has seen the flag set, so both pointers start from
-zero together. Between the reset and the clear the read side can see the
-write pointer jump to zero through its synchroniser and make up to three
-steps of old samples. They fall into the period that the reset cuts
-short, which is never marked. The stored start bits have no reset,
-since an entry is read only after it is written again.
+A register that a reset does not clear can take a value between its old
+and its new one where its inputs come from registers that the reset
+clears at once and the reset asserts at its edge. This is allowed only
+where either value is correct:
+
+- data words, waiting words and FIFO entries, which are loaded again
+  before they are used;
+- the SRAM pin registers of the FFT delays and the write pins of E, whose
+  words are written again before a marked bin or a valid estimate reads
+  them;
+- the FFT's ``out_step`` and ``out_index`` and the table access's
+  ``step_1`` and ``index_1``, whose old values can make one more table
+  read, or serve a pending table write at its own word, before
+  ``core_rst_level_n`` clears the access;
+- the pending flag and the copy of an access, which a core reset can
+  set again only for the access that the copy already holds;
+- the acknowledge and results of a table access, whose two outcomes are
+  given below.
+
+The FIFO pointers and the write enable, enable and address pin registers
+of C and Cinv take no reset between edges.
+
+Sample reset. ``smp_rst_level_n`` clears the FIFO's input register and
+the overflow bit and sets the drop state at every ``clk_smp`` edge at
+which it is low, so the write side drops the samples presented at those
+edges and every sample after them up to the next ``smp_start``. Samples
+presented up to the second edge after the pin falls are still written.
+The pointers, their synchronisers, the active flag and the read side are
+not cleared, so the read side never sees the write pointer jump, and it
+steps only entries written since its own last reset. Entries written
+before the sample reset still reach the FFT. A period that loses a
+sample to the reset then has fewer than 256 samples before the next
+start, which the FFT takes as a misplaced start, so that period is never
+marked (section 4.3).
+The stored start bits have no reset, since an entry is read only after it
+is written again.
+
+Core reset and the FIFO. A core reset clears both sides at once, and the
+read side's active flag (``read_active``) with them. The flag is set at
+the first edge after ``core_rst_n`` rises, and the write side writes only
+after it has seen the flag set, so both pointers start from zero
+together.
 
 Ring reset. While ``ring_rst_in_core_n`` is low the pending control bits
 hold the reset values (section 6.4) and the acknowledge is held low. The
@@ -210,47 +245,49 @@ Core reset in the ring domain. The node decides CORE_RESET from
 ``core_rst_in_ring_n`` alone, so every register of the node takes the
 same decision. A table access whose status byte is put out at the third
 rising ``clk_ring`` edge after ``rst_core_n`` falls, up to the fourth
-after it rises, is refused with CORE_RESET, and STATUS bit 3 reads 1 over
-the same edges.
+after it rises, is refused with CORE_RESET. A REG_READ of STATUS whose
+status byte is taken at those edges reads bit 3 as 1.
+
+Core reset and the table writes. The pending access, the idle counter
+and the SRAM pin registers of C, Cinv and E are cleared at every
+``clk_core`` edge at which ``core_rst_level_n`` is low. Every register
+that the write enable, enable and address pin registers of C and Cinv
+take has either that clear or no reset, so a core reset reaches those
+pins only at clock edges, and a write of C or Cinv always stores the
+pending word at the pending address. Before the level falls, the pending
+access can still be served during the reset. The stored tables survive a
+core reset.
 
 Table access across a core reset. The request synchroniser, the
 acknowledge (``access_ack``) and the result registers (``result_re``,
 ``result_im``, ``result_period``, ``result_flag``) have no core reset. The
 results are loaded at the service, and the acknowledge rises at the next
-edge from the register ``served``, which the core reset clears. A core
-reset that comes before that edge leaves the access unacknowledged, so it
-is served again after the reset. Once the acknowledge is high, it and the
-results hold through a core reset until the request is seen low, so the
-ring node completes the access once, with the results of the service
-that it acknowledges.
+edge from the register ``served``, which the core reset clears at once. A
+core reset that comes before that edge, or an access served while
+``rst_core_n`` is low, leaves the access unacknowledged, so it is served
+again after the reset. Once the acknowledge is high, it and the results
+hold through a core reset until the request is seen low, so the ring node
+completes the access once, with the results of the service that it
+acknowledges.
 
-Registers that drive SRAM address, data and enable pins have no
-asynchronous reset. They are cleared synchronously to ``clk_core``, so an
-asynchronous reset assertion never changes an SRAM input inside its hold
-window. The stored tables survive a core reset. A core reset that asserts
-inside the setup or hold window of the edge that serves a table write
-can still leave the address pin register of C or Cinv with a mix of its
-bits before and after the reset while the write enable is set (design
-review, case Q4).
-
-At power-up the SRAM pin registers hold arbitrary values until the first
-``clk_core`` edge inside the core reset clears them. Where no edge falls
-inside that reset (``test_mode`` high), the first edge after it makes
-their access, and ``armed`` keeps the FFT delays' read of it out of the
-slots. Those of the FFT
-delays are cleared at every edge while ``core_rst_n`` is low, and those of
-the canceller tables while the clear register of ``lkc_table_access`` is
-set, which is from the reset until the first edge after it. At every edge
-before the clear each macro port can therefore make one arbitrary access:
-a write of any word with any data, a read, or in a two-port macro a read
-of the word that port B writes at the same edge, whose result the macro
-leaves undefined. A word read in this way is never used, because every
-register that takes an SRAM output is loaded again before the first marked
-bin. The outcome for each table is given below. The same-word check in
-``lkc_sram_2p`` is armed at the first edge after the core reset has ended,
-by which time every pin register has been cleared, or after a pulse that
-no edge sees (below) still holds the access of the last step, whose two
-ports address different words.
+At power-up the SRAM pin registers hold arbitrary values until they are
+cleared. Those of the FFT delays are cleared at every edge while
+``core_rst_n`` is low. Where no edge falls inside that reset
+(``test_mode`` high), the first edge after it makes their access, and
+``armed`` keeps the FFT delays' read of it out of the slots. Those of the
+canceller tables are cleared at every edge at which ``core_rst_level_n``
+is low, which is from the third edge after ``rst_core_n`` falls up to
+edge 4 (below), in both modes and after a pulse that no edge sees. At
+every edge before the clear each macro port can therefore make one
+arbitrary access: a write of any word with any data, a read, or in a
+two-port macro a read of the word that port B writes at the same edge,
+whose result the macro leaves undefined. A word read in this way is never
+used, because every register that takes an SRAM output is loaded again
+before the first marked bin. The outcome for each table is given below.
+The same-word check in ``lkc_sram_2p`` is armed at the first edge after
+the core reset has ended. By then the write pin register of E, which
+takes only registers that the core reset clears at once, is clear, so
+the two ports never meet on one word.
 
 .. table:: Power-up accesses
 
@@ -279,13 +316,18 @@ clears the same registers at once, since the reset is asynchronous. With
 ``test_mode`` high they then advance first at the first edge after the
 pulse, and in the functional mode the synchroniser still holds
 ``core_rst_n`` low up to edge 2. The active flag of the FIFO read side
-rises at edge 3 in the functional mode when ``rst_smp_n`` is already high.
+rises at edge 3 in the functional mode and at edge 1 with ``test_mode``
+high. ``core_rst_level_n`` rises at edge 4 in both modes, also after a
+pulse that no edge sees, so the registers that it clears advance first at
+edge 5.
 
 Where the core domain leaves reset, its registers hold the values below.
 The last column gives where each value shows at the ports, or that it
 shows at none. Registers without a core reset (data words, waiting words,
-the copy of an access, the SRAM pin registers, the request synchroniser,
-the acknowledge and the access results) are not listed.
+the copy of an access, ``out_step``, ``out_index``, ``step_1``,
+``index_1``, the request synchroniser, the acknowledge and the access
+results) are not listed, and neither are those that ``core_rst_level_n``
+clears, which are given after the table.
 
 .. table:: Core domain where it leaves reset
 
@@ -301,19 +343,14 @@ the acknowledge and the access results) are not listed.
                            ``twiddle2_index`` 13
    FFT marking             ``entering_marked``, ``frame_complete``,          no bin before the first frame that begins at an
                            ``emitting`` 0                                    ``smp_start`` and enters whole
-   FFT output flags        ``out_step``, ``out_bin``, ``out_first`` 0;       ``bin_tick`` low; ``out_step`` clear starts the
-                           ``out_index`` 0                                   idle count at the first advancing edge, which
-                                                                             sets the acknowledge of a held access (below);
-                                                                             ``out_index``: none
+   FFT output flags        ``out_bin``, ``out_first`` 0                      ``bin_tick`` low
    FFT delays 128 and 64   ``position`` 0, ``landing`` 0, ``armed`` 0;       none beyond the bit-exact bins of the first
                            ``fill_slot`` and ``drain_slot`` at the slot of   marked frame
                            word 1
-   Table access pipeline   ``step_1``, ``bin_1`` to ``bin_4``, ``first_1``   none: no bin is in flight
-                           to ``first_3``, ``writes_1`` to ``writes_3``,
-                           ``flag_1`` to ``flag_4`` 0; ``index_1`` to
+   Table access pipeline   ``bin_1`` to ``bin_4``, ``first_1`` to            none: no bin is in flight
+                           ``first_3``, ``writes_1`` to ``writes_3``,
+                           ``flag_1`` to ``flag_4`` 0; ``index_2`` to
                            ``index_4`` 0
-   Table pin clear         ``clear`` 1                                       none: the pin registers of C, Cinv and E are
-                                                                             cleared at the first advancing edge
    Pending control bits    toggle synchroniser and ``toggle_seen`` 0;        the first period takes CONTROL and SHIFT as the
                            ``reload`` 1; ``pending_enable`` 0,               ring registers hold them, copied at the first
                            ``pending_freeze`` 0, ``pending_shift`` 4         advancing edge without a toggle (section 6.4)
@@ -322,12 +359,9 @@ the acknowledge and the access results) are not listed.
    Period count and flag   ``period_count`` 255; ``estimate_valid`` 0;       STATUS bit 0 reads 0; an access served before the
                            ``period_complete`` 0                             first marked bin returns SERVED_PERIOD 255, and
                                                                              the first period is counted 0
-   Access handshake        ``pending``, ``served`` 0; ``stopped_read_pin``,  an access accepted before the reset and not yet
+   Access handshake        ``served`` 0; ``stopped_read_pin``,               an access accepted before the reset and not yet
                            ``stopped_read_dout``, ``stopped_read_done`` 0    acknowledged keeps STATUS bit 2 set through the
                                                                              reset and is served once after it
-   Idle counter            ``idle_count`` 0                                  with no output step, the edge at which that
-                                                                             access is acknowledged (below), and the ring
-                                                                             edge at which STATUS bit 2 clears
    Read-ahead landing      ``ahead_pin``, ``ahead_dout``,                    none: they steer only waiting words of steps
                            ``estimate_ahead_pin``, ``estimate_ahead_dout``,  before the first marked bin, which later
                            ``code_slot_pin``, ``code_slot_dout``,            read-aheads load again
@@ -342,20 +376,21 @@ the acknowledge and the access results) are not listed.
                            ``bin_q`` 0                                       and ``bin_q`` zero up to the first bin
    ======================= ================================================= ==================================================
 
+Up to and including edge 4, ``core_rst_level_n`` holds ``pending`` and
+``idle_count`` at 0 and the enable and write enable pin registers of C,
+Cinv and E clear, with their address pin registers at 0. An access
+accepted before the reset and not yet acknowledged is pending again from
+edge 5, and with no output step the idle counter counts from edge 5.
+
 A table access held across a core reset. The ring domain keeps the
 request of an access that it accepted before the reset, and the core's
-request synchroniser keeps showing it, so an access that the core had
-not served is pending from the first advancing edge. ``out_step`` is
-clear, so the idle counter counts from the first advancing edge, and with
-no output step it reaches 256 at the 256th. The access is then served as
-a stopped-stream access at the next edge, in period 255, and the
-acknowledge of a table write rises one edge later, which is edge 260 in
-the functional mode and edge 258 with ``test_mode`` high. With
-``test_mode`` high this holds after a pulse that no edge sees as well,
-also when the last edge before the pulse had an output step, since the
-pulse clears ``out_step``. The acknowledge of an estimate read rises three
-edges later (edges 263 and 261). How the ring node shows the acknowledge
-is given in the Interface Specification, section 4.3.
+request synchroniser keeps showing it. With no output step the idle
+counter reaches 256 at edge 260. The access is then served as a
+stopped-stream access at edge 261, in period 255, and the acknowledge of
+a table write rises one edge later, at edge 262, in both modes and also
+after a pulse that no edge sees. The acknowledge of an estimate read
+rises three edges later, at edge 265. How the ring node shows the
+acknowledge is given in the Interface Specification, section 4.3.
 
 A pulse that no edge sees with ``test_mode`` high does not clear the SRAM
 pin registers of the FFT delays, whose clear is synchronous. They keep
