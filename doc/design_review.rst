@@ -295,7 +295,7 @@ commit that the README names.
        outline, pins, straps and the largest pitch of 1,126 um.
        The locked ceiling on the die area stays.
      - The rebuilt check of the sign-off run; integration notes,
-       section 13.
+       section 16.
    * - A2
      - medium
      - Hold repair at the clock tree moved tie cells by up to 44 um after
@@ -557,8 +557,12 @@ commit that the README names.
        K20 with the spare flops at level 1 of the tree). Release 1.6
        meets both with the same builder, from the placement of its new
        netlist: 1.471 and 0.719 ns, and 6.60 mW of clock network power
-       against 6.6 mW. No change was aimed at them.
-     - make clock-tree-report and the sign-off power run of S36.
+       against 6.6 mW. Release 1.7 meets the latency (1.389 and
+       0.643 ns) and misses the clock power by 0.12 mW (6.72 mW), which
+       stays open (pending row ``clock-power-target``). No change was
+       aimed at them.
+     - make clock-tree-report and the sign-off power runs of S36 and
+       S37.
    * - P1
      - high
      - The reset pulse change as first drawn left the spare flop's data

@@ -9,24 +9,25 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Release 1.6 is the release that the SoC takes. It is a new layout, in
-the outline, pins and grid of release 1.5, of the RTL with the resets of
-one domain mended where another domain reads them (section 7 below, and
-section 2.2 of the Gangtok-LKC Block Specification), and with release
-1.5's reset pulse fix in the RTL. Every figure in these notes comes from
-run S36, which built release 1.6 and signed it off with one ``make -k
-signoff`` from a clean checkout of commit eb61964 in an empty build
-folder, unless another run is named. The views of release 1.6 are those
-in ``views/`` at commit eb61964.
+Release 1.7 is the release that the SoC takes. It is a new layout, in
+the outline, pins and grid of release 1.6, of the RTL with the last
+resets mended that registers took as data without being cleared by them
+(section 7 below, and section 2.2 of the Gangtok-LKC Block
+Specification). Every figure in these notes comes from run S37, which
+built release 1.7 and signed it off with one ``make -k signoff`` from a
+clean checkout of commit 7c3994c in an empty build folder, unless
+another run is named. The views of release 1.7 are those in ``views/``
+at commit 7c3994c.
 
-Section 9 gives what the SoC must change from release 1.5, section 10
-what it changed from release 1.4 and section 11 from release 1.3.
-Section 12 gives the spares and the metal-only change flow. Section 13
-gives what release 1.3 changed from release 1.2, section 14 what
-release 1.2 changed from release 1.1, and section 15 what release 1.1
-changed from release 1.0.1. The views of release 1.5 are those of
-commit 16f57ba, those of release 1.4 of f8298a4, those of release 1.3
-of b3a2302, those of release 1.2 of df72e8b, those of release 1.1 of
+Section 9 gives what the SoC must change from release 1.6, section 10
+what it changed from release 1.5, section 11 from release 1.4 and
+section 12 from release 1.3. Section 13 gives the spares and the
+metal-only change flow. Section 14 gives what release 1.3 changed from
+release 1.2, section 15 what release 1.2 changed from release 1.1, and
+section 16 what release 1.1 changed from release 1.0.1. The views of
+release 1.6 are those of commit eb61964, those of release 1.5 of
+16f57ba, those of release 1.4 of f8298a4, those of release 1.3 of
+b3a2302, those of release 1.2 of df72e8b, those of release 1.1 of
 945433f, and those of release 1.0.1 of b0679ac.
 
 The block is delivered as one hard macro, ``lkc``, placed four times in
@@ -115,7 +116,7 @@ model in a top level that follows this rule with the hand-off
 constraints, and once through the flat block with its extraction and
 OCV. The model may be at most 10 ps optimistic and at most 50 ps
 pessimistic at every port. The comparison fails on the nominal models
-of release 1.3's kind (``make model-compare-selftest``). In S36 every
+of release 1.3's kind (``make model-compare-selftest``). In S37 every
 port was within the band. The model writer lists the checks of an input
 against several clocks in an order of its own, which changed from one
 session to the next, so the corrected models list each pin's timing
@@ -202,22 +203,22 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S36, extracted)
+.. table:: Core clock insertion delay (run S37, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
    ============================== =========== ===========
-   latest register or SRAM pin    1.471 ns    0.719 ns
-   earliest register or SRAM pin  0.654 ns    0.324 ns
-   earliest register pin          1.035 ns    0.478 ns
+   latest register or SRAM pin    1.389 ns    0.643 ns
+   earliest register or SRAM pin  0.615 ns    0.289 ns
+   earliest register pin          1.048 ns    0.472 ns
    ============================== =========== ===========
 
 The earliest pins are the clock pins of the FFT delay SRAM
 ``u_delay_bf2i``, because the SRAM clock pins lead the register mean by
-0.540 to 0.589 ns at slow. The same figures stand as
+0.527 to 0.583 ns at slow. The same figures stand as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``clk_core`` in
 ``lkc_slow.lib`` and ``lkc_fast.lib``, and ``make handoff-readback`` of
-run S36 found the models and the database equal to the picosecond. The ``clk_core`` pin
+run S37 found the models and the database equal to the picosecond. The ``clk_core`` pin
 carries 0.0178 pF in ``lkc_slow.lib`` and 0.0198 pF in ``lkc_fast.lib``.
 
 The model cannot carry how the latency grows with the transition at the
@@ -253,19 +254,18 @@ TopMetal1 straps, 19 crossings for VDD and 18 for VSS, at the north edge
 of the block (y = 1,121.44 um). That is the worst phase of a TopMetal2
 grid at a pitch of 1,126 um, the block's height. The figures rest on that
 assumed feed and are estimates, given below with the power of the
-sign-off run's workload at the typical corner (25.30 mW, or 21.1 mA on
+sign-off run's workload at the typical corner (25.45 mW, or 21.2 mA on
 each rail at 1.2 V).
 
-.. table:: Static IR drop of the block (run S36, one TopMetal2 strap per rail at the north edge)
+.. table:: Static IR drop of the block (run S37, one TopMetal2 strap per rail at the north edge)
 
    ====== ============ ========== ============== ===================================================
    Rail   Worst drop   Of 1.2 V   Block's share  Worst place
    ====== ============ ========== ============== ===================================================
-   VDD    6.07 mV      0.51%      1.5% (18 mV)   core clock buffer ``clkbuf_core_2_11``
-                                                 (x = 1,267 um, y = 627 um)
-   VSS    6.34 mV      0.53%      1.5% (18 mV)   table-access register
-                                                 ``u_canceller.u_table_access.stopped_im[23]``
-                                                 (x = 1,777 um, y = 208 um)
+   VDD    6.09 mV      0.51%      1.5% (18 mV)   core clock buffer ``clkbuf_core_3_2``
+                                                 (x = 1,568 um, y = 295 um)
+   VSS    6.87 mV      0.57%      1.5% (18 mV)   core clock buffer ``clkbuf_core_2_18``
+                                                 (x = 1,703 um, y = 208 um)
    ====== ============ ========== ============== ===================================================
 
 A TopMetal2 grid at a pitch of 1,126 um or less crosses every placement of
@@ -273,7 +273,7 @@ the block with at least one strap of each rail, and the block stays
 within its share there: 1,126 um is the largest pitch that the block
 allows. A pitch above the block's height can leave a copy of the block
 with no strap of a rail across it. Other single-strap positions were not
-computed on S36. On run S17B's database, whose outline and TopMetal1
+computed on S37. On run S17B's database, whose outline and TopMetal1
 straps are those of releases 1.1 and 1.2 and whose clock tree is the
 tool's, run F2 put one strap of each rail at the north edge, the middle
 (y = 563.22 um) and the south edge (y = 5.00 um). The north edge gave the largest drop of both rails (VDD
@@ -282,10 +282,10 @@ middle 6.42 mV and 6.86 mV. More feed points can only lower a static
 drop, so a finer SoC grid gives less. With every TopMetal1 strap fed
 along its whole length, the feed assumed for release 1.0, the drop was
 6.59 mV (0.55%) on VDD and 5.86 mV (0.49%) on VSS (run S11, on the
-outline of release 1.0). That feed was not computed again on S36.
+outline of release 1.0). That feed was not computed again on S37.
 
 The SoC's vias onto the straps must each carry the current of their
-crossing. At this workload that is 21.1 mA over 19 VDD or 18 VSS
+crossing. At this workload that is 21.2 mA over 19 VDD or 18 VSS
 crossings, about 1.1 mA on average, and the largest current in any
 branch of the ir check's VDD and VSS grids is 1.30 mA on either rail.
 
@@ -403,7 +403,7 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S36 passes through every chain of the final netlist. In the functional mode each ``scan_out`` follows the last flop of
+simulation of run S37 passes through every chain of the final netlist. In the functional mode each ``scan_out`` follows the last flop of
 its chain, which has no reset in seven of the eight chains, so the SoC
 must not read ``scan_out`` outside shift, and a gate-level simulation of
 the SoC sees it unknown after reset.
@@ -419,7 +419,7 @@ written as DEF writes them, with the brackets inside a name escaped
 (``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). No spare flop is on a
 chain. The chains of the view are listed below.
 
-.. table:: Scan chains (lkc_scan.def, run S36)
+.. table:: Scan chains (lkc_scan.def, run S37)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge
@@ -428,9 +428,9 @@ chain. The chains of the view are listed below.
    chain_1  scan_in[1]   scan_out[1]   666     clk_core    rising
    chain_2  scan_in[2]   scan_out[2]   666     clk_core    rising
    chain_3  scan_in[3]   scan_out[3]   666     clk_core    rising
-   chain_4  scan_in[4]   scan_out[4]   665     clk_core    rising
+   chain_4  scan_in[4]   scan_out[4]   666     clk_core    rising
    chain_5  scan_in[5]   scan_out[5]   665     clk_core    rising
-   chain_6  scan_in[6]   scan_out[6]   247     clk_smp     rising
+   chain_6  scan_in[6]   scan_out[6]   251     clk_smp     rising
    chain_7  scan_in[7]   scan_out[7]   198     clk_ring    rising
    ======== ============ ============= ======= =========== =======
 
@@ -448,8 +448,46 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes from release 1.5
+9. Changes from release 1.6
 ===========================
+
+Release 1.7 changes the function only in what a sample reset and a core
+reset do to the FIFO and the table writes (section 7, and sections 3.1
+and 6 of the Gangtok-LKC Interface Specification). The netlist,
+placement, trees and routing are new, in the outline, pins, grid and
+macro places of release 1.6. The table below compares the two releases
+in what the SoC sees.
+
+.. table:: Changes for the SoC, release 1.6 to release 1.7
+
+   ==================================== ============================ ============================
+   Item                                 Release 1.6 (run S36)        Release 1.7 (run S37)
+   ==================================== ============================ ============================
+   samples dropped after ``rst_smp_n``  from the fall of the pin     from the third ``clk_smp``
+   falls                                                             edge after the fall
+   STATUS bit 4 after a short sample    could be set (1 of 48        never set by the reset
+   reset                                ``test_mode`` pulses)
+   table write held across a core       edge 260 (functional),       edge 262, both modes
+   reset, acknowledged at               258 (``test_mode`` high)
+   clk_core latency, slow               0.654 to 1.471 ns            0.615 to 1.389 ns
+   clk_core latency, fast               0.324 to 0.719 ns            0.289 to 0.643 ns
+   setup WNS at slow, func              +0.388 ns                    +0.446 ns
+   hold WNS at fast                     +0.052 ns                    +0.100 ns
+   power of the workload, typical       25.30 mW                     25.45 mW
+   core chains (flops)                  666, 666, 666, 666, 665,     666, 666, 666, 666, 666,
+                                        665                          665
+   spares used                          none                         none
+   ==================================== ============================ ============================
+
+Every view is written again from the new database: the timing models,
+the constraints' reference pins, the abstract's antenna figures, the
+scan view and the spare list change, while the outline, the pin order,
+the pin shapes and the TopMetal1 straps stay those of release 1.6. The
+SoC takes the release 1.7 views, keeps its floorplan and grid, and
+balances the core clock again with the new latencies.
+
+10. Changes from release 1.5
+============================
 
 Release 1.6 changes the function only where a reset of one domain meets
 another (section 7, and section 6 of the Gangtok-LKC Interface
@@ -489,7 +527,7 @@ the pin shapes and the TopMetal1 straps stay those of release 1.5. The
 SoC takes the release 1.6 views, keeps its floorplan and grid, and
 balances the core clock again with the new latencies.
 
-10. Changes from release 1.4
+11. Changes from release 1.4
 ============================
 
 Release 1.5 changes release 1.4 in Metal1 to Metal5 and their vias
@@ -527,13 +565,13 @@ gives the used ones' new input nets. The SoC takes the release 1.5
 views and keeps its floorplan, its grid and its balance of the core
 clock.
 
-11. Changes from release 1.3
+12. Changes from release 1.3
 ============================
 
 Release 1.4 keeps the function, the synthesized netlist, the outline,
 the pins, the power grid, the clock tree builder and the wire estimates
 of release 1.3, and adds 88 groups of spare cells to the base layers
-(section 7.1 of the Gangtok-LKC Block Specification, and section 12
+(section 7.1 of the Gangtok-LKC Block Specification, and section 13
 below). The spares are placed before the logic, so placement, the trees
 and the repair cells differ from release 1.3. The table below compares
 the release runs of the two releases in what the SoC must change. Run
@@ -604,19 +642,19 @@ of release 1.3, and ``lkc_pins.txt`` is the file of release 1.3 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-12. Spare cells and metal-only changes
+13. Spare cells and metal-only changes
 ======================================
 
 Release 1.4 places 88 groups of twelve spare cells in the block's base
 layers, so that a logic fix of up to four registers and about forty
 gates in one unit can be made in Metal1 to Metal5 and their vias alone
 (section 7.1 of the Gangtok-LKC Block Specification). Every standard
-cell has a complete group within 150 um (139.0 um at most in S36). The
+cell has a complete group within 150 um (139.0 um at most in S37). The
 spare inputs are tied low,
 their outputs are open, the spare flops are sinks of the core clock
 tree with their reset held, and no free spare is on a scan chain.
 Release 1.5 used two of them on release 1.4's database (below), and
-release 1.6 uses none.
+releases 1.6 and 1.7 use none.
 ``lkc_spares.txt`` lists every spare with its master, place, orientation
 and the net on each input.
 
@@ -709,7 +747,7 @@ The change lists of trial E15 and of release 1.5 name cells of release
 pins, the pin order, the outline and the base layers stay those of the
 release that it changes.
 
-13. Changes from release 1.2
+14. Changes from release 1.2
 ============================
 
 Release 1.3 keeps the function, the synthesized netlist, the outline,
@@ -782,11 +820,11 @@ of release 1.2, and ``lkc_pins.txt`` is the file of release 1.2 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-14. Changes from release 1.1
+15. Changes from release 1.1
 ============================
 
 An SoC that still takes release 1.1 applies the changes below and then
-those of sections 12 and 10.
+those of sections 13 and 11.
 
 Release 1.2 keeps the function, the synthesized netlist, the outline,
 the pins and the placement of release 1.1. Its clock trees are built by
@@ -848,11 +886,11 @@ release 1.1, and ``lkc_pins.txt`` and ``lkc_scan.def`` are the files of
 release 1.1 byte for byte. The insertion delay stays within the
 specification's limit of 2.7 ns at both corners.
 
-15. Changes from release 1.0.1
+16. Changes from release 1.0.1
 ==============================
 
 An SoC that still takes release 1.0.1 applies the changes below and then
-those of sections 11 and 10.
+those of sections 12 and 11.
 
 Release 1.1 keeps the function of release 1.0.1 and recovers area with
 radix-4 Booth recoding in the complex multipliers, shared tie cells and

@@ -6,15 +6,16 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.6 of ``lkc`` is a new layout of the RTL with the resets of one
-domain mended where another domain, or registers that the reset does not
-clear, read them (review cases P5 and Q1 to Q3), and with release 1.5's
-reset pulse fix in the RTL. The outline, the pins, the grid and the macro
-places are those of release 1.5. Release 1.6 is commit eb61964. A release
-is named by its commit. Every figure below is from run S36, one ``make -k
-signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S36`` from a clean
-checkout of commit eb61964 in an empty build folder, unless another run is
-named. Its verdict, with the figures recorded rather than compared, is:
+Release 1.7 of ``lkc`` is a new layout of the RTL with the last resets
+mended that registers took as data without being cleared by them (review
+cases Q4 to Q6), and with the mends of release 1.6 and release 1.5's
+reset pulse fix in the RTL. The outline, the pins, the grid and the
+macro places are those of release 1.6. Release 1.7 is commit 7c3994c. A
+release is named by its commit. Every figure below is from run S37, one
+``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S37``
+from a clean checkout of commit 7c3994c in an empty build folder, unless
+another run is named. Its verdict, with the figures recorded rather than
+compared, is:
 
 ::
 
@@ -27,9 +28,9 @@ figures too, gives:
 
    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The mend, its tests, the trial C1 and the release run are recorded in
-"Runs C1 and S36: Release 1.6" in runs/, and the worst paths in "Worst
-paths, run S36".
+The mend, its tests, the trial C2 and the release run are recorded in
+"Runs C2 and S37: Release 1.7" in runs/, and the worst paths in "Worst
+paths, run S37".
 
 1. Release history
 ==================
@@ -81,17 +82,91 @@ off each.
                                  the reset pulse fix in the RTL; new layout in the
                                  outline and pins of 1.1; latest core register 1.512 to
                                  1.471 ns at slow
+   1.7     7c3994c  C2, S37      a sample reset clears neither FIFO pointer nor the read
+                                 side, the core reset reaches the C and Cinv write pins
+                                 only at clock edges; new layout in the outline and pins
+                                 of 1.1; setup at slow +0.388 to +0.446 ns
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.6 holds 42,248 standard cells of logic after routing and 1,406
+Release 1.7 holds 42,533 standard cells of logic after routing and 1,406
 spare and tie cells of spares, about 28% more
 than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.6
+2. Changes in release 1.7
+=========================
+
+Release 1.7 changes the RTL, the bench and the reset crossing
+simulation, and the flow builds the block again in the outline, pins,
+grid and macro places of release 1.6 (section 2.2 of the specification,
+and sections 3.1 and 6 of the interface specification):
+
+* A sample reset no longer clears the FIFO pointers, their
+  synchronisers, the active flag or the read side. The write side takes
+  it through ``u_reset_smp_level`` at ``clk_smp`` edges, which clears the
+  input register and the overflow bit and drops the samples up to the
+  next ``smp_start``. The read side never sees the write pointer jump,
+  so it steps only entries written since its own reset, and a sample
+  reset never sets STATUS bit 4 (design review, cases Q5 and Q6). Only a
+  core reset clears the pointers and the read side.
+* ``u_reset_core_level`` gives the core reset to its own domain as a
+  level. The SRAM pin registers of C, Cinv and E, the pending access and
+  the idle counter are cleared at ``clk_core`` edges while it is low, and
+  the step, its index and their copies in the table access have no
+  reset, so the write enable, enable and address of C and Cinv take the
+  core reset only at clock edges (case Q4, open in release 1.6).
+* The held write of the specification's section 2.2 is acknowledged at
+  edge 262 in both modes (260 and 258 before), and the held estimate
+  read at edge 265 (263 and 261).
+* The samples presented from the third ``clk_smp`` edge after
+  ``rst_smp_n`` falls up to the fourth after it rises are dropped, and so
+  is every sample after them up to the next ``smp_start``; before, the
+  write side was cleared at once.
+* Runs reset_smp and reset_core check the three cases, and ``make
+  late-sample-level-sim`` runs reset_smp with the sample reset's level one
+  edge late. ``make reset-crossing-sim`` checks that the FIFO write
+  side's ``write_enable`` and the inputs of the C and Cinv pin registers
+  change only at clock edges. Each fails on release 1.6's RTL (``make
+  late-sample-level-selftest``, ``make reset-crossing-selftest``).
+* The crossing entries name the catch stages of the two new levels.
+
+The following table compares the two releases.
+
+.. table:: Release 1.6 (run S36) and release 1.7 (run S37)
+
+   ======================================= ======================== ========================
+   Figure                                  1.6                      1.7
+   ======================================= ======================== ========================
+   setup WNS at slow, functional mode      +0.388 ns                +0.446 ns
+   hold WNS at fast, typical, slow         +0.052, +0.141,          +0.100, +0.199,
+                                           +0.164 ns                +0.237 ns
+   latest core register, slow / fast       1.471 / 0.719 ns         1.389 / 0.643 ns
+   register skew, slow / fast              0.436 / 0.241 ns         0.341 / 0.171 ns
+   registers (sign-off count)              4,439                    4,444
+   standard cells after routing, logic     42,248                   42,533
+   standard-cell area after routing        657,364 um2              660,817 um2
+   hold buffers                            449, 7,332 um2           606, 9,903 um2
+   clock tree cells                        677, 13,441 um2          678, 13,824 um2
+   wire length, vias                       1,801,202 um, 282,157    1,793,443 um, 283,472
+   workload power at typical, clock        25.30 mW, 6.60 mW        25.45 mW, 6.72 mW
+   static IR drop, worse rail              6.34 mV (0.53%)          6.87 mV (0.57%)
+   timing exceptions, excepted endpoints   12, 1,486                12, 1,436
+   DRC markers, router markers             0, 0                     0, 0
+   ======================================= ======================== ========================
+
+Release 1.4's aim of 6.6 mW of clock network power, which release 1.6
+met, is missed by 0.12 mW; no change was aimed at it, and the cause was
+not analysed (pending row ``clock-power-target``). The latest register
+stays within release 1.4's aims of 1.50 and 0.727 ns.
+
+What the SoC must change to take release 1.7 is given in section 9 of
+the Gangtok-LKC Integration Notes: the views, the core clock balance and
+the reset behaviour of section 7 there.
+
+3. Changes in release 1.6
 =========================
 
 Release 1.6 changes the RTL and the bench, and the flow builds the block
@@ -163,11 +238,11 @@ change was aimed at them. Fewer endpoints are excepted (1,486 against
 1,998) under the same twelve exceptions; the endpoints were not compared
 one by one.
 
-What the SoC must change to take release 1.6 is given in section 9 of
+What the SoC must change to take release 1.6 is given in section 10 of
 the Gangtok-LKC Integration Notes: the views, the core clock balance and
 the reset behaviour of section 7 there.
 
-3. Changes in release 1.5
+4. Changes in release 1.5
 =========================
 
 Release 1.5 changes release 1.4's final database in Metal1 to Metal5
@@ -224,11 +299,11 @@ S35.
    DRC markers, router markers             0, 0                     0, 0
    ======================================= ======================== ========================
 
-What the SoC must change to take release 1.5 is given in section 10 of
+What the SoC must change to take release 1.5 is given in section 11 of
 the Gangtok-LKC Integration Notes: the views, and nothing in its
 floorplan, grid or clock balance.
 
-4. Changes in release 1.4
+5. Changes in release 1.4
 =========================
 
 Release 1.4 (commit f8298a4, run S33) was signed off with ``SIGNOFF
@@ -256,7 +331,7 @@ sections 7.1 and 8 of the specification:
   list applied to the release's final database, the changed nets routed
   with every other wire held, then the antenna, route repair and
   minimum-area rounds, the finish and the GDS, and a sign-off run with a
-  ``[frozen]`` table. Trial E15 ran it on S33's database (section 12 of
+  ``[frozen]`` table. Trial E15 ran it on S33's database (section 13 of
   the Gangtok-LKC Integration Notes).
 * Timing models with the block's OCV of 5% in their setup and hold
   checks (``flow/model_ocv.tcl``), each pin's timing groups in a fixed
@@ -306,23 +381,23 @@ is that of the workload at typical.
 Release 1.4 aimed at a latest register of at most 1.50 ns at slow and
 0.727 ns at fast and at 6.6 mW of clock network power, and misses all
 three after three attempts (S29, S30 and K20). Release 1.6 meets all
-three (section 2).
+three (section 3).
 
 What the SoC must change to take release 1.4 (the clock latencies, pin
 capacitances, the model rule, the antenna figures, the scan view and the
-spare list) is given in section 11 of the Gangtok-LKC Integration Notes.
+spare list) is given in section 12 of the Gangtok-LKC Integration Notes.
 
-5. Views delivered
+6. Views delivered
 ==================
 
-``make handoff`` writes every view of release 1.6 from the routed
+``make handoff`` writes every view of release 1.7 from the routed
 database into ``build/lkc/handoff/``. The text views are committed in
-``views/``, written by trial C1 from commit 0d83d5a, whose flow inputs
-are those of commit eb61964, and the ``rebuilt`` check of run S36 found
-them equal to the views that it built. Every view is new against
-release 1.5, since the netlist and layout are.
+``views/``, written by trial C2 from commit 6ad87ed, whose flow inputs
+are those of commit 7c3994c, and the ``rebuilt`` check of run S37 found
+them equal to the views that it built. Every view but the pin order is
+new against release 1.6, since the netlist and layout are.
 
-.. table:: Views of release 1.6
+.. table:: Views of release 1.7
 
    ===================== ========================================================= ============
    View                  Contents                                                  Committed
@@ -352,88 +427,94 @@ release 1.5, since the netlist and layout are.
    lkc_pins.txt          pin order with edge, layer and centre of each pin         views/
    ===================== ========================================================= ============
 
-The views of release 1.5 are those in ``views/`` at commit 16f57ba.
-``make handoff-readback`` read every view back on S36's database: the
+The views of release 1.6 are those in ``views/`` at commit eb61964.
+``make handoff-readback`` read every view back on S37's database: the
 abstract and each of the six models in OpenROAD, against the database's
 outline, pins, reserved tracks and clock latency, the GDS in KLayout
 against the abstract's outline and pins, and the scan view against the
-chains traced in the final netlist (4,439 flops on eight chains). Every
+chains traced in the final netlist (4,444 flops on eight chains). Every
 part passed.
 
-6. Exit criteria
+7. Exit criteria
 ================
 
 The exit criteria of the specification hold on the final database of
-run S36, as listed below.
+run S37, as listed below.
 
-.. table:: Exit criteria on run S36 (release 1.6)
+.. table:: Exit criteria on run S37 (release 1.7)
 
    ================================================ =================================================
    Criterion                                        Result
    ================================================ =================================================
    No clock-trunk wire below Metal4                 0 of 121 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 19,406 Metal5 shapes on or beside 538 tracks,
+   No shape on a reserved Metal5 track              0 of 19,457 Metal5 shapes on or beside 538 tracks,
                                                     every track blocked for the router (exit report)
-   Padding on every cell with six or more signal    all 4,646 cells, spare flops and muxes included,
+   Padding on every cell with six or more signal    all 4,652 cells, spare flops and muxes included,
    pins                                             have one free site on each side (exit report)
-   Core clock insertion delay, slow and fast, at    1.471 ns slow, 0.719 ns fast (clock tree check),
+   Core clock insertion delay, slow and fast, at    1.389 ns slow, 0.643 ns fast (clock tree check),
    most 2.7 ns                                      the same in the timing models
    Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
    and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
    ================================================ =================================================
 
-7. Known limits
+8. Known limits
 ===============
 
 signoff/pending holds no row that the sign-off command reads. It lists
 these open items of the project, and these limits stay:
 
 * The installed OpenROAD's ``check_antennas`` reads no partial metal or
-  cut area of a macro pin (``make lef-antenna-harness`` fails on S36's
-  abstract: the ratio at ``scan_in[1]`` is 132.40 with and without them,
-  267.61 by the figures and 267.60 with the block's metal drawn). An SoC
+  cut area of a macro pin (``make lef-antenna-harness`` fails on S37's
+  abstract: the ratio at ``scan_in[1]`` is 165.86 with and without them,
+  234.15 by the figures and 234.14 with the block's metal drawn). An SoC
   checked with that tool needs the margin or diode that section 1 of
   the integration notes gives.
-* Case Q4 of the design review stays open: a core reset that asserts
-  inside the setup or hold window of the edge that serves a table write
-  can store that word of C or Cinv at a mixed address. It was found by
-  reading, and no simulation without delays can place the reset there.
-* A core reset in the one core cycle between the service of an access
-  and its acknowledge leaves it unacknowledged, and it is served again
-  after the reset; an estimate read then returns zero with STATUS bit 5
-  clear, since the reset clears the estimate-valid flag.
-* Between a sample reset and the clear of the FIFO read side the FFT can
-  take up to three steps of old samples, which fall into the period cut
-  short and are never marked.
-* The reset crossing simulation runs without delays, so it shows where
-  a signal read in another domain changes, not what two registers take
-  at one edge, and it covers four signals.
+* Release 1.4's aim of 6.6 mW of clock network power is missed by
+  0.12 mW (6.72 mW at the typical workload); release 1.6 met it with
+  6.60 mW, and nothing was aimed at it since.
+* A core reset that falls after the service of an access and before its
+  acknowledge, or while the core still serves before the reset's level
+  has cleared the pending access, leaves the access unacknowledged, and
+  it is served again after the reset; an estimate read then returns zero
+  with STATUS bit 5 clear, since the reset clears the estimate-valid
+  flag.
+* The FIFO write side takes a sample reset at ``clk_smp`` edges, so the
+  samples presented at the first two edges after ``rst_smp_n`` falls are
+  still written. The period that they belong to then loses the samples
+  after them and is not marked.
+* The reset crossing simulation and the bench run without delays, so
+  they show where the signals that take a reset change, not what two
+  registers take at one edge; no simulation places a reset inside the
+  setup or hold window of a table write.
 * The route repair stage finds four kinds of fault: a jog that turns back
   within the layer's spacing, a zero extension at a turn, a gap between
   one net's own shapes under the layer's spacing, and a net that the
   extraction reads as open. Another kind would reach the sign-off
   routing, DRC or parasitics check unrepaired.
-* The global route estimate of release 1.3's targets: S36 reads +0.359 ns
-  at global route against +0.388 ns extracted, and 71 of the 100 worst
+* The global route estimate of release 1.3's targets: S37 reads +0.234 ns
+  at global route against +0.446 ns extracted, and 69 of the 100 worst
   extracted endpoints are within 0.15 ns of their global route slack.
-* The register skew of the core clock is 0.436 ns at slow (0.362 ns in
+* The register skew of the core clock is 0.341 ns at slow (0.362 ns in
   release 1.3). The builder places no delay buffers and leaves the skew
   to the timing repair.
-* The block holds 42,248 standard cells of logic after routing, filler
+* The block holds 42,533 standard cells of logic after routing, filler
   and spares not counted, against the 33,000 instances planned, at the
   lowest ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives
   what holds the count there.
 * The IR drop figures are estimates that rest on the assumed feed of one
   TopMetal2 strap per rail at the north edge (run F2, on the release 1.1
-  grid). S36 gives 6.07 mV (0.51%) on VDD and 6.34 mV (0.53%) on VSS. The
+  grid). S37 gives 6.09 mV (0.51%) on VDD and 6.87 mV (0.57%) on VSS. The
   SoC's own drop down to the feed points is the SoC's to compute within
   its 1.5%.
 * In the functional mode ``scan_out`` follows the last flop of each
   chain, seven of which have no reset, so the four-state check on a
   netlist counts its unknowns and does not judge them.
 * The sign-off bench holds twelve runs at most, so the reset pulse
-  points and the reset sweeps extend runs reset_core and reset_ring
-  rather than form runs of their own.
+  points and the reset sweeps extend runs reset_core, reset_smp and
+  reset_ring rather than form runs of their own, and the run with the
+  sample reset's level one edge late is a script of its own (``make
+  late-sample-level-sim``), since the sign-off bench may not reach
+  inside the design.
 * The multiplier proof covers ``lkc_complex_multiplier`` alone.
 * The timing models carry no growth of the clock latency with the
   transition at ``clk_core`` (measured on run S6 only: +0.053 ns at slow
@@ -444,10 +525,10 @@ these open items of the project, and these limits stay:
   which the patch stage mends, and why it passes over them was not
   found.
 * The release check leaves the kit's extra DRC rules out for a block of
-  over 10,000 cells. They ran in the whole sign-off run of S36 with no
+  over 10,000 cells. They ran in the whole sign-off run of S37 with no
   marker.
 
-8. Release 1.3
+9. Release 1.3
 ==============
 
 Release 1.3 (commit b3a2302, tag v1.3, run S28) was signed off with
@@ -543,11 +624,11 @@ after the detailed route) and changed no cell.
 
 What the SoC must change to take release 1.3 (the clock latencies, pin
 capacitances, the timing models, the resolved constraints, the scan view
-and the abstract) is given in section 13 of the Gangtok-LKC Integration
+and the abstract) is given in section 14 of the Gangtok-LKC Integration
 Notes.
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
 Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
 synthesized netlist, the outline, the pins, the placement and the power
@@ -638,9 +719,9 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 14 of the Gangtok-LKC Integration Notes.
+section 15 of the Gangtok-LKC Integration Notes.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
@@ -725,15 +806,15 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 15 of the Gangtok-LKC Integration Notes. The views were those
-listed in section 5, and ``make handoff-readback`` passed on every one
+section 16 of the Gangtok-LKC Integration Notes. The views were those
+listed in section 6, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or
 beside a reserved track among 19,602 Metal5 shapes, all 4,540 cells with
 six or more signal pins padded, and a core insertion delay of 2.015 ns
 at slow and 0.966 ns at fast.
 
-Release 1.1 carried the limits of the flow that section 7 gives. Where
+Release 1.1 carried the limits of the flow that section 8 gives. Where
 S23's figures differ, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
 VSS. The router left 40,141 pieces on Metal2 to Metal4 under the minimum
 area (34,527, 4,450 and 1,164), and the patch stage mended every one in
@@ -744,7 +825,7 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-11. Release 1.0.1
+12. Release 1.0.1
 =================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the

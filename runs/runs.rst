@@ -91,7 +91,11 @@ C1 built release 1.6's RTL from a clean checkout of the named commit,
 with the bench and views of release 1.5, and failed its sign-off only in
 the bench, the views and one recorded figure. S36 is the release run of
 1.6: it built the same final DEF as C1 from a clean checkout in an empty
-build folder.
+build folder. C2 built release 1.7's RTL from a clean checkout of the
+named commit, with the bench, crossing entries and views of release 1.6,
+and failed its sign-off only in the bench, the crossings, the views and
+one recorded figure. S37 is the release run of 1.7: it built the same
+final DEF as C2 from a clean checkout in an empty build folder.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -187,6 +191,8 @@ replaces by buffers.
    S35   16f57ba  GDS+ECO, sign-off +0.524   0.000    +0.076    0          0         1,143,812
    C1    0d83d5a  GDS, sign-off     +0.388   0.000    +0.052    0          0         1,141,408
    S36   eb61964  GDS, sign-off     +0.388   0.000    +0.052    0          0         1,141,408
+   C2    6ad87ed  GDS, sign-off     +0.446   0.000    +0.100    0          0         1,144,861
+   S37   7c3994c  GDS, sign-off     +0.446   0.000    +0.100    0          0         1,144,861
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -247,3 +253,7 @@ Each run's record is named by its title.
   tests, the trial and the release run: "Runs C1 and S36: Release 1.6",
   with the worst paths of S36 ("Worst paths, run S36") and its slack by
   stage ("Setup slack by stage, run S36").
+* Runs C2 and S37, the resets mended in release 1.7, their tests, the
+  trial and the release run: "Runs C2 and S37: Release 1.7", with the
+  worst paths of S37 ("Worst paths, run S37") and its slack by stage
+  ("Setup slack by stage, run S37").

@@ -8,33 +8,34 @@ the code spectrum and a first-order smoother, and subtracts the estimated
 leakage before the range correlator. It is one flat level with six SRAM
 macros, and the SoC places four copies. `DATA_WIDTH` is 12.
 
-![Routed lkc, release 1.6, run S36](runs/lkc_routed.png)
+![Routed lkc, release 1.7, run S37](runs/lkc_routed.png)
 
-The picture is the routed block of release 1.6 from run S36: FFT delay
+The picture is the routed block of release 1.7 from run S37: FFT delay
 SRAMs at the west corners, estimate SRAMs at the east corners, Cinv
 above C at the east edge, TopMetal1 supply straps in orange and Metal5
 signal wires in green.
 
 ## Status
 
-The signed-off release is **1.6**, commit eb61964 (run S36). It is a new
-layout of the RTL with the resets of one domain mended where another
-domain, or registers that the reset does not clear, read them
-(specification, section 2.2; design review, cases P5 and Q1 to Q3):
+The signed-off release is **1.7**, commit 7c3994c (run S37). It is a new
+layout of the RTL with the last resets mended that registers took as
+data without being cleared by them (specification, section 2.2; design
+review, cases Q4 to Q6):
 
-- the ring node reads the core reset, and the core reads the ring and
-  sample resets, through `lkc_reset_level`, as levels that change only
-  at clock edges and catch a pulse of any length, in both modes;
-- a sample reset clears the FIFO read side, whose `out_valid` steps the
-  whole FFT, only at `clk_core` edges;
-- the acknowledge of a table access and its results survive a core
-  reset, so an access completes once, with the results of the service
-  that it acknowledges.
+- a sample reset reaches only the FIFO write side, through the level
+  `u_reset_smp_level` at `clk_smp` edges, and clears neither pointer nor
+  the read side, so the read side steps only entries written since its
+  own reset and the overflow bit is never set by the reset;
+- the core reset reaches the pending access, the idle counter and the
+  SRAM pin registers of C, Cinv and E through the level
+  `u_reset_core_level`, and the step and its index have no reset, so a
+  write of C or Cinv takes the reset only at clock edges.
 
-Release 1.5's reset pulse fix (register `armed`) is in `rtl/` too. Run
-S36, one `make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record
-RUN_NAME=S36` from a clean checkout of commit eb61964 in an empty build
-folder, gave
+The mends of release 1.6 (resets read in another domain as levels, the
+access handshake and results through a core reset) and release 1.5's
+reset pulse fix are in `rtl/` too. Run S37, one `make -k signoff
+ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S37` from a clean
+checkout of commit 7c3994c in an empty build folder, gave
 
     SIGNOFF PASS lkc: 30 passed; not applicable: frozen, levels, faults, record
 
@@ -42,74 +43,75 @@ with every project check passing, and `--release` on its results gave
 
     SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.5 (commit 16f57ba, run S35) was release 1.4 with the reset
-pulse fix made on two spare cells. Its change list, patches, make file
-and sign-off configuration (eco/, `flow/eco_reset.mk`,
-`signoff/lkc_eco_reset.toml`) stay in the tree and run at commit
-16f57ba; no target of this commit reaches them. Earlier releases stay
-buildable from their commits (below). Every figure below comes from run
-S36 for the 1.6 column and from run S35 for the 1.5 column, unless
-another run is named. The release notes ("Gangtok-LKC Release Notes" in
-doc/) give the figures of earlier releases.
+Release 1.5's change list, patches, make file and sign-off
+configuration (eco/, `flow/eco_reset.mk`, `signoff/lkc_eco_reset.toml`)
+stay in the tree and run at commit 16f57ba; no target of this commit
+reaches them. Earlier releases stay buildable from their commits
+(below). Every figure below comes from run S37 for the 1.7 column and
+from run S36 for the 1.6 column, unless another run is named. The
+release notes ("Gangtok-LKC Release Notes" in doc/) give the figures of
+earlier releases.
 
 ## Targets and results
 
-| Target | Limit | Release 1.5 (S35) | Release 1.6 (S36) |
+| Target | Limit | Release 1.6 (S36) | Release 1.7 (S37) |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.524 ns WNS, TNS 0 | +0.388 ns WNS, TNS 0 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, max RC | 7.299 ns | +0.388 ns WNS, TNS 0 | +0.446 ns WNS, TNS 0 |
 | Setup endpoints within 0.25 ns of zero, slow | -- | 0 | 0 |
-| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | the route of 1.4 (+0.242 against +0.524 ns; 50 of 100) | +0.359 against +0.388 ns; 71 of 100 |
-| Hold at slow, typical and fast, both modes | 0 ns | +0.076 ns at fast, +0.173 ns at typical, +0.198 ns at slow | +0.052 ns at fast, +0.141 ns at typical, +0.164 ns at slow |
+| Global route estimate against extraction, setup at slow: WNS, and the 100 worst extracted endpoints within 0.15 ns of their global route slack | within 0.1 ns; all 100 (targets of 1.3) | +0.359 against +0.388 ns; 71 of 100 | +0.234 against +0.446 ns; 69 of 100 |
+| Hold at slow, typical and fast, both modes | 0 ns | +0.052 ns at fast, +0.141 ns at typical, +0.164 ns at slow | +0.100 ns at fast, +0.199 ns at typical, +0.237 ns at slow |
 | Bin latency L (bench_bin_latency_cycles) | at most 7 cycles | 7 | 7 |
 | Period (bench_period_cycles) | at most 256 cycles | 256 | 256 |
-| Bit-exact agreement with the reference model | every bin | every bench run passes on the patched RTL, its synthesized netlist and the changed final netlist | every bench run passes on the RTL, the synthesized and the final netlist; the new reset points of runs reset_core and reset_ring fail on release 1.5's RTL |
-| Reset crossings | read only at clock edges | not checked | `make reset-crossing-sim`: 6 of 6 checks pass; all 6 fail on release 1.5's RTL (`make reset-crossing-selftest`) |
+| Bit-exact agreement with the reference model | every bin | every bench run passes on the RTL, the synthesized and the final netlist; the new reset points of runs reset_core and reset_ring fail on release 1.5's RTL | every bench run passes on the RTL, the synthesized and the final netlist; the new reset points of runs reset_smp and reset_core fail on release 1.6's RTL, and so does run reset_smp with the sample reset's level one edge late (`make late-sample-level-selftest`) |
+| Reset crossings | read only at clock edges | `make reset-crossing-sim`: 6 of 6 checks pass; all 6 fail on release 1.5's RTL (`make reset-crossing-selftest`) | `make reset-crossing-sim`: 5 of 5 checks pass in both modes; the two new checks fail on release 1.6's RTL, and all five on release 1.5's (`make reset-crossing-selftest`) |
 | Mutants caught | at least 85% of 30 drawn, 70% of 20 in control logic | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) |
-| Instances | about 33,000 planned (width 12 to 16) | 41,585 placed, 43,840 after routing, of which 1,056 spare cells and 350 tie cells of spares (as 1.4) | 41,470 placed, 43,654 after routing (standard cells), of which 1,056 spare cells and 350 tie cells of spares |
-| Flops | -- | 4,430 (4,429 and one spare in use) | 4,439 |
-| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 566,479 um2 | 566,370 um2 |
-| Standard-cell area after routing | -- | 659,768 um2, of which 17,389 um2 spares | 657,364 um2, of which 17,389 um2 spares |
+| Instances | about 33,000 planned (width 12 to 16) | 41,470 placed, 43,654 after routing (standard cells), of which 1,056 spare cells and 350 tie cells of spares | 41,590 placed, 43,939 after routing (standard cells), of which 1,056 spare cells and 350 tie cells of spares |
+| Flops | -- | 4,439 | 4,444 |
+| Standard-cell area at the floorplan (flops as scan flops) | sets the outline | 566,370 um2 | 566,764 um2 |
+| Standard-cell area after routing | -- | 657,364 um2, of which 17,389 um2 spares | 660,817 um2, of which 17,389 um2 spares |
 | Starting utilization | 52% (51 to 53%) | 52.1% | 52.1% |
-| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.5 |
-| Core clock insertion delay (latest register or SRAM pin), slow and fast | at most 2.7 ns | 1.512 ns slow, 0.755 ns fast | 1.471 ns slow, 0.719 ns fast |
-| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.448 ns, 0.268 ns | 0.436 ns, 0.241 ns |
-| SRAM clock lead at slow | at least 0.36 ns | 0.566 to 0.604 ns | 0.540 to 0.589 ns |
-| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 676 cells, 13,857 um2 | 677 cells, 13,441 um2 |
-| Hold buffers | -- | 615, 10,050 um2 | 449, 7,332 um2 |
-| Power of the workload at typical, clock network and total | -- | 6.65 mW of 25.31 mW | 6.60 mW of 25.30 mW |
-| Static IR drop, worse rail | at most 3% (36 mV), of which 1.5% is the block's share | 0.57% (6.81 mV), one TopMetal2 strap per rail at the north edge (estimate) | 0.53% (6.34 mV), the same feed (estimate) |
+| Outline | 1.6:1 rectangle, frozen; die area at most 2,155,114 um2 | 1,802.40 x 1,126.44 um (2.030 mm2, 8.121 mm2 for four copies) | as 1.6 |
+| Core clock insertion delay (latest register or SRAM pin), slow and fast | at most 2.7 ns | 1.471 ns slow, 0.719 ns fast | 1.389 ns slow, 0.643 ns fast |
+| Register skew of the core clock (latest less earliest register pin), slow and fast | -- | 0.436 ns, 0.241 ns | 0.341 ns, 0.171 ns |
+| SRAM clock lead at slow | at least 0.36 ns | 0.540 to 0.589 ns | 0.527 to 0.583 ns |
+| Clock tree cells of the three clocks (buffers, clock gates apart) | -- | 677 cells, 13,441 um2 | 678 cells, 13,824 um2 |
+| Hold buffers | -- | 449, 7,332 um2 | 606, 9,903 um2 |
+| Power of the workload at typical, clock network and total | -- | 6.60 mW of 25.30 mW | 6.72 mW of 25.45 mW |
+| Static IR drop, worse rail | at most 3% (36 mV), of which 1.5% is the block's share | 0.53% (6.34 mV), one TopMetal2 strap per rail at the north edge (estimate) | 0.57% (6.87 mV), the same feed (estimate) |
 | Clock trunks on Metal4 and Metal5 only | no wire below Metal4 | 0 of 121 trunk nets | 0 of 121 trunk nets |
-| Reserved Metal5 tracks | no shape | 0 of 18,743 Metal5 shapes on or beside 538 tracks | 0 of 19,406 Metal5 shapes on or beside 538 tracks |
-| Padding on cells with six or more signal pins | one site each side | all 4,628 cells | all 4,646 cells |
-| Density outside the halos after routing | at most 0.55 (derived) | 0.509 | 0.508 |
-| Clock slew at typical | at most 150 ps | 136.5 ps | 95.1 ps |
+| Reserved Metal5 tracks | no shape | 0 of 19,406 Metal5 shapes on or beside 538 tracks | 0 of 19,457 Metal5 shapes on or beside 538 tracks |
+| Padding on cells with six or more signal pins | one site each side | all 4,646 cells | all 4,652 cells |
+| Density outside the halos after routing | at most 0.55 (derived) | 0.508 | 0.510 |
+| Clock slew at typical | at most 150 ps | 95.1 ps | 82.3 ps |
 | DRC (no waiver) | clean | clean: 0 markers of the 862 KLayout rules | clean: 0 markers of the 862 KLayout rules |
 | Router check | clean | clean | clean |
 | LVS | clean | passes (11 of 11 items) | passes (11 of 11 items) |
-| Clock-domain crossings | every crossing listed, with its structure | passes | passes (10 of 10 items); each reset pin reaches only the stages that its entry names |
-| Scan shift through eight chains | every chain | passes on the changed netlist | passes; the scan view equals the chains in the netlist; no spare on a chain |
-| Four-state reset | no unknown control output | passes (Icarus) on the RTL and on the changed routed netlist | passes (Icarus) on the RTL and on the routed netlist |
+| Clock-domain crossings | every crossing listed, with its structure | passes (10 of 10 items); each reset pin reaches only the stages that its entry names | passes (10 of 10 items); each reset pin reaches only the stages that its entry names |
+| Scan shift through eight chains | every chain | passes; the scan view equals the chains in the netlist; no spare on a chain | passes; the scan view equals the chains in the netlist; no spare on a chain |
+| Four-state reset | no unknown control output | passes (Icarus) on the RTL and on the routed netlist | passes (Icarus) on the RTL and on the routed netlist |
 
 ## Closed
 
-- Resets of one domain, mended in release 1.6 (specification, section
-  2.2; interface specification, section 6; design review, cases P5 and
-  Q1 to Q3), with the bench runs reset_core (11 ns core reset pulses swept over
-  the service of a READ_EST and a LOAD_C at the rated 25 MHz ring
-  clock) and reset_ring (ring reset pulses between two core edges with
-  `test_mode` high after an even number of writes), both failing on
-  release 1.5's RTL, the reset crossing simulation (`make
-  reset-crossing-sim`, in `make check`) and crossing entries that name
-  every stage that each reset pin reaches.
+- Resets taken as data by registers that they do not clear, mended in
+  release 1.7 (specification, section 2.2; interface specification,
+  sections 3.1 and 6; design review, cases Q4 to Q6): runs reset_smp
+  (sample reset pulses between two core edges, and around the write of
+  a period's last sample) and reset_core (core resets at the service
+  edge of a LOAD_C or LOAD_CINV), `make late-sample-level-sim` (run
+  reset_smp with the sample reset's level one edge late, in `make
+  check`), and the two new checks of `make reset-crossing-sim`, each
+  failing on release 1.6's RTL, with crossing entries for the two new
+  levels.
+- Resets of one domain read by another, mended in release 1.6 (design
+  review, cases P5 and Q1 to Q3), with the bench runs reset_core and
+  reset_ring failing on release 1.5's RTL and the reset crossing
+  simulation.
 - The interface specification gives the edge at which a table access
   is accepted or refused and a register write takes effect (section
   4.1), when a sample makes its FFT step (section 3.1), and the core
   edge and period from which CONTROL and SHIFT act (section 4.3).
-- Release 1.4's own targets of the clock tree, missed by releases 1.4
-  and 1.5 after three attempts, are met by the new layout without a
-  change aimed at them: latest register 1.471 ns at slow and 0.719 ns at
-  fast against 1.50 and 0.727 ns, 6.60 mW of clock network power against
-  6.6 mW (design review, case A26).
+- Release 1.4's own target of the latest register (1.50 ns at slow and
+  0.727 ns at fast): 1.389 and 0.643 ns.
 - Specification with the floorplan, clocking, the outline, the instance
   and area budget, the resets edge by edge and the IR-drop shares,
   interface specification, integration notes with the changes for the
@@ -150,29 +152,31 @@ of the sign-off command:
 
 - The abstract's partial metal and cut areas are not read by the
   installed OpenROAD's `check_antennas` (`make lef-antenna-harness`
-  fails on S36's abstract: the ratio at `scan_in[1]` is 132.40 with and
-  without them, 267.61 by the figures, 267.60 with that metal drawn), so
+  fails on S37's abstract: the ratio at `scan_in[1]` is 165.86 with and
+  without them, 234.15 by the figures, 234.14 with that metal drawn), so
   an SoC checked with that tool needs a margin or a diode at each input
   (integration notes, section 1).
-- Design review case Q4, found by reading and not reproduced: a core
-  reset that asserts inside the setup or hold window of the edge that
-  serves a table write can store that word of C or Cinv at a mixed
-  address. No simulation without delays can place the reset there, and
-  no fix is in this release.
+- Release 1.4's own target of 6.6 mW of clock network power, met by
+  release 1.6 (6.60 mW), is missed by 0.12 mW in release 1.7 (6.72 mW);
+  nothing was aimed at it, and the cause was not analysed.
 
-The known limits of release 1.6, each with its figure:
+The known limits of release 1.7, each with its figure:
 
-- A core reset in the one core cycle between the service of an access
-  and its acknowledge leaves it unacknowledged, so it is served again
-  after the reset: an estimate read then returns zero with STATUS bit 5
-  clear, since the reset clears the estimate-valid flag (specification,
-  section 2.2).
-- Between a sample reset and the clear of the FIFO read side the FFT can
-  take up to three steps of old samples, which fall into the period cut
-  short and are never marked.
-- The reset crossing simulation has no delays: it shows that the
-  signals read in another domain change only at that domain's edges,
-  not what two registers take at one edge, and it covers four signals.
+- A core reset that falls after the service of an access and before
+  its acknowledge, or while the core is still serving before the reset's
+  level has cleared the pending access, leaves the access
+  unacknowledged, so it is served again after the reset: an estimate
+  read then returns zero with STATUS bit 5 clear, since the reset clears
+  the estimate-valid flag (specification, section 2.2).
+- The write side takes a sample reset at `clk_smp` edges, so the samples
+  presented at the first two edges after `rst_smp_n` falls are still
+  written; the period that they belong to loses the samples after them
+  and is not marked (interface specification, section 3.1).
+- The reset crossing simulation and the bench have no delays: they show
+  where the signals that take a reset change, not what two registers
+  take at one edge, and no simulation places a reset inside the setup
+  or hold window of a table write; the crossing simulation has five
+  checks.
 - The multiplier proof covers the unit alone, and its reference maps
   each product to a shift-and-add sum of the project's own (record
   "Multiplier equivalence proof", section 7).
@@ -181,12 +185,13 @@ The known limits of release 1.6, each with its figure:
   again; its finder matches four known patterns, so a fault of another
   kind would show only at sign-off (specification, section 8).
 - The global route estimate misses the agreement that release 1.3
-  aimed at: 71 of the 100 worst extracted endpoints are within 0.15 ns
-  of their global route slack in S36 (record "Setup slack by stage" of
+  aimed at: 69 of the 100 worst extracted endpoints are within 0.15 ns
+  of their global route slack in S37, and the global route reads
+  +0.234 ns against +0.446 ns extracted (record "Setup slack by stage" of
   the run, `make stage-slack`).
-- Instances: 42,248 standard cells of logic after routing (and 1,406
+- Instances: 42,533 standard cells of logic after routing (and 1,406
   spare and tie cells of spares) against the 33,000 planned. The
-  specification (section 1.1) gives what holds the count there: 4,439
+  specification (section 1.1) gives what holds the count there: 4,444
   flops, the multiplier cones, the fanout limit of 8 on every output,
   the clock tree and hold repair.
 - IR drop: the figures rest on the assumed feed and are estimates, and
@@ -221,6 +226,7 @@ release notes ("Gangtok-LKC Release Notes" in doc/) keep the history.
 | 1.4 | f8298a4 | S32, S33 | 88 groups of spare cells, metal-only ECO stage, timing models with the block's OCV, route repair of narrow gaps; netlist, outline and pins of 1.1 |
 | 1.5 | 16f57ba | S35 | reset pulse fix (design review, case V1) as a metal-only change on two spares of release 1.4 |
 | 1.6 | eb61964 | C1, S36 | resets of one domain read only at clock edges elsewhere, access handshake and results through a core reset, reset pulse fix in the RTL; new layout in the outline and pins of 1.1 |
+| 1.7 | 7c3994c | C2, S37 | a sample reset clears neither FIFO pointer nor the read side, and the core reset reaches the C and Cinv write pins only at clock edges; new layout in the outline and pins of 1.1 |
 
 ## Use
 
@@ -235,8 +241,9 @@ limits and the configuration, runs the model's unit tests,
 from synthesis through placement and chain stitching, `signoff run --early`
 on the placed database, the size check on the synthesized netlist, and the
 project's floorplan, reserved-track and scan chain checks with a scan
-shift simulation, and the reset crossing simulation (Verilator 5.046,
-the one in /usr/local/bin). It takes about ten minutes.
+shift simulation, the reset crossing simulation and run reset_smp with
+the sample reset's level one edge late (Verilator 5.046, the one in
+/usr/local/bin). It takes about ten minutes.
 
 `make -k signoff ROUTE_THREADS=8` builds the design to GDS and the
 hand-off views, runs the whole `signoff run signoff/lkc.toml`, extracts
@@ -251,10 +258,12 @@ route-faults-selftest`), the spare check's self-test (`make
 check-spares-selftest`), the comparison of the timing models with the
 flat block and its self-test (`make model-compare`, `make
 model-compare-selftest`), the multiplier proof and its self-test, the
-reset crossing simulation's self-test on release 1.5's RTL (`make
-reset-crossing-selftest`), the spare ECO stage's self-test, and the
+reset crossing simulation's self-test on the RTL of releases 1.5 and
+1.6 (`make reset-crossing-selftest`), the late-level run's self-test on
+release 1.6's RTL (`make late-sample-level-selftest`), the spare ECO
+stage's self-test, and the
 clock tree report (`make clock-tree-report`), and draws the layout. It
-takes about 90 minutes on 8 threads (S36). `SIGNOFF_FLAGS=--record` records the run's figures in
+takes about 80 minutes on 8 threads (S37). `SIGNOFF_FLAGS=--record` records the run's figures in
 runs/signoff.csv, and `make exit-report-selftest` shows each part of the
 exit report failing on a bad copy of the database. Thread counts are
 fixed (4 for every stage, `ROUTE_THREADS` for detailed routing), since
