@@ -49,6 +49,7 @@ module lkc #(
   logic ring_rst_in_core_n;
   logic smp_rst_level_n;
   logic core_rst_level_n;
+  logic core_rst_released;
 
   lkc_reset_sync u_reset_core (
     .clk       (clk_core),
@@ -74,30 +75,34 @@ module lkc #(
 
   // Resets read as data in another domain
   lkc_reset_level u_reset_core_in_ring (
-    .clk     (clk_ring),
-    .rst_n   (rst_core_n),
-    .level_n (core_rst_in_ring_n)
+    .clk      (clk_ring),
+    .rst_n    (rst_core_n),
+    .released (),
+    .level_n  (core_rst_in_ring_n)
   );
 
   lkc_reset_level u_reset_ring_in_core (
-    .clk     (clk_core),
-    .rst_n   (rst_ring_n),
-    .level_n (ring_rst_in_core_n)
+    .clk      (clk_core),
+    .rst_n    (rst_ring_n),
+    .released (),
+    .level_n  (ring_rst_in_core_n)
   );
 
   // Resets read as data in their own domain
   // The FIFO pointers take the sample reset as data, and the table write
   // pins the core reset, so both reach them as levels.
   lkc_reset_level u_reset_smp_level (
-    .clk     (clk_smp),
-    .rst_n   (rst_smp_n),
-    .level_n (smp_rst_level_n)
+    .clk      (clk_smp),
+    .rst_n    (rst_smp_n),
+    .released (),
+    .level_n  (smp_rst_level_n)
   );
 
   lkc_reset_level u_reset_core_level (
-    .clk     (clk_core),
-    .rst_n   (rst_core_n),
-    .level_n (core_rst_level_n)
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .released (core_rst_released),
+    .level_n  (core_rst_level_n)
   );
 
   // ==========================================================================
@@ -183,6 +188,7 @@ module lkc #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .rst_level_n        (core_rst_level_n),
+    .rst_released       (core_rst_released),
     .scan_en            (scan_en),
     .fft_step           (fft_step),
     .fft_bin            (fft_bin),

@@ -8,6 +8,7 @@ module lkc_canceller #(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         rst_level_n,
+  input  logic                         rst_released,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -64,6 +65,7 @@ module lkc_canceller #(
     .clk                (clk),
     .rst_n              (rst_n),
     .rst_level_n        (rst_level_n),
+    .rst_released       (rst_released),
     .step               (fft_step),
     .step_bin           (fft_bin),
     .step_first         (fft_first),

@@ -5,11 +5,11 @@
 module lkc_reset_level (
   input  logic clk,
   input  logic rst_n,
+  output logic released,
   output logic level_n
 );
 
   logic meta;
-  logic released;
   logic seen;
 
   // Catch stage

@@ -6,6 +6,7 @@ module lkc_table_access (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst_level_n,
+  input  logic               rst_released,
 
   // FFT output register (cycle 0)
   input  logic               step,
@@ -219,6 +220,7 @@ module lkc_table_access (
   logic        request_sync;
   logic        request_ok;
   logic        served;
+  logic        serve_open;
   logic        pending;
   logic [1:0]  pending_op;
   logic [7:0]  pending_word;
@@ -299,6 +301,14 @@ module lkc_table_access (
     end
   end
 
+  // Services that count
+  // The catch stage of the core reset level shuts them at the fall of
+  // rst_core_n, before the level has cleared the pins and the idle count,
+  // and the level keeps them shut until it rises. A service made while
+  // they are shut may write its word but is never acknowledged, so it is
+  // made again after the reset.
+  assign serve_open = rst_released && rst_level_n;
+
   // Request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,19 +317,17 @@ module lkc_table_access (
       stopped_read_dout <= 1'b0;
       stopped_read_done <= 1'b0;
     end else begin
-      stopped_read_pin  <= stopped_read;
+      stopped_read_pin  <= serve_open && stopped_read;
       stopped_read_dout <= stopped_read_pin;
       stopped_read_done <= stopped_read_dout;
-      served            <= serve_inverse || serve_code || serve_estimate || (serve_stopped && !stopped_read)
-                           || stopped_read_done;
+      served            <= serve_open && (serve_inverse || serve_code || serve_estimate
+                                          || (serve_stopped && !stopped_read) || stopped_read_done);
     end
   end
 
   // Pending access
   // The core reset clears it as a level, at clock edges only, since the
-  // table write pins take it. An access that is pending or served while
-  // the level is still high is served again after the reset, because
-  // served is cleared at once.
+  // table write pins take it.
   always_ff @(posedge clk) begin
     if (!rst_level_n) begin
       pending <= 1'b0;
