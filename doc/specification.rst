@@ -605,8 +605,9 @@ bits 2W-1 to 0, and bits 31 to 2W are written as zero.
 -----------
 
 A frame begins at a sample with ``smp_start`` or where the sample counter
-wraps from 255 to zero. After a core reset, and after a reset of the sample
-domain, the FIFO read side discards samples until one with ``smp_start``.
+wraps from 255 to zero. After a core reset the FIFO read side discards
+samples until one with ``smp_start``, and after a sample reset the write
+side drops them (section 2.2).
 The FFT marks its outputs as bins only for frames that begin at a sample
 with ``smp_start`` and whose 256 samples all entered. A frame that begins
 at a wrap continues in step but is not marked. Until the first marked frame
