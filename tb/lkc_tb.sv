@@ -35,7 +35,7 @@ module lkc_tb;
   localparam int TABLE_C    = 0;
   localparam int TABLE_CINV = 1;
 
-  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real WATCHDOG_NS = 3.0e6;
 
   // Loop bounds held in variables, so that Verilator does not unroll the
   // reference arithmetic into tens of megabytes of C++
@@ -1849,7 +1849,7 @@ module lkc_tb;
     end
 
   always @(posedge clk_ring)
-    if (ring_recording && ring_edges.size() < 400)
+    if (ring_recording && ring_edges.size() < 2000)
       ring_edges.push_back($realtime);
 
   // The third recorded ring rising edge after time t, or -1.0 when the
@@ -2066,6 +2066,7 @@ module lkc_tb;
     served_access_points();
     first_sample_points();
     write_reset_points();
+    short_reset_points();
     stop_stream();
   endtask
 
@@ -2755,6 +2756,307 @@ module lkc_tb;
     test_mode = 1'b0;
     wait_firsts(3);
     estimate_read(WRITE_WORD_C);
+    check_register(REG_STATUS, 8'h01, 8'h1d);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table access across a short core reset
+  // --------------------------------------------------------------------------
+
+  // With the stream stopped, an access accepted at a clk_ring edge is seen
+  // by the request synchroniser at the second rising clk_core edge after
+  // it, pending from the third and served at the fourth. The acknowledge
+  // of a write rises at the next edge, that of an estimate read at the
+  // fourth after the service. A 0.6 ns pulse on rst_core_n between two
+  // clk_core edges is placed so that the request reaches the pending stage
+  // at edge p, where edge 1 is the first after the pulse and edge 0 the
+  // last before it. For p of 4 and 5 the access is accepted after the
+  // pulse, clear of the ring edges that answer CORE_RESET.
+  //
+  // An access acknowledged at edge 0 or earlier completes with its own
+  // service. Any other is served again and acknowledged at edge 262 (write)
+  // or 265 (estimate read), with SERVED_PERIOD 255, and a read then
+  // returns zero with STATUS bit 5 clear. Every write lands in the table,
+  // which the bins of the periods after the stream restarts show.
+  localparam int  SHORT_READ          = 2;
+  localparam int  SHORT_READ_FIRST    = -6;
+  localparam int  SHORT_WRITE_FIRST   = -3;
+  localparam int  SHORT_LAST          = 5;
+  localparam int  SHORT_READ_ACK      = 5;
+  localparam int  SHORT_WRITE_ACK     = 2;
+  localparam int  SHORT_ACCEPT        = 4;
+  localparam int  SHORT_POLLS         = 285;
+  localparam real SHORT_WIDTH         = 0.6;
+  localparam int  SHORT_WORD_C        = 160;
+  localparam int  SHORT_WORD_CINV     = 180;
+  localparam int  SHORT_READ_POSITION = 8;
+
+  bit      short_recording = 1'b0;
+  realtime short_edges [$];
+
+  always @(posedge clk_core)
+    if (short_recording)
+      short_edges.push_back($realtime);
+
+  // Stream restarted for two periods with the estimate valid, then stopped
+  // for more than 256 core cycles
+  task automatic short_pause();
+    stream_on = 1'b1;
+    do begin
+      @(first_seen);
+      @(negedge clk_core);
+    end while (model_count_seen() < 2);
+    stop_stream();
+    repeat (300) @(posedge clk_core);
+  endtask
+
+  task automatic short_reset(input int access, input int pending_edge, input int word);
+    string      name;
+    string      kind;
+    bit         estimate;
+    bit         acknowledged;
+    int         length;
+    int         count;
+    int         status;
+    int         data;
+    int         value;
+    int         served;
+    int         expected_edge;
+    int         expected_served;
+    int         expected_re;
+    int         expected_im;
+    bit         expected_flag;
+    int         value_re;
+    int         value_im;
+    int         first;
+    int         accept_index;
+    int         seen_edge;
+    bit         found;
+    int         first_clear;
+    bit         ordered;
+    bit         mismatch;
+    bit         pattern_set;
+    bit [7:0]   reply;
+    bit [31:0]  word_value;
+    realtime    accept;
+    realtime    fall;
+    realtime    rise;
+    realtime    clear_at;
+    table_write entry;
+    estimate = access == SHORT_READ;
+    length   = estimate ? 3 : 7;
+    kind     = access == TABLE_C ? "LOAD_C" : access == TABLE_CINV ? "LOAD_CINV" : "READ_EST";
+    name     = $sformatf("%s of word %0d, 0.6 ns core reset, request pending at core edge %0d of the pulse, test_mode %0d",
+                         kind, word, pending_edge, test_mode);
+    count    = model_count_seen();
+
+    // expected outcome
+    expected_edge   = pending_edge + (estimate ? SHORT_READ_ACK : SHORT_WRITE_ACK);
+    acknowledged    = expected_edge <= 0;
+    if (!acknowledged)
+      expected_edge = estimate ? HELD_EDGE_READ : HELD_EDGE_WRITE;
+    expected_served = acknowledged ? count : 255;
+    expected_re     = 0;
+    expected_im     = 0;
+    expected_flag   = 1'b0;
+    kept_word       = estimate && acknowledged ? word : -1;
+    kept_epoch      = resets_seen;
+    kept_period     = count;
+    kept_ready      = 1'b0;
+    if (!estimate) begin
+      word_value = access == TABLE_C ? table_c[word] : table_cinv[word];
+      word_value = {16'(-sign_extend(longint'(word_value[31:16]), 16)), 16'(-sign_extend(longint'(word_value[15:0]), 16))};
+    end
+
+    // The accepting ring edge is the third ring edge of core cycle
+    // SHORT_ACCEPT after the start edge, and the pulse falls in cycle
+    // SHORT_ACCEPT + 3 - p, after that ring edge or, for p above 3, early in
+    // the cycle.
+    @(posedge clk_core);
+    short_edges.delete();
+    short_recording = 1'b1;
+    ring_edges.delete();
+    ring_recording  = 1'b1;
+    accept = 0.0;
+    fall   = 0.0;
+    rise   = 0.0;
+    entry  = null;
+    fork
+      begin
+        repeat (5 * SHORT_ACCEPT + 2 - length) @(posedge clk_ring);
+        if (estimate)
+          ring_packet(NODE_ID, OP_READ_EST, '{8'(word)}, status, data);
+        else
+          send_load(access, word, word_value, status, entry);
+        status_polls(SHORT_POLLS);
+      end
+      begin
+        do
+          @(byte_out);
+        while (bytes_out != length);
+        accept = byte_out_edge;
+      end
+      begin
+        repeat (SHORT_ACCEPT + 3 - pending_edge) @(posedge clk_core);
+        #((pending_edge > 3 ? 0.1 : 0.55) * core_period);
+        excuse($realtime + 200.0);
+        fall = $realtime;
+        rst_core_n <= 1'b0;
+        #(SHORT_WIDTH);
+        rst_core_n <= 1'b1;
+        rise = $realtime;
+      end
+    join
+    short_recording = 1'b0;
+    ring_recording  = 1'b0;
+
+    // placement
+    first        = -1;
+    accept_index = -1;
+    foreach (short_edges[i]) begin
+      if (first < 0 && short_edges[i] > rise)
+        first = i;
+      if (accept_index < 0 && short_edges[i] > accept)
+        accept_index = i;
+    end
+    if (status != ST_OK) begin
+      fail($sformatf("%s: answered %0d", name, status));
+      if (entry != null)
+        resolve(entry, 255);
+      return;
+    end
+    if (first < 1 || accept_index < 0 || short_edges[first - 1] >= fall ||
+        accept_index + 2 - first + 1 != pending_edge || first + expected_edge - 1 < 0 ||
+        first + expected_edge - 1 >= short_edges.size()) begin
+      fail($sformatf("%s: the pulse at %0.3f ns could not be placed against the ring edge at %0.3f ns", name, fall,
+                     accept));
+      if (entry != null)
+        resolve(entry, 255);
+      return;
+    end
+
+    // acknowledge edge, from STATUS bit 2 read once per core cycle
+    clear_at    = third_ring_edge(short_edges[first + expected_edge - 1]);
+    mismatch    = 1'b0;
+    ordered     = 1'b1;
+    first_clear = -1;
+    if (poll_reply.size() != 4 * SHORT_POLLS || clear_at < 0.0) begin
+      fail($sformatf("%s: %0d bytes came back from %0d reads of STATUS", name, poll_reply.size(), SHORT_POLLS));
+    end else begin
+      for (int i = 0; i < SHORT_POLLS; i++) begin
+        reply       = poll_reply[4 * i + 2];
+        pattern_set = poll_slots[i] <= clear_at;
+        if (poll_reply[4 * i + 3] != 8'(ST_OK))
+          fail($sformatf("%s: read of STATUS answered %0d", name, poll_reply[4 * i + 3]));
+        if (reply[1] && (reply[2] || !estimate))
+          fail($sformatf("%s: STATUS %02h at %0.3f ns shows a result ready", name, reply, poll_slots[i]));
+        if (reply[2] != pattern_set)
+          mismatch = 1'b1;
+        if (!reply[2] && first_clear < 0)
+          first_clear = i;
+        if (reply[2] && first_clear >= 0)
+          ordered = 1'b0;
+      end
+    end
+    if (mismatch) begin
+      found     = 1'b0;
+      seen_edge = 0;
+      if (ordered && first_clear > 0)
+        foreach (short_edges[n]) begin
+          clear_at = third_ring_edge(short_edges[n]);
+          if (clear_at >= poll_slots[first_clear - 1] && clear_at < poll_slots[first_clear]) begin
+            found     = 1'b1;
+            seen_edge = n - first + 1;
+          end
+        end
+      if (found)
+        fail($sformatf("%s: acknowledged at core edge %0d of the pulse, expected %0d", name, seen_edge,
+                       expected_edge));
+      else
+        fail($sformatf("%s: not acknowledged at core edge %0d of the pulse (first clear read %0d of %0d)", name,
+                       expected_edge, first_clear, SHORT_POLLS));
+    end
+
+    // results of the service before the pulse, or of the one after it
+    reg_read(REG_SERVED, served);
+    if (served != expected_served)
+      fail($sformatf("%s: SERVED_PERIOD %0d, expected %0d", name, served, expected_served));
+    if (estimate && acknowledged) begin
+      kept_word = -1;
+      if (!kept_ready) begin
+        fail($sformatf("%s: period %0d was never checked", name, count));
+        return;
+      end
+      if (!kept_flag)
+        fail($sformatf("%s: estimate-valid flag clear in period %0d", name, count));
+      expected_re   = kept_re;
+      expected_im   = kept_im;
+      expected_flag = kept_flag;
+    end
+    if (estimate) begin
+      reg_read(REG_STATUS, value);
+      value_re = 0;
+      value_im = 0;
+      for (int b = 0; b < 3; b++) begin
+        reg_read(REG_EST_RE + b, data);
+        value_re |= data << (8 * b);
+        reg_read(REG_EST_IM + b, data);
+        value_im |= data << (8 * b);
+      end
+      value_re = sign_extend(longint'(value_re), 24);
+      value_im = sign_extend(longint'(value_im), 24);
+      reg_read(REG_EST_ADDR, data);
+      if (!value[1] || data != word)
+        fail($sformatf("%s: STATUS %02h and EST_ADDR %0d after the read", name, value, data));
+      if (value[5] != expected_flag || value_re != expected_re || value_im != expected_im)
+        fail($sformatf("%s: returned %0d,%0d flag %0d, expected %0d,%0d flag %0d", name, value_re, value_im,
+                       value[5], expected_re, expected_im, expected_flag));
+    end else begin
+      resolve(entry, 255);
+    end
+    note($sformatf("%s: acknowledge expected at core edge %0d, SERVED_PERIOD %0d", name, expected_edge, served));
+  endtask
+
+  // Both modes, reads from p = -6 and writes of C and Cinv from p = -3, up
+  // to p = 5, each write to its own word. An access that completes before
+  // the pulse follows a restart of the stream, so that it is served in a
+  // period other than 255 and a read finds the estimate valid.
+  task automatic short_reset_points();
+    int checked;
+    int reads;
+    int writes;
+    ring_locked = 1'b1;
+    reads       = 0;
+    writes      = 0;
+    for (int test = 0; test <= 1; test++) begin
+      test_mode = test;
+      for (int p = SHORT_READ_FIRST; p <= SHORT_LAST; p++) begin
+        if (p + SHORT_READ_ACK <= 0)
+          short_pause();
+        short_reset(SHORT_READ, p, bitrev(SHORT_READ_POSITION + p - SHORT_READ_FIRST));
+        reads++;
+      end
+      for (int p = SHORT_WRITE_FIRST; p <= SHORT_LAST; p++)
+        for (int access = TABLE_C; access <= TABLE_CINV; access++) begin
+          if (p + SHORT_WRITE_ACK <= 0)
+            short_pause();
+          short_reset(access, p, (access == TABLE_C ? SHORT_WORD_C : SHORT_WORD_CINV) + 10 * test + p -
+                      SHORT_WRITE_FIRST);
+          writes++;
+        end
+
+      // the new words in the bins
+      checked   = periods_checked;
+      stream_on = 1'b1;
+      wait_firsts(3);
+      if (periods_checked < checked + 2)
+        fail($sformatf("%0d periods checked after the writes across a short core reset, test_mode %0d",
+                       periods_checked - checked, test));
+    end
+    test_mode   = 1'b0;
+    ring_locked = 1'b0;
+    note($sformatf("%0d table accesses across a short core reset: %0d estimate reads, %0d writes of C and Cinv",
+                   reads + writes, reads, writes));
     check_register(REG_STATUS, 8'h01, 8'h1d);
   endtask
 
