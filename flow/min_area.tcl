@@ -376,6 +376,7 @@ foreach name $layer_names {
 }
 set unpatched {}
 set unpatched_nets {}
+set unpatched_pieces {}
 
 foreach net $wired_nets {
     set id [$net getId]
@@ -461,6 +462,7 @@ foreach net $wired_nets {
                 }
                 lappend unpatched [format "%s %s at %.3f %.3f um" [$net getName] $name \
                     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+                lappend unpatched_pieces [list $name $x0 $y0 $x1 $y1]
             }
         }
     }
@@ -496,9 +498,12 @@ puts $report [format "%-32s %8.1f s" "run time" [expr {([clock milliseconds] - $
 close $report
 puts [exec cat $report_dir/[file rootname [file tail $::env(OUT_DB)]].rpt]
 
-# Nets for the reroute stage
+# Nets and pieces for the reroute stage
 set channel [open [file rootname $::env(OUT_DB)]_nets.txt w]
 puts -nonewline $channel [join [lsort -unique $unpatched_nets] \n]
+close $channel
+set channel [open [file rootname $::env(OUT_DB)]_pieces.txt w]
+puts -nonewline $channel [join $unpatched_pieces \n]
 close $channel
 
 write_db $::env(OUT_DB)

@@ -42,6 +42,33 @@ foreach net $reroute {
 }
 
 # ---------------------------------------------------------------------------
+# Pieces blocked
+# ---------------------------------------------------------------------------
+
+# With BLOCK_PIECES set, each piece that the patch stage left is blocked on
+# its layer for this route, so that the router must reach that pin another
+# way. In trial C3 the reroute of the piece's net, its blockers and its
+# neighbours gave the same piece of _34397_ on Metal2 in four rounds.
+set blocked {}
+if {[info exists ::env(BLOCK_PIECES)] && $::env(BLOCK_PIECES) ne ""} {
+    set channel [open $::env(BLOCK_PIECES)]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $lines {
+        if {[llength $line] != 5} {
+            error "piece of the patch stage not read: $line"
+        }
+        lassign $line layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "piece of the patch stage on an unknown layer: $line"
+        }
+        lappend blocked [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        puts "piece blocked on $layer_name from $x0 $y0 to $x1 $y1"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
@@ -50,6 +77,9 @@ foreach net $reroute {
 source flow/clock_route.tcl
 route_with_trunks_fixed $report_dir/8_1_reroute_drc.rpt
 check_clock_trunks
+foreach obstruction $blocked {
+    odb::dbObstruction_destroy $obstruction
+}
 
 set antenna_report $report_dir/8_1_reroute_antenna.rpt
 check_antennas -report_file $antenna_report

@@ -111,7 +111,8 @@ $(LKC_BUILD)/8_route.odb: $(LKC_STAMPS)/repair.sha256
 
 # Patches, then a reroute of the nets whose pieces had no room for one,
 # for up to four rounds. The reroute starts from the unpatched database of
-# its round, and each round's reports are kept under its number.
+# its round, and each round's reports are kept under its number. From the
+# second round on, the reroute also blocks the pieces left without a patch.
 MIN_AREA_ROUNDS ?= 4
 
 $(LKC_BUILD)/8_1_min_area.odb: $(LKC_STAMPS)/min_area.sha256
@@ -122,7 +123,8 @@ $(LKC_BUILD)/8_1_min_area.odb: $(LKC_STAMPS)/min_area.sha256
 	    IN_DB=$$input OUT_DB=$$patched $(OPENROAD) -log $(LKC_LOGS)/8_1_patch_$$round.log flow/min_area.tcl; \
 	    if [ ! -s $(LKC_BUILD)/8_1_patch_$${round}_nets.txt ] || [ $$round -ge $(MIN_AREA_ROUNDS) ]; then break; fi; \
 	    rerouted=$(LKC_BUILD)/8_1_reroute_$$round.odb; \
-	    IN_DB=$$input OUT_DB=$$rerouted REROUTE_NETS=$(LKC_BUILD)/8_1_patch_$${round}_nets.txt \
+	    pieces=; [ $$round -lt 2 ] || pieces=$(LKC_BUILD)/8_1_patch_$${round}_pieces.txt; \
+	    IN_DB=$$input OUT_DB=$$rerouted REROUTE_NETS=$(LKC_BUILD)/8_1_patch_$${round}_nets.txt BLOCK_PIECES=$$pieces \
 	        ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(LKC_LOGS)/8_1_reroute_$$round.log flow/min_area_reroute.tcl; \
 	    input=$$rerouted; \
 	    round=$$((round + 1)); \
