@@ -122,10 +122,10 @@ reason = "sample reset pin into the catch stage of its level in the sample domai
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "u_fft.u_stage1.g_sram.u_delay_bf2ii.armed"]
-to     = ["u_reset_core.meta", "u_reset_core.released", "u_reset_fifo_write.meta", "u_reset_fifo_write.released",
+to     = ["u_reset_fifo_write.meta", "u_reset_fifo_write.released",
           "u_reset_core_in_ring.meta", "u_reset_core_in_ring.released", "u_reset_core_level.meta", "u_reset_core_level.released",
           "u_sample_fifo.u_sync_read_active.meta"]
-reason = "core reset pin into its reset synchronisers in the core and sample domains and into the catch stages of its levels in the ring and core domains, which two plain stages follow, so the ring node decides on it and the table write pins take it only at clock edges; the FIFO read side's active flag into the write side's synchroniser, which synthesis merges with the register armed of the first FFT delay, since both are cleared by the core reset and set at every edge after it"
+reason = "core reset pin into its reset synchronisers in the core and sample domains and into the catch stages of its levels in the ring and core domains, which two plain stages follow, so the ring node decides on it and the table write pins take it only at clock edges; synthesis merges the two stages of u_reset_core with the catch stage of u_reset_core_level, which do the same, under the latter's names; the FIFO read side's active flag into the write side's synchroniser, which synthesis merges with the register armed of the first FFT delay, since both are cleared by the core reset and set at every edge after it"
 
 [[crossing]]
 scheme = "qualified"
