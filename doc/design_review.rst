@@ -26,8 +26,9 @@ the specification, and the test or run that covers it. Bench runs are
 those of tb/lkc_tb.sv, named by their plusarg. The reset pulse fix of
 release 1.5 was reviewed the same way, which gave the cases P1 to P5, and
 its first release run the case P6. The reset crossings mended in release
-1.6 gave the cases Q1 to Q4, and those mended in release 1.7 the cases
-Q5 and Q6. A cover marked "not run yet" names a
+1.6 gave the cases Q1 to Q4, those mended in release 1.7 the cases
+Q5 and Q6, and the one mended in release 1.8 the case Q7. A cover marked
+"not run yet" names a
 check that exists in the plan but has not been run on the design at the
 commit that the README names.
 
@@ -295,7 +296,7 @@ commit that the README names.
        outline, pins, straps and the largest pitch of 1,126 um.
        The locked ceiling on the die area stays.
      - The rebuilt check of the sign-off run; integration notes,
-       section 16.
+       section 17.
    * - A2
      - medium
      - Hold repair at the clock tree moved tie cells by up to 44 um after
@@ -759,3 +760,30 @@ commit that the README names.
        reset-crossing-sim, check "sample reset to FIFO write side":
        ``write_enable`` changes only at ``clk_smp`` edges for 252 pulses
        per mode; fails on release 1.6.
+   * - Q7
+     - high
+     - The core reset cleared ``served`` and ``stopped_read_pin`` at once
+       but the pending access, the idle counter and the pin registers of
+       C, Cinv and E only through ``core_rst_level_n``. After an
+       ``rst_core_n`` pulse that no core edge saw, a LOAD_CINV pending at
+       edge 2 on a stopped stream was served at edge 3 on the idle count
+       of before the reset, while the level cleared the Cinv pin
+       registers at that edge. It was answered OK and never written. With
+       ``test_mode`` high, a write or estimate read served at edges 1 to
+       3 after such a pulse was acknowledged within a few edges instead
+       of at edges 262 and 265.
+     - ``served`` and ``stopped_read_pin`` take a service only while
+       ``serve_open`` is high, the AND of ``core_rst_level_n`` and the
+       catch stage of ``u_reset_core_level``. No service counts from the
+       first edge after ``rst_core_n`` falls up to edge 4, and where one
+       counts the level is high, so its pin registers take it
+       (specification, section 2.2).
+     - Run reset_core: 60 table accesses across a 0.6 ns ``rst_core_n``
+       pulse between two core edges on a stopped stream, the request
+       reaching the pending stage from six edges before the pulse to five
+       after it (12 estimate reads and 18 writes of C and Cinv per mode,
+       both modes). Each is acknowledged at its own edge before the pulse or
+       at edge 262 (write) or 265 (read) with SERVED_PERIOD 255, and each
+       written word shows in the bins after the stream restarts. On
+       release 1.7 the run fails: writes acknowledged at edge 4 and reads
+       at edge 7, and the words of LOAD_C 165 and LOAD_CINV 185 lost.

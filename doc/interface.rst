@@ -254,20 +254,22 @@ Each domain can be reset alone. The outcome is as follows.
                   short where it drops part of it. Core and ring state stay.
    rst_core_n     The FIFO is cleared on both sides and accepts no sample. The FFT, canceller pipeline,
                   period count and estimate-valid flag are cleared. The tables C, Cinv and E keep their
-                  contents. bin_valid, bin_first and bin_tick are low, and bin_i and bin_q are zero up to
-                  the first bin. The ring node refuses a table access with CORE_RESET when its status byte
-                  is put out from the third rising clk_ring edge after rst_core_n falls up to the fourth
-                  after it rises, and a REG_READ of STATUS reads bit 3 as 1 when its status byte is taken
-                  over those edges, each one edge later where a synchroniser stage takes a cycle more, in
-                  both modes, also after a pulse that no edge sees. An access accepted before the reset
-                  and not yet served is served after it ends. An access served before the reset completes
-                  once, with the results of that service, except one served at the last rising clk_core
-                  edge before rst_core_n falls or later, which is served again after the reset. With no
-                  sample stream, a table write accepted before the reset is acknowledged at the 262nd
-                  rising clk_core edge after rst_core_n rises, in both modes and also after a pulse that
-                  no clk_core edge sees; SERVED_PERIOD then reads 255 (Block Specification, section 2.2).
-                  A pulse that no clk_core edge sees has the outcome of a longer reset in either mode,
-                  and the stream can go on after it with no further reset.
+                  contents. bin_valid, bin_first and bin_tick are low, and bin_i and bin_q are zero up to the
+                  first bin. The ring node refuses a table access with CORE_RESET when its status byte is put
+                  out from the third rising clk_ring edge after rst_core_n falls up to the fourth after it
+                  rises, and a REG_READ of STATUS reads bit 3 as 1 when its status byte is taken over those
+                  edges, each one edge later where a synchroniser stage takes a cycle more, in both modes,
+                  also after a pulse that no edge sees. An access acknowledged by the core at or before the
+                  last rising clk_core edge before rst_core_n falls completes once, with the results of its
+                  service. Every other access accepted before the reset is served after it ends, also one
+                  that the core served but had not yet acknowledged. No service made from the first rising
+                  clk_core edge after rst_core_n falls up to the fourth after it rises is acknowledged. With
+                  no sample stream, a table write accepted before the reset is acknowledged at the 262nd
+                  rising clk_core edge after rst_core_n rises, an estimate read at the 265th with zero and
+                  STATUS bit 5 clear, in both modes and also after a pulse that no clk_core edge sees;
+                  SERVED_PERIOD then reads 255 (Block Specification, section 2.2). A write answered OK is in
+                  the table. A pulse that no clk_core edge sees has the outcome of a longer reset in either
+                  mode, and the stream can go on after it with no further reset.
    rst_ring_n     ring_out_valid is low and the registers take their reset values. A table access in
                   flight is cancelled if the core has not yet served it. After the reset the node answers
                   BUSY until the core confirms that the link is idle. The core keeps its control bits until

@@ -187,7 +187,8 @@ The following resets are made in the top level.
                                                                         state (clear at clock edges)
    core_rst_level_n     core      ``rst_core_n`` low, as a level        pending access, idle counter and the SRAM
                                                                         pin registers of C, Cinv and E (clear at
-                                                                        clock edges)
+                                                                        clock edges); with its catch stage, the
+                                                                        services that the table access counts
    ==================== ========= ===================================== ===========================================
 
 A level falls at the second rising edge of its clock after the pin falls
@@ -256,20 +257,31 @@ that the write enable, enable and address pin registers of C and Cinv
 take has either that clear or no reset, so a core reset reaches those
 pins only at clock edges, and a write of C or Cinv always stores the
 pending word at the pending address. Before the level falls, the pending
-access can still be served during the reset. The stored tables survive a
-core reset.
+access can still make its write or read during the reset, but the access
+is not counted as served (below). The stored tables survive a core reset.
 
 Table access across a core reset. The request synchroniser, the
 acknowledge (``access_ack``) and the result registers (``result_re``,
 ``result_im``, ``result_period``, ``result_flag``) have no core reset. The
 results are loaded at the service, and the acknowledge rises at the next
-edge from the register ``served``, which the core reset clears at once. A
-core reset that comes before that edge, or an access served while
-``rst_core_n`` is low, leaves the access unacknowledged, so it is served
-again after the reset. Once the acknowledge is high, it and the results
-hold through a core reset until the request is seen low, so the ring node
-completes the access once, with the results of the service that it
-acknowledges.
+edge from the register ``served``, which the core reset clears at once.
+``served`` and the first stage of a stopped-stream read
+(``stopped_read_pin``) take a service only while ``serve_open`` is high.
+It is the AND of ``core_rst_level_n`` and the catch stage of
+``u_reset_core_level``, so it falls with ``rst_core_n`` and rises with the
+level at edge 4. No service is counted from the first edge after
+``rst_core_n`` falls up to edge 4, in both modes and after a pulse that no
+edge sees. At every edge where a service counts, the level is high, so the
+pin registers of C, Cinv and E take its write or read. A service at the
+other edges can still write the pending word at its own address, but it is
+not acknowledged. The catch stage falls between edges, but it reaches only
+registers that ``rst_core_n`` clears at once in both modes. A core reset
+that comes before the acknowledge edge, or a service from the first edge
+after ``rst_core_n`` falls up to edge 4, therefore leaves the access
+unacknowledged, and it is served again after the reset. Once the
+acknowledge is high, it and the results hold through a core reset until
+the request is seen low, so the ring node completes the access once, with
+the results of the service that it acknowledges.
 
 At power-up the SRAM pin registers hold arbitrary values until they are
 cleared. Those of the FFT delays are cleared at every edge while
@@ -390,8 +402,11 @@ counter reaches 256 at edge 260. The access is then served as a
 stopped-stream access at edge 261, in period 255, and the acknowledge of
 a table write rises one edge later, at edge 262, in both modes and also
 after a pulse that no edge sees. The acknowledge of an estimate read
-rises three edges later, at edge 265. How the ring node shows the
-acknowledge is given in the Interface Specification, section 4.3.
+rises three edges later, at edge 265. Since no service counts before
+edge 5, this holds for every access that is not served before the last
+edge before ``rst_core_n`` falls, wherever its request reaches the core.
+How the ring node shows the acknowledge is given in the Interface
+Specification, section 4.3.
 
 A pulse that no edge sees with ``test_mode`` high does not clear the SRAM
 pin registers of the FFT delays, whose clear is synchronous. They keep
@@ -1153,7 +1168,13 @@ run S11 the first round left one piece, and the reroute of its net and
 one blocking net left none. In run S25 the reroute of a piece's net and
 its two blocking nets gave the same wires in each of three rounds and
 the piece stayed (``net6254``, a via stack's Metal3 pad); with the nets
-within 1 um added (six nets in all) the first reroute left none.
+within 1 um added (six nets in all) the first reroute left none. In
+trial C3 the reroute of five nets gave the same Metal2 piece of
+``_34397_`` (0.057 um2 of wire between an offset Via1 and Via2 at a cell
+pin) in four rounds, and DRC failed M2.d there. From the second round on,
+the reroute therefore also blocks each piece left without a patch on its
+layer for that route, so the router must reach the pin another way. On
+C3's database the second round then left none.
 
 The router misreads the wires of a database that was extracted before it
 was written: its checker finds 2,729 violations (shorts, spacing and
