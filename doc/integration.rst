@@ -9,23 +9,24 @@ Gangtok-LKC Integration Notes
 1. Views
 ========
 
-Release 1.7 is the release that the SoC takes. It is a new layout, in
-the outline, pins and grid of release 1.6, of the RTL with the last
-resets mended that registers took as data without being cleared by them
-(section 7 below, and section 2.2 of the Gangtok-LKC Block
-Specification). Every figure in these notes comes from run S37, which
-built release 1.7 and signed it off with one ``make -k signoff`` from a
-clean checkout of commit 7c3994c in an empty build folder, unless
-another run is named. The views of release 1.7 are those in ``views/``
-at commit 7c3994c.
+Release 1.8 is the release that the SoC takes. It is a new layout, in
+the outline, pins and grid of release 1.7, of the RTL in which a table
+access is acknowledged only for a service that was made across a core
+reset (section 7 below, and section 2.2 of the Gangtok-LKC Block
+Specification). Every figure in these notes comes from run S38, which
+built release 1.8 and signed it off with one ``make -k signoff`` from a
+clean checkout of commit 4e8687e in an empty build folder, unless
+another run is named. The views of release 1.8 are those in ``views/``
+at commit 4e8687e.
 
-Section 9 gives what the SoC must change from release 1.6, section 10
-what it changed from release 1.5, section 11 from release 1.4 and
-section 12 from release 1.3. Section 13 gives the spares and the
-metal-only change flow. Section 14 gives what release 1.3 changed from
-release 1.2, section 15 what release 1.2 changed from release 1.1, and
-section 16 what release 1.1 changed from release 1.0.1. The views of
-release 1.6 are those of commit eb61964, those of release 1.5 of
+Section 9 gives what the SoC must change from release 1.7, section 10
+what it changed from release 1.6, section 11 from release 1.5, section
+12 from release 1.4 and section 13 from release 1.3. Section 14 gives
+the spares and the metal-only change flow. Section 15 gives what release
+1.3 changed from release 1.2, section 16 what release 1.2 changed from
+release 1.1, and section 17 what release 1.1 changed from release 1.0.1.
+The views of release 1.7 are those of commit 7c3994c, those of release
+1.6 of eb61964, those of release 1.5 of
 16f57ba, those of release 1.4 of f8298a4, those of release 1.3 of
 b3a2302, those of release 1.2 of df72e8b, those of release 1.1 of
 945433f, and those of release 1.0.1 of b0679ac.
@@ -116,7 +117,7 @@ model in a top level that follows this rule with the hand-off
 constraints, and once through the flat block with its extraction and
 OCV. The model may be at most 10 ps optimistic and at most 50 ps
 pessimistic at every port. The comparison fails on the nominal models
-of release 1.3's kind (``make model-compare-selftest``). In S37 every
+of release 1.3's kind (``make model-compare-selftest``). In S38 every
 port was within the band. The model writer lists the checks of an input
 against several clocks in an order of its own, which changed from one
 session to the next, so the corrected models list each pin's timing
@@ -203,22 +204,22 @@ models, and the two agree within 2 ps by ``make handoff-readback``. The
 SoC's own driver and the transition that it gives at ``clk_core`` come on
 top of it, as its own timing of the model's input.
 
-.. table:: Core clock insertion delay (run S37, extracted)
+.. table:: Core clock insertion delay (run S38, extracted)
 
    ============================== =========== ===========
    Figure                         Slow        Fast
    ============================== =========== ===========
-   latest register or SRAM pin    1.389 ns    0.643 ns
-   earliest register or SRAM pin  0.615 ns    0.289 ns
-   earliest register pin          1.048 ns    0.472 ns
+   latest register or SRAM pin    1.437 ns    0.688 ns
+   earliest register or SRAM pin  0.623 ns    0.283 ns
+   earliest register pin          0.997 ns    0.450 ns
    ============================== =========== ===========
 
 The earliest pins are the clock pins of the FFT delay SRAM
 ``u_delay_bf2i``, because the SRAM clock pins lead the register mean by
-0.527 to 0.583 ns at slow. The same figures stand as
+0.525 to 0.593 ns at slow. The same figures stand as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``clk_core`` in
 ``lkc_slow.lib`` and ``lkc_fast.lib``, and ``make handoff-readback`` of
-run S37 found the models and the database equal to the picosecond. The ``clk_core`` pin
+run S38 found the models and the database equal to the picosecond. The ``clk_core`` pin
 carries 0.0178 pF in ``lkc_slow.lib`` and 0.0198 pF in ``lkc_fast.lib``.
 
 The model cannot carry how the latency grows with the transition at the
@@ -254,18 +255,18 @@ TopMetal1 straps, 19 crossings for VDD and 18 for VSS, at the north edge
 of the block (y = 1,121.44 um). That is the worst phase of a TopMetal2
 grid at a pitch of 1,126 um, the block's height. The figures rest on that
 assumed feed and are estimates, given below with the power of the
-sign-off run's workload at the typical corner (25.45 mW, or 21.2 mA on
+sign-off run's workload at the typical corner (25.30 mW, or 21.1 mA on
 each rail at 1.2 V).
 
-.. table:: Static IR drop of the block (run S37, one TopMetal2 strap per rail at the north edge)
+.. table:: Static IR drop of the block (run S38, one TopMetal2 strap per rail at the north edge)
 
    ====== ============ ========== ============== ===================================================
    Rail   Worst drop   Of 1.2 V   Block's share  Worst place
    ====== ============ ========== ============== ===================================================
-   VDD    6.09 mV      0.51%      1.5% (18 mV)   core clock buffer ``clkbuf_core_3_2``
-                                                 (x = 1,568 um, y = 295 um)
-   VSS    6.87 mV      0.57%      1.5% (18 mV)   core clock buffer ``clkbuf_core_2_18``
-                                                 (x = 1,703 um, y = 208 um)
+   VDD    6.47 mV      0.54%      1.5% (18 mV)   register ``inverse_waiting[2][20]`` of the table
+                                                 access (x = 1,667 um, y = 604 um)
+   VSS    6.67 mV      0.56%      1.5% (18 mV)   register ``waiting_im[1][23]`` of the table
+                                                 access (x = 1,777 um, y = 208 um)
    ====== ============ ========== ============== ===================================================
 
 A TopMetal2 grid at a pitch of 1,126 um or less crosses every placement of
@@ -273,7 +274,7 @@ the block with at least one strap of each rail, and the block stays
 within its share there: 1,126 um is the largest pitch that the block
 allows. A pitch above the block's height can leave a copy of the block
 with no strap of a rail across it. Other single-strap positions were not
-computed on S37. On run S17B's database, whose outline and TopMetal1
+computed on S38. On run S17B's database, whose outline and TopMetal1
 straps are those of releases 1.1 and 1.2 and whose clock tree is the
 tool's, run F2 put one strap of each rail at the north edge, the middle
 (y = 563.22 um) and the south edge (y = 5.00 um). The north edge gave the largest drop of both rails (VDD
@@ -282,10 +283,10 @@ middle 6.42 mV and 6.86 mV. More feed points can only lower a static
 drop, so a finer SoC grid gives less. With every TopMetal1 strap fed
 along its whole length, the feed assumed for release 1.0, the drop was
 6.59 mV (0.55%) on VDD and 5.86 mV (0.49%) on VSS (run S11, on the
-outline of release 1.0). That feed was not computed again on S37.
+outline of release 1.0). That feed was not computed again on S38.
 
 The SoC's vias onto the straps must each carry the current of their
-crossing. At this workload that is 21.2 mA over 19 VDD or 18 VSS
+crossing. At this workload that is 21.1 mA over 19 VDD or 18 VSS
 crossings, about 1.1 mA on average, and the largest current in any
 branch of the ir check's VDD and VSS grids is 1.30 mA on either rail.
 
@@ -377,12 +378,14 @@ below.
                 while samples enter, can be cut short too. Bins resume from the first complete period
                 after the next ``smp_start``. STATUS bit 4 is cleared and is not set by the reset.
                 Tables, estimates and control bits stay.
-   rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused with
-                CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is cleared, so
-                the estimate restarts from zero. Bins resume as after a sample reset. A table access that
-                the core has already served completes with its own results, and one not yet served, or
-                served at the last core edge before the reset or during it, is served after the reset. This holds for a reset of any length, a pulse that no
-                ``clk_core`` edge sees included, in both modes.
+   rst_core_n   ``bin_valid``, ``bin_first`` and ``bin_tick`` stay low and table accesses are refused
+                with CORE_RESET. C, Cinv and the estimates are kept, but the estimate-valid flag is
+                cleared, so the estimate restarts from zero. Bins resume as after a sample reset. A
+                table access that the core has acknowledged by the last core edge before the reset
+                completes with its own results. Any other is served again after the reset, and with no
+                sample stream its acknowledge comes 262 core edges after the reset ends (265 for an
+                estimate read). Every table write answered OK is in the table. This holds for a reset of
+                any length, a pulse that no ``clk_core`` edge sees included, in both modes.
    rst_ring_n   ``ring_out_valid`` stays low, so the node forwards no packet while the reset lasts and the
                 ring is broken at this copy. At the next period boundary the core takes the reset
                 values (enable 0, freeze 0, a = 4), so the bins leave uncancelled until the SoC writes
@@ -403,7 +406,7 @@ run at 20 MHz (50 ns period). ``scan_en`` is the test enable of every clock
 gate, so every gated clock runs while the chains shift, and the reset pins
 must be held high. Each chain end is timed with 2 ns outside the block
 against its own chain's clock, in both modes' constraints. The shift
-simulation of run S37 passes through every chain of the final netlist. In the functional mode each ``scan_out`` follows the last flop of
+simulation of run S38 passes through every chain of the final netlist. In the functional mode each ``scan_out`` follows the last flop of
 its chain, which has no reset in seven of the eight chains, so the SoC
 must not read ``scan_out`` outside shift, and a gate-level simulation of
 the SoC sees it unknown after reset.
@@ -419,7 +422,7 @@ written as DEF writes them, with the brackets inside a name escaped
 (``u_canceller.bin_i\[0\]$_DFFE_PN0P_``). No spare flop is on a
 chain. The chains of the view are listed below.
 
-.. table:: Scan chains (lkc_scan.def, run S37)
+.. table:: Scan chains (lkc_scan.def, run S38)
 
    ======== ============ ============= ======= =========== =======
    Chain    Input        Output        Flops   Shift clock Edge
@@ -448,8 +451,46 @@ swaps two neighbouring flops of ``chain_3`` in a copy of the view and
 requires the read-back to fail and name both. It also cuts one scan link
 in a copy of the database and requires the view to stop there.
 
-9. Changes from release 1.6
+9. Changes from release 1.7
 ===========================
+
+Release 1.8 changes the function only in what a core reset does to a
+table access that the core has not yet acknowledged (section 7, and
+section 6 of the Gangtok-LKC Interface Specification). The netlist,
+placement, trees and routing are new, in the outline, pins, grid and
+macro places of release 1.7. The table below compares the two releases
+in what the SoC sees.
+
+.. table:: Changes for the SoC, release 1.7 to release 1.8
+
+   ==================================== ============================ ============================
+   Item                                 Release 1.7 (run S37)        Release 1.8 (run S38)
+   ==================================== ============================ ============================
+   table write reaching the core        could be answered OK and     acknowledged at edge 262
+   around a short core reset, with      not written, or              after the reset, and
+   the stream stopped                   acknowledged within a few    written
+                                        edges
+   estimate read in the same case       acknowledged within a few    acknowledged at edge 265
+                                        edges                        after the reset
+   clk_core latency, slow               0.615 to 1.389 ns            0.623 to 1.437 ns
+   clk_core latency, fast               0.289 to 0.643 ns            0.283 to 0.688 ns
+   setup WNS at slow, func              +0.446 ns                    +0.320 ns
+   hold WNS at fast                     +0.100 ns                    +0.074 ns
+   power of the workload, typical       25.45 mW                     25.30 mW
+   core chains (flops)                  666, 666, 666, 666, 666,     666, 666, 666, 666, 666,
+                                        665                          665
+   spares used                          none                         none
+   ==================================== ============================ ============================
+
+Every view is written again from the new database: the timing models,
+the constraints' reference pins, the abstract's antenna figures, the
+scan view and the spare list change, while the outline, the pin order,
+the pin shapes and the TopMetal1 straps stay those of release 1.7. The
+SoC takes the release 1.8 views, keeps its floorplan and grid, and
+balances the core clock again with the new latencies.
+
+10. Changes from release 1.6
+============================
 
 Release 1.7 changes the function only in what a sample reset and a core
 reset do to the FIFO and the table writes (section 7, and sections 3.1
@@ -486,7 +527,7 @@ the pin shapes and the TopMetal1 straps stay those of release 1.6. The
 SoC takes the release 1.7 views, keeps its floorplan and grid, and
 balances the core clock again with the new latencies.
 
-10. Changes from release 1.5
+11. Changes from release 1.5
 ============================
 
 Release 1.6 changes the function only where a reset of one domain meets
@@ -527,7 +568,7 @@ the pin shapes and the TopMetal1 straps stay those of release 1.5. The
 SoC takes the release 1.6 views, keeps its floorplan and grid, and
 balances the core clock again with the new latencies.
 
-11. Changes from release 1.4
+12. Changes from release 1.4
 ============================
 
 Release 1.5 changes release 1.4 in Metal1 to Metal5 and their vias
@@ -565,13 +606,13 @@ gives the used ones' new input nets. The SoC takes the release 1.5
 views and keeps its floorplan, its grid and its balance of the core
 clock.
 
-12. Changes from release 1.3
+13. Changes from release 1.3
 ============================
 
 Release 1.4 keeps the function, the synthesized netlist, the outline,
 the pins, the power grid, the clock tree builder and the wire estimates
 of release 1.3, and adds 88 groups of spare cells to the base layers
-(section 7.1 of the Gangtok-LKC Block Specification, and section 13
+(section 7.1 of the Gangtok-LKC Block Specification, and section 14
 below). The spares are placed before the logic, so placement, the trees
 and the repair cells differ from release 1.3. The table below compares
 the release runs of the two releases in what the SoC must change. Run
@@ -642,19 +683,19 @@ of release 1.3, and ``lkc_pins.txt`` is the file of release 1.3 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-13. Spare cells and metal-only changes
+14. Spare cells and metal-only changes
 ======================================
 
 Release 1.4 places 88 groups of twelve spare cells in the block's base
 layers, so that a logic fix of up to four registers and about forty
 gates in one unit can be made in Metal1 to Metal5 and their vias alone
 (section 7.1 of the Gangtok-LKC Block Specification). Every standard
-cell has a complete group within 150 um (139.0 um at most in S37). The
+cell has a complete group within 150 um (139.0 um at most in S38). The
 spare inputs are tied low,
 their outputs are open, the spare flops are sinks of the core clock
 tree with their reset held, and no free spare is on a scan chain.
 Release 1.5 used two of them on release 1.4's database (below), and
-releases 1.6 and 1.7 use none.
+releases 1.6 to 1.8 use none.
 ``lkc_spares.txt`` lists every spare with its master, place, orientation
 and the net on each input.
 
@@ -747,7 +788,7 @@ The change lists of trial E15 and of release 1.5 name cells of release
 pins, the pin order, the outline and the base layers stay those of the
 release that it changes.
 
-14. Changes from release 1.2
+15. Changes from release 1.2
 ============================
 
 Release 1.3 keeps the function, the synthesized netlist, the outline,
@@ -820,11 +861,11 @@ of release 1.2, and ``lkc_pins.txt`` is the file of release 1.2 byte
 for byte. The insertion delay stays within the specification's limit of
 2.7 ns at both corners.
 
-15. Changes from release 1.1
+16. Changes from release 1.1
 ============================
 
 An SoC that still takes release 1.1 applies the changes below and then
-those of sections 13 and 11.
+those of sections 14 and 12.
 
 Release 1.2 keeps the function, the synthesized netlist, the outline,
 the pins and the placement of release 1.1. Its clock trees are built by
@@ -886,11 +927,11 @@ release 1.1, and ``lkc_pins.txt`` and ``lkc_scan.def`` are the files of
 release 1.1 byte for byte. The insertion delay stays within the
 specification's limit of 2.7 ns at both corners.
 
-16. Changes from release 1.0.1
+17. Changes from release 1.0.1
 ==============================
 
 An SoC that still takes release 1.0.1 applies the changes below and then
-those of sections 12 and 11.
+those of sections 13 and 12.
 
 Release 1.1 keeps the function of release 1.0.1 and recovers area with
 radix-4 Booth recoding in the complex multipliers, shared tie cells and

@@ -6,15 +6,15 @@
 Gangtok-LKC Release Notes
 ============================
 
-Release 1.7 of ``lkc`` is a new layout of the RTL with the last resets
-mended that registers took as data without being cleared by them (review
-cases Q4 to Q6), and with the mends of release 1.6 and release 1.5's
-reset pulse fix in the RTL. The outline, the pins, the grid and the
-macro places are those of release 1.6. Release 1.7 is commit 7c3994c. A
-release is named by its commit. Every figure below is from run S37, one
-``make -k signoff ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S37``
-from a clean checkout of commit 7c3994c in an empty build folder, unless
-another run is named. Its verdict, with the figures recorded rather than
+Release 1.8 of ``lkc`` is a new layout of the RTL in which a table
+access is acknowledged only for a service that was made across a core
+reset (review case Q7), with the reset mends of releases 1.5 to 1.7 in
+the RTL. The outline, the pins, the grid and the macro places are those
+of release 1.7. Release 1.8 is commit 4e8687e. A release is named by its
+commit. Every figure below is from run S38, one ``make -k signoff
+ROUTE_THREADS=8 SIGNOFF_FLAGS=--record RUN_NAME=S38`` from a clean
+checkout of commit 4e8687e in an empty build folder, unless another run
+is named. Its verdict, with the figures recorded rather than
 compared, is:
 
 ::
@@ -28,9 +28,9 @@ figures too, gives:
 
    SIGNOFF PASS lkc: 31 passed; not applicable: frozen, levels, faults
 
-The mend, its tests, the trial C2 and the release run are recorded in
-"Runs C2 and S37: Release 1.7" in runs/, and the worst paths in "Worst
-paths, run S37".
+The mend, its tests, the trials C3 and C4 and the release run are
+recorded in "Runs C3, C4 and S38: Release 1.8" in runs/, and the worst
+paths in "Worst paths, run S38".
 
 1. Release history
 ==================
@@ -86,17 +86,88 @@ off each.
                                  side, the core reset reaches the C and Cinv write pins
                                  only at clock edges; new layout in the outline and pins
                                  of 1.1; setup at slow +0.388 to +0.446 ns
+   1.8     4e8687e  C3, C4, S38  a table access acknowledged only for a service that was
+                                 made across a core reset; the patch stage's reroute
+                                 blocks pieces left without a patch; new layout in the
+                                 outline and pins of 1.1; setup at slow +0.446 to
+                                 +0.320 ns
    ======= ======== ============ ==========================================================
 
 Commits after a release's commit change only documents and records.
-Release 1.7 holds 42,533 standard cells of logic after routing and 1,406
-spare and tie cells of spares, about 28% more
-than the plan at the lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
+Release 1.8 holds 42,572 standard cells of logic after routing and 1,406
+spare and tie cells of spares, about 29% more than the plan at the
+lowest ``DATA_WIDTH`` of 12. Section 1.1 of the
 Gangtok-LKC Block Specification gives what holds the count there: the
 flops, the multiplier cones at width 12, the buffers that the fanout
 limit of 8 on every output needs, the clock tree and hold repair.
 
-2. Changes in release 1.7
+2. Changes in release 1.8
+=========================
+
+Release 1.8 changes the RTL, the bench, one crossing entry and the patch
+stage, and the flow builds the block again in the outline, pins, grid
+and macro places of release 1.7 (section 2.2 of the specification, and
+section 6 of the interface specification):
+
+* ``served`` and the first stage of a stopped-stream read take a service
+  only while ``serve_open`` is high, the AND of ``core_rst_level_n`` and
+  the catch stage of ``u_reset_core_level``, which ``lkc_reset_level``
+  now puts out as ``released``. No service is acknowledged from the
+  first ``clk_core`` edge after ``rst_core_n`` falls up to edge 4 after
+  it rises. In release 1.7, after a core reset pulse that no edge saw, a
+  table write pending at edge 2 on a stopped stream was acknowledged at
+  edge 4 and never written, and with ``test_mode`` high an access served
+  at edges 1 to 3 was acknowledged within a few edges (design review,
+  case Q7).
+* The stated edges stay: a write held across a core reset is
+  acknowledged at edge 262 and an estimate read at edge 265, in both
+  modes, now for every access not acknowledged by the last edge before
+  ``rst_core_n`` falls.
+* Run reset_core checks 60 table accesses across such a pulse, and it
+  fails on release 1.7's RTL.
+* Synthesis merges the two stages of ``u_reset_core`` with the level's
+  catch stage, and the crossing entry of ``rst_core_n`` names only the
+  latter.
+* From its second round, the patch stage's reroute blocks each piece
+  left without a patch on its layer (specification, section 8). Trial
+  C3 left one Metal2 piece under the minimum area after four rounds, and
+  DRC failed there.
+* Section 4.3 of the specification says which FIFO side drops samples
+  after each reset.
+
+The following table compares the two releases.
+
+.. table:: Release 1.7 (run S37) and release 1.8 (run S38)
+
+   ======================================= ======================== ========================
+   Figure                                  1.7                      1.8
+   ======================================= ======================== ========================
+   setup WNS at slow, functional mode      +0.446 ns                +0.320 ns
+   hold WNS at fast, typical, slow         +0.100, +0.199,          +0.074, +0.187,
+                                           +0.237 ns                +0.238 ns
+   latest core register, slow / fast       1.389 / 0.643 ns         1.437 / 0.688 ns
+   register skew, slow / fast              0.341 / 0.171 ns         0.440 / 0.238 ns
+   registers (sign-off count)              4,444                    4,444
+   standard cells after routing, logic     42,533                   42,572
+   standard-cell area after routing        660,817 um2              660,979 um2
+   hold buffers                            606, 9,903 um2           575, 9,390 um2
+   clock tree cells                        678, 13,824 um2          678, 13,385 um2
+   wire length, vias                       1,793,443 um, 283,472    1,792,000 um, 283,441
+   workload power at typical, clock        25.45 mW, 6.72 mW        25.30 mW, 6.57 mW
+   static IR drop, worse rail              6.87 mV (0.57%)          6.67 mV (0.56%)
+   timing exceptions, excepted endpoints   12, 1,436                12, 1,430
+   DRC markers, router markers             0, 0                     0, 0
+   ======================================= ======================== ========================
+
+The clock network power is back under the 6.6 mW that release 1.4 aimed
+at, with no change aimed at it. The latest register stays within release
+1.4's aims of 1.50 and 0.727 ns.
+
+What the SoC must change to take release 1.8 is given in section 9 of
+the Gangtok-LKC Integration Notes: the views, the core clock balance and
+the reset behaviour of section 7 there.
+
+3. Changes in release 1.7
 =========================
 
 Release 1.7 changes the RTL, the bench and the reset crossing
@@ -162,11 +233,11 @@ met, is missed by 0.12 mW; no change was aimed at it, and the cause was
 not analysed (pending row ``clock-power-target``). The latest register
 stays within release 1.4's aims of 1.50 and 0.727 ns.
 
-What the SoC must change to take release 1.7 is given in section 9 of
+What the SoC must change to take release 1.7 is given in section 10 of
 the Gangtok-LKC Integration Notes: the views, the core clock balance and
 the reset behaviour of section 7 there.
 
-3. Changes in release 1.6
+4. Changes in release 1.6
 =========================
 
 Release 1.6 changes the RTL and the bench, and the flow builds the block
@@ -238,11 +309,11 @@ change was aimed at them. Fewer endpoints are excepted (1,486 against
 1,998) under the same twelve exceptions; the endpoints were not compared
 one by one.
 
-What the SoC must change to take release 1.6 is given in section 10 of
+What the SoC must change to take release 1.6 is given in section 11 of
 the Gangtok-LKC Integration Notes: the views, the core clock balance and
 the reset behaviour of section 7 there.
 
-4. Changes in release 1.5
+5. Changes in release 1.5
 =========================
 
 Release 1.5 changes release 1.4's final database in Metal1 to Metal5
@@ -299,11 +370,11 @@ S35.
    DRC markers, router markers             0, 0                     0, 0
    ======================================= ======================== ========================
 
-What the SoC must change to take release 1.5 is given in section 11 of
+What the SoC must change to take release 1.5 is given in section 12 of
 the Gangtok-LKC Integration Notes: the views, and nothing in its
 floorplan, grid or clock balance.
 
-5. Changes in release 1.4
+6. Changes in release 1.4
 =========================
 
 Release 1.4 (commit f8298a4, run S33) was signed off with ``SIGNOFF
@@ -331,7 +402,7 @@ sections 7.1 and 8 of the specification:
   list applied to the release's final database, the changed nets routed
   with every other wire held, then the antenna, route repair and
   minimum-area rounds, the finish and the GDS, and a sign-off run with a
-  ``[frozen]`` table. Trial E15 ran it on S33's database (section 13 of
+  ``[frozen]`` table. Trial E15 ran it on S33's database (section 14 of
   the Gangtok-LKC Integration Notes).
 * Timing models with the block's OCV of 5% in their setup and hold
   checks (``flow/model_ocv.tcl``), each pin's timing groups in a fixed
@@ -385,19 +456,19 @@ three (section 3).
 
 What the SoC must change to take release 1.4 (the clock latencies, pin
 capacitances, the model rule, the antenna figures, the scan view and the
-spare list) is given in section 12 of the Gangtok-LKC Integration Notes.
+spare list) is given in section 13 of the Gangtok-LKC Integration Notes.
 
-6. Views delivered
+7. Views delivered
 ==================
 
-``make handoff`` writes every view of release 1.7 from the routed
+``make handoff`` writes every view of release 1.8 from the routed
 database into ``build/lkc/handoff/``. The text views are committed in
-``views/``, written by trial C2 from commit 6ad87ed, whose flow inputs
-are those of commit 7c3994c, and the ``rebuilt`` check of run S37 found
+``views/``, written by trial C4 from commit 0ebefe5, whose flow inputs
+are those of commit 4e8687e, and the ``rebuilt`` check of run S38 found
 them equal to the views that it built. Every view but the pin order is
-new against release 1.6, since the netlist and layout are.
+new against release 1.7, since the netlist and layout are.
 
-.. table:: Views of release 1.7
+.. table:: Views of release 1.8
 
    ===================== ========================================================= ============
    View                  Contents                                                  Committed
@@ -427,57 +498,54 @@ new against release 1.6, since the netlist and layout are.
    lkc_pins.txt          pin order with edge, layer and centre of each pin         views/
    ===================== ========================================================= ============
 
-The views of release 1.6 are those in ``views/`` at commit eb61964.
-``make handoff-readback`` read every view back on S37's database: the
+The views of release 1.7 are those in ``views/`` at commit 7c3994c.
+``make handoff-readback`` read every view back on S38's database: the
 abstract and each of the six models in OpenROAD, against the database's
 outline, pins, reserved tracks and clock latency, the GDS in KLayout
 against the abstract's outline and pins, and the scan view against the
 chains traced in the final netlist (4,444 flops on eight chains). Every
 part passed.
 
-7. Exit criteria
+8. Exit criteria
 ================
 
 The exit criteria of the specification hold on the final database of
-run S37, as listed below.
+run S38, as listed below.
 
-.. table:: Exit criteria on run S37 (release 1.7)
+.. table:: Exit criteria on run S38 (release 1.8)
 
    ================================================ =================================================
    Criterion                                        Result
    ================================================ =================================================
    No clock-trunk wire below Metal4                 0 of 121 trunk nets (exit report)
-   No shape on a reserved Metal5 track              0 of 19,457 Metal5 shapes on or beside 538 tracks,
+   No shape on a reserved Metal5 track              0 of 19,276 Metal5 shapes on or beside 538 tracks,
                                                     every track blocked for the router (exit report)
-   Padding on every cell with six or more signal    all 4,652 cells, spare flops and muxes included,
+   Padding on every cell with six or more signal    all 4,655 cells, spare flops and muxes included,
    pins                                             have one free site on each side (exit report)
-   Core clock insertion delay, slow and fast, at    1.389 ns slow, 0.643 ns fast (clock tree check),
+   Core clock insertion delay, slow and fast, at    1.437 ns slow, 0.688 ns fast (clock tree check),
    most 2.7 ns                                      the same in the timing models
    Bit-exact agreement with the reference model     every bench run passes on the RTL and on the
    and bin latency within 7 cycles                  synthesized and final netlists; latency 7 cycles
    ================================================ =================================================
 
-8. Known limits
+9. Known limits
 ===============
 
 signoff/pending holds no row that the sign-off command reads. It lists
 these open items of the project, and these limits stay:
 
 * The installed OpenROAD's ``check_antennas`` reads no partial metal or
-  cut area of a macro pin (``make lef-antenna-harness`` fails on S37's
-  abstract: the ratio at ``scan_in[1]`` is 165.86 with and without them,
-  234.15 by the figures and 234.14 with the block's metal drawn). An SoC
+  cut area of a macro pin (``make lef-antenna-harness`` fails on S38's
+  abstract: the ratio at ``rst_core_n`` is 147.97 with and without them,
+  252.03 by the figures and 252.03 with the block's metal drawn). An SoC
   checked with that tool needs the margin or diode that section 1 of
   the integration notes gives.
-* Release 1.4's aim of 6.6 mW of clock network power is missed by
-  0.12 mW (6.72 mW at the typical workload); release 1.6 met it with
-  6.60 mW, and nothing was aimed at it since.
 * A core reset that falls after the service of an access and before its
-  acknowledge, or while the core still serves before the reset's level
-  has cleared the pending access, leaves the access unacknowledged, and
-  it is served again after the reset; an estimate read then returns zero
-  with STATUS bit 5 clear, since the reset clears the estimate-valid
-  flag.
+  acknowledge leaves the access unacknowledged, and so does a service
+  from the first ``clk_core`` edge after ``rst_core_n`` falls up to edge
+  4 after it rises. Such an access is served again after the reset, and
+  an estimate read then returns zero with STATUS bit 5 clear, since the
+  reset clears the estimate-valid flag.
 * The FIFO write side takes a sample reset at ``clk_smp`` edges, so the
   samples presented at the first two edges after ``rst_smp_n`` falls are
   still written. The period that they belong to then loses the samples
@@ -491,19 +559,19 @@ these open items of the project, and these limits stay:
   one net's own shapes under the layer's spacing, and a net that the
   extraction reads as open. Another kind would reach the sign-off
   routing, DRC or parasitics check unrepaired.
-* The global route estimate of release 1.3's targets: S37 reads +0.234 ns
-  at global route against +0.446 ns extracted, and 69 of the 100 worst
+* The global route estimate of release 1.3's targets: S38 reads +0.360 ns
+  at global route against +0.320 ns extracted, and 77 of the 100 worst
   extracted endpoints are within 0.15 ns of their global route slack.
-* The register skew of the core clock is 0.341 ns at slow (0.362 ns in
+* The register skew of the core clock is 0.440 ns at slow (0.362 ns in
   release 1.3). The builder places no delay buffers and leaves the skew
   to the timing repair.
-* The block holds 42,533 standard cells of logic after routing, filler
+* The block holds 42,572 standard cells of logic after routing, filler
   and spares not counted, against the 33,000 instances planned, at the
   lowest ``DATA_WIDTH`` of 12. Section 1.1 of the specification gives
   what holds the count there.
 * The IR drop figures are estimates that rest on the assumed feed of one
   TopMetal2 strap per rail at the north edge (run F2, on the release 1.1
-  grid). S37 gives 6.09 mV (0.51%) on VDD and 6.87 mV (0.57%) on VSS. The
+  grid). S38 gives 6.47 mV (0.54%) on VDD and 6.67 mV (0.56%) on VSS. The
   SoC's own drop down to the feed points is the SoC's to compute within
   its 1.5%.
 * In the functional mode ``scan_out`` follows the last flop of each
@@ -525,11 +593,11 @@ these open items of the project, and these limits stay:
   which the patch stage mends, and why it passes over them was not
   found.
 * The release check leaves the kit's extra DRC rules out for a block of
-  over 10,000 cells. They ran in the whole sign-off run of S37 with no
+  over 10,000 cells. They ran in the whole sign-off run of S38 with no
   marker.
 
-9. Release 1.3
-==============
+10. Release 1.3
+===============
 
 Release 1.3 (commit b3a2302, tag v1.3, run S28) was signed off with
 ``SIGNOFF PASS`` with the figures recorded (30 checks passed) and with
@@ -624,10 +692,10 @@ after the detailed route) and changed no cell.
 
 What the SoC must change to take release 1.3 (the clock latencies, pin
 capacitances, the timing models, the resolved constraints, the scan view
-and the abstract) is given in section 14 of the Gangtok-LKC Integration
+and the abstract) is given in section 15 of the Gangtok-LKC Integration
 Notes.
 
-10. Release 1.2
+11. Release 1.2
 ===============
 
 Release 1.2 (commit df72e8b, tag v1.2, run S26) kept the RTL, the
@@ -719,9 +787,9 @@ the sign-off routing and DRC checks found no marker.
 
 What the SoC must change to take release 1.2 (the clock latencies, the
 timing models, the resolved constraints and the abstract) is given in
-section 15 of the Gangtok-LKC Integration Notes.
+section 16 of the Gangtok-LKC Integration Notes.
 
-11. Release 1.1
+12. Release 1.1
 ===============
 
 Release 1.1 (commit 945433f, tag v1.1, run S23) kept the function, the
@@ -806,15 +874,15 @@ The following table compares the area of releases 1.0.1 and 1.1.
 
 What the SoC had to change to take release 1.1 (outline, pin positions,
 TopMetal1 straps, grid pitch, insertion delay and IR drop) is given in
-section 16 of the Gangtok-LKC Integration Notes. The views were those
-listed in section 6, and ``make handoff-readback`` passed on every one
+section 17 of the Gangtok-LKC Integration Notes. The views were those
+listed in section 7, and ``make handoff-readback`` passed on every one
 of them on S23, with 4,429 flops on eight chains. The exit criteria held
 on S23: no trunk wire below Metal4 on 384 trunk nets, no shape on or
 beside a reserved track among 19,602 Metal5 shapes, all 4,540 cells with
 six or more signal pins padded, and a core insertion delay of 2.015 ns
 at slow and 0.966 ns at fast.
 
-Release 1.1 carried the limits of the flow that section 8 gives. Where
+Release 1.1 carried the limits of the flow that section 9 gives. Where
 S23's figures differ, they were as follows. The static IR drop was 9.53 mV (0.79%) on VDD and 10.13 mV (0.84%) on
 VSS. The router left 40,141 pieces on Metal2 to Metal4 under the minimum
 area (34,527, 4,450 and 1,164), and the patch stage mended every one in
@@ -825,7 +893,7 @@ register at the east edge
 was not analysed for release 1.1, and section 3 of the record "Runs S24
 and K1 to K19: Core Clock Tree" now gives the cause.
 
-12. Release 1.0.1
+13. Release 1.0.1
 =================
 
 Release 1.0.1 (commit b0679ac, run S15) kept the RTL, the outline, the

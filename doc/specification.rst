@@ -75,11 +75,11 @@ not counted, and the SRAMs are counted in the totals.
 
 Release 1.4 adds the spare cells of section 7.1, which are counted
 apart from the logic. The following table gives them after routing in
-the release run S37 of release 1.7, from ``make instance-count`` on its
+the release run S38 of release 1.8, from ``make instance-count`` on its
 final database. The logic's count and area stay within 1% of release
 1.3's (run S28: 42,425 standard cells, 641,726 um2).
 
-.. table:: Spare cells after routing, run S37
+.. table:: Spare cells after routing, run S38
 
    ================================== ======== ==========
    Kind                               Count    Area (um2)
@@ -87,7 +87,7 @@ final database. The logic's count and area stay within 1% of release
    spare cells, 88 groups of twelve   1,056    14,849
    tie cells that drive spares only   350      2,540
    spares in all                      1,406    17,389
-   logic, standard cells              42,533   643,428
+   logic, standard cells              42,572   643,589
    ================================== ======== ==========
 
 Most of the logic is in the five complex multipliers. Each is counted as
@@ -130,7 +130,8 @@ with 664 tree cells and 586 hold buffers (run S28). Release 1.6 adds ten
 flops (``armed``, ``served`` and stages of the reset levels). Release 1.7,
 with the reset levels of section 2.2, has 4,444 flops and gives 42,533
 standard cells of logic after routing, with 678 tree cells and 606 hold
-buffers (run S37).
+buffers (run S37), and release 1.8 gives 42,572, with 678 tree cells
+and 575 hold buffers (run S38).
 
 2. Clocks, resets and modes
 ===========================
@@ -1001,8 +1002,9 @@ run). With the spares in the placement the core tree of release 1.4 was
 later than in release 1.3 from its fourth level on, and its latest
 register came at 1.512 ns at slow and 0.755 ns at fast against 1.414
 and 0.686 ns. In release 1.6, from the placement of its netlist, it came
-at 1.471 and 0.719 ns (run S36), and in release 1.7 at 1.389 and
-0.643 ns (run S37). The flops were also joined to the tree as items of its first buffer level
+at 1.471 and 0.719 ns (run S36), in release 1.7 at 1.389 and
+0.643 ns (run S37), and in release 1.8 at 1.437 and 0.688 ns (run S38).
+The flops were also joined to the tree as items of its first buffer level
 instead of as sinks (run K20): the leaf groups kept their span, but the
 buffers that then drive a spare flop leave the trunk layers, and the
 latest register came at 1.518 and 0.747 ns, so the flops stay sinks.

@@ -95,7 +95,16 @@ build folder. C2 built release 1.7's RTL from a clean checkout of the
 named commit, with the bench, crossing entries and views of release 1.6,
 and failed its sign-off only in the bench, the crossings, the views and
 one recorded figure. S37 is the release run of 1.7: it built the same
-final DEF as C2 from a clean checkout in an empty build folder.
+final DEF as C2 from a clean checkout in an empty build folder. C3 built
+release 1.8's RTL from a clean checkout of the named commit, with the
+bench, crossing entries and views of release 1.7, and failed its
+sign-off in the crossings, one Metal2 piece under the minimum area
+(routing and DRC), the views and one recorded figure. C4 ran the patch
+stage and every stage after it again on a copy of C3's build folder,
+with the flow and crossing entry of the named commit, and failed only in
+the views and one recorded figure. S38 is the release run of 1.8: it
+built the same final DEF as C4 from a clean checkout in an empty build
+folder.
 
 The tie cells of each run that placed the design are given below, with
 the constant pins that they drive. Every run up to S15 had one tie cell
@@ -193,6 +202,9 @@ replaces by buffers.
    S36   eb61964  GDS, sign-off     +0.388   0.000    +0.052    0          0         1,141,408
    C2    6ad87ed  GDS, sign-off     +0.446   0.000    +0.100    0          0         1,144,861
    S37   7c3994c  GDS, sign-off     +0.446   0.000    +0.100    0          0         1,144,861
+   C3    9bb5dbf  GDS, sign-off     +0.320   0.000    +0.074    0          1         1,145,022
+   C4    0ebefe5  GDS, sign-off     +0.320   0.000    +0.074    0          0         1,145,022
+   S38   4e8687e  GDS, sign-off     +0.320   0.000    +0.074    0          0         1,145,022
    ===== ======== ================= ======== ======== ========= ========== ========= ===========
 
 2. Records
@@ -257,3 +269,8 @@ Each run's record is named by its title.
   trial and the release run: "Runs C2 and S37: Release 1.7", with the
   worst paths of S37 ("Worst paths, run S37") and its slack by stage
   ("Setup slack by stage, run S37").
+* Runs C3, C4 and S38, the table access mend of release 1.8, its test,
+  the piece blocking of the patch stage, the trials and the release run:
+  "Runs C3, C4 and S38: Release 1.8", with the worst paths of S38
+  ("Worst paths, run S38") and its slack by stage ("Setup slack by
+  stage, run S38").

@@ -1,19 +1,19 @@
 name,figure,value
 lkc,bench_bin_latency_cycles,7
 lkc,bench_period_cycles,256
-lkc,cell_area_um2,660817
+lkc,cell_area_um2,660979
 lkc,core_area_um2,2.0156e+06
 lkc,die_area_um2,2.0303e+06
-lkc,excepted_endpoints,1436
+lkc,excepted_endpoints,1430
 lkc,exceptions,12
-lkc,hold_slack_ns,0.099784
+lkc,hold_slack_ns,0.073523
 lkc,max_delays_ns,7.299
 lkc,period_ns,7.299
-lkc,power_mw,25.4533
-lkc,setup_slack_ns,0.446028
-lkc,synth_cells,44386
-lkc,timed_endpoints,19193
-lkc,wire_length_um,1.79344e+06
+lkc,power_mw,25.3005
+lkc,setup_slack_ns,0.319794
+lkc,synth_cells,44442
+lkc,timed_endpoints,19190
+lkc,wire_length_um,1.792e+06
 lkc_eco_reset,bench_bin_latency_cycles,7
 lkc_eco_reset,bench_period_cycles,256
 lkc_eco_reset,cell_area_um2,659768
